@@ -1,0 +1,763 @@
+================================
+Reticulum-OFI engine interface
+================================
+
+The engine takes four lanes of depth deltas on its west edge and sends four
+lanes of records on its east edge, one lane per bank. A register ring on the
+south edge loads the weights and decay tables and reads the status counters.
+Ports on ``clk`` are sampled at its rising edge, and a transfer on a
+valid/ready pair happens at an edge at which both are 1. The arithmetic behind
+the fields, the pipeline and the latency are given in the
+*Reticulum-OFI engine specification*.
+
+A budget is the share of the clock period used outside the level: the input
+delay for an input and the output delay for an output.
+
+Top-level ports
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 14 10 36
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - clock, 0.833 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - none (see Resets)
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - clock, 10 ns
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - none (see Resets)
+   * - ``in0_valid`` to ``in3_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - 375 ps
+   * - ``in0_data`` to ``in3_data``
+     - in
+     - 208
+     - ``clk``
+     - west
+     - 375 ps
+   * - ``in0_ready`` to ``in3_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 415 ps, from a register
+   * - ``out0_valid`` to ``out3_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - 415 ps, from a register
+   * - ``out0_data`` to ``out3_data``
+     - out
+     - 315
+     - ``clk``
+     - east
+     - 415 ps, from a register
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - 4 ns
+   * - ``ring_in_data``
+     - in
+     - 64
+     - ``ring_clk``
+     - south
+     - 4 ns
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     - 4 ns
+   * - ``ring_out_data``
+     - out
+     - 64
+     - ``ring_clk``
+     - south
+     - 4 ns
+   * - ``scan_en``
+     - in
+     - 1
+     - both in shift
+     - south
+     - 4 ns in shift, 0 in func
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - constant in each mode
+   * - ``scan_in``
+     - in
+     - 36
+     - both in shift
+     - south
+     - 4 ns in shift
+   * - ``scan_out``
+     - out
+     - 36
+     - both in shift
+     - south
+     - 4 ns in shift
+
+Output lane N carries the records of bank N. The output lanes have no ready,
+because the trigger logic takes every record. ``outN_data`` is defined only
+while ``outN_valid`` is 1.
+
+On the west edge lane 0 is at the north end, and within a lane the pins run
+``valid``, ``ready``, then ``data[0]`` to ``data[207]`` going south, which is
+the book builder's order. On the east edge lane 0 is at the north end and lane
+3 at the south end, and within a lane the pins run ``valid``, then ``data[0]``
+to ``data[314]`` going south.
+
+``scan_in`` and ``scan_out`` bits [7:0] are the top's chains, [19:8] the front
+end's and [23+4b:20+4b] bank b's. Each chain is shifted by the clock of its
+flops (``clk`` or ``ring_clk``). The chains are stitched in the flow, so in
+the RTL ``scan_out`` is tied low. In func mode ``scan_en`` and ``test_mode``
+are 0.
+
+Ingress word
+============
+
+Prices and sizes are unsigned, and the size delta is signed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Bits
+     - Field
+     - Notes
+   * - [207:160]
+     - timestamp
+     - 48-bit tick count, modulo 2^48
+   * - [159:128]
+     - bid price
+     -
+   * - [127:96]
+     - ask price
+     -
+   * - [95:72]
+     - bid size
+     -
+   * - [71:48]
+     - ask size
+     -
+   * - [47:16]
+     - size delta
+     - signed
+   * - [15:12]
+     - level
+     - 0 to 9 valid, above 9 a level error
+   * - [11]
+     - side
+     - 0 bid, 1 ask
+   * - [10:0]
+     - instrument
+     - bank = [1:0], key = [10:2]
+
+Output record
+=============
+
+A record carries the state of its instrument after the update. With H =
+``HORIZONS`` the record is ``REC_W`` = 59 + 64H bits (315 at H = 4). The OFI
+accumulator of horizon h is at bits [32(2H-1-h) +: 32] and the EMA of horizon h
+at [32(H-1-h) +: 32].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Bits (H = 4)
+     - Field
+     - Notes
+   * - [314:304]
+     - instrument
+     -
+   * - [303:256]
+     - timestamp
+     - the event's own timestamp
+   * - [255:224], [223:192], [191:160], [159:128]
+     - OFI accumulator, horizons 0, 1, 2, 3
+     - signed
+   * - [127:96], [95:64], [63:32], [31:0]
+     - microprice EMA, horizons 0, 1, 2, 3
+     - unsigned
+
+Ring
+====
+
+Ring word
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Values
+   * - [63:62]
+     - op
+     - 01 read, 10 write, 00 and 11 none
+   * - [61:60]
+     - status
+     - 00 request, 01 done, 10 error, 11 busy
+   * - [59:56]
+     - reserved
+     - passed unchanged
+   * - [55:48]
+     - node
+     - the engine is ``RING_NODE`` = 0x01
+   * - [47:32]
+     - address
+     - see Registers
+   * - [31:0]
+     - data
+     - write data, or read data in a done answer
+
+Ring node
+---------
+
+A word sampled on ``ring_in`` at ``ring_clk`` edge R is presented on
+``ring_out`` from edge R + ``RING_DELAY`` (8), with ``ring_out_valid`` equal to
+the ``ring_in_valid`` that came with it. Words keep their order and their
+slots, and outside a ring reset no word is added or dropped.
+
+The engine executes a word whose op is read or write, whose status is 00 and
+whose node is 0x01. All other words pass unchanged. An executed word leaves in
+the same slot with the status filled in. A done read carries the read data in
+[31:0]. A done write, an error and a busy answer keep the data field as it
+came. Op, node, address and the reserved bits are not changed.
+
+When the node is idle, an engine word starts an access. The request and its
+held address and data cross to ``clk`` by a four-phase handshake. On the core
+side, in the cycle in which the request is first seen, the access is either
+answered with an error (if the core is in reset) or issued to its target, and
+an issued access is answered done when the target acknowledges. The answer is
+always in place before the word leaves. An engine word that arrives while an
+access is still in its handshake leaves with status 11 (busy) and is not
+performed, and the ring master retries it. The node is idle again no later
+than 16 ``ring_clk`` cycles after it sampled the word of the access (about 11
+in the worst case), so an engine word sampled 16 or more cycles after the
+previous one that started an access is not answered busy.
+
+Registers
+=========
+
+Addresses are 16-bit word addresses with 32-bit data. Any address that the
+table does not list is answered done, reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 10 14 28
+
+   * - Address
+     - Register
+     - Access
+     - Reset value
+     - Reset by
+   * - 0x0000 + level (0 to 9)
+     - bid weight, data [15:0]
+     - read, write
+     - 0x8000
+     - ``ring_rst_n``
+   * - 0x0010 + level (0 to 9)
+     - ask weight, data [15:0]
+     - read, write
+     - 0x8000
+     - ``ring_rst_n``
+   * - 0x0100 + lane
+     - events accepted
+     - read only
+     - 0
+     - ``rst_n``
+   * - 0x0104 + lane
+     - level errors
+     - read only
+     - 0
+     - ``rst_n``
+   * - 0x0108 + bank
+     - records sent
+     - read only
+     - 0
+     - ``rst_n``
+   * - 0x010C
+     - ``sweep_done`` of banks 3 to 0, data [3:0]
+     - read only
+     - 0
+     - ``rst_n``
+   * - 0x1000 + 0x400 bank + 4 index + part
+     - decay word part, part < ``DECAY_PARTS``
+     - read, write
+     - none
+     - not reset
+
+Weights are Q1.15 (0x8000 = 1.0). A weight read returns zeros in [31:16], and a
+weight write ignores them. The counters are 32 bits wide and wrap. Events are
+counted when the crossbar ingress register captures them, level errors with
+them, and records when the east-edge output register captures them. A write
+to a read-only register is ignored and answered done. ``sweep_done`` of a bank
+is 0 during the core reset and the 256-cycle sweep after it.
+
+Part p of a decay word is bits [32p +: 32], and ``DECAY_PARTS`` is 2 at H = 4,
+so part 0 holds c[1] and c[0] and part 1 holds c[3] and c[2], each c[h] in
+bits [16h +: 16] of the word. A write to a part below the last stores the data
+in the staging register, one for the whole engine, and does not touch a bank.
+A write to the last part writes {data, staging register} into the bank's decay
+SRAM as one word. A read returns the addressed part of the word in the SRAM.
+Software therefore writes the parts of one entry in order, lowest first. As an
+example, bank 2 index 35 is loaded by a write of {c[1], c[0]} to 0x188C and
+then a write of {c[3], c[2]} to 0x188D. The decay tables are unknown at
+power-up and keep their contents through both resets.
+
+Partition ports
+===============
+
+Budgets
+-------
+
+The partitions meet each other only through the top, and most of their ports
+are registered at the pin on both sides. Such a port gets 500 ps of the
+833 ps period outside the partition, which leaves 333 ps inside for the clock
+to output or the setup of the register at the pin. Ports that reach a top
+port directly get the top port's budget plus 40 ps for the top's port buffer
+and wire, which is 415 ps for the front end's lane inputs and 455 ps for
+``inN_ready`` and the bank's record. Scan ports get 4 ns in shift, like the
+top's. ``evN_advance`` is computed from registers of the top only, not from the
+same cycle's ``evN_valid``, because the budgets leave no time for a round trip.
+The crossbar counts a push in any cycle in which the front end's advance
+register is 1, which is the ``evN_advance`` it drove in the cycle before.
+
+ofi_frontend
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 10 10 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+   * - ``clk``
+     - in
+     - 1
+     -
+     - east
+     - clock
+   * - ``rst``, ``cfg_rst``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - 500 ps, registered at the pin
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - shift
+     - east
+     - 4 ns in shift, 0 in func
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     - shift
+     - east
+     - 4 ns in shift
+   * - ``inN_valid``, ``inN_data`` (N = 0 to 3)
+     - in
+     - 1, 208
+     - ``clk``
+     - west
+     - 415 ps
+   * - ``inN_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 455 ps, from a register
+   * - ``evN_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - 500 ps, AND of two registers
+   * - ``evN_data``
+     - out
+     - 123
+     - ``clk``
+     - east
+     - 500 ps, from a register
+   * - ``evN_level_error``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - 500 ps, from a register
+   * - ``evN_advance``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - 500 ps, registered at the pin
+   * - ``cfg_req``, ``cfg_write``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - 500 ps
+   * - ``cfg_addr``
+     - in
+     - 5
+     - ``clk``
+     - east
+     - 500 ps
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - ``clk``
+     - east
+     - 500 ps
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - 500 ps, from a register
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - ``clk``
+     - east
+     - 500 ps, from a register
+
+ofi_bank
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 10 10 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - clock, at the middle of the edge
+   * - ``rst``, ``cfg_rst``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - 500 ps, registered at the pin
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - shift
+     - south
+     - 4 ns in shift, 0 in func
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - shift
+     - south
+     - 4 ns in shift
+   * - ``in_valid``, ``in_data``
+     - in
+     - 1, 123
+     - ``clk``
+     - south
+     - 500 ps, bank input register
+   * - ``out_valid``, ``out_data``
+     - out
+     - 1, ``REC_W``
+     - ``clk``
+     - east
+     - 455 ps, record register
+   * - ``sweep_done``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - 500 ps, from a register
+   * - ``dcy_req``, ``dcy_write``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - 500 ps, registered at the pin
+   * - ``dcy_index``
+     - in
+     - 8
+     - ``clk``
+     - south
+     - 500 ps, registered at the pin
+   * - ``dcy_wdata``
+     - in
+     - ``DECAY_W``
+     - ``clk``
+     - south
+     - 500 ps, registered at the pin
+   * - ``dcy_ack``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - 500 ps, from a register
+   * - ``dcy_rdata``
+     - out
+     - ``DECAY_W``
+     - ``clk``
+     - south
+     - 500 ps, from a register
+
+Front-end event
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Bits
+     - Field
+     - Notes
+   * - [122:112]
+     - instrument
+     -
+   * - [111:64]
+     - timestamp
+     -
+   * - [63:32]
+     - OFI contribution x
+     - signed, 0 on a level error
+   * - [31:0]
+     - microprice
+     - unsigned
+
+Handshakes between the levels
+-----------------------------
+
+A front-end lane hands an event over by raising ``evN_valid`` for one cycle,
+with ``evN_data`` and ``evN_level_error`` valid with it. ``evN_valid`` is the
+last stage's valid bit ANDed with the lane's advance register, and the
+crossbar ingress skid captures the event in each cycle in which it is 1. The
+advance register captures ``evN_advance`` at each edge, and the crossbar drives
+``evN_advance`` = 1 only when its skid will hold at most one entry after that
+cycle's push and pop.
+
+The configuration port of the front end takes a one-cycle ``cfg_req`` with
+``cfg_write``, ``cfg_addr`` ({ask, level[3:0]}) and ``cfg_wdata`` valid with
+it. It answers with a one-cycle ``cfg_ack``, with ``cfg_rdata`` valid with it,
+at most 4 cycles later. A weight write applies to each event that reaches
+the weighting stage after the write, and an event in that stage in the cycle
+of the write may use either weight.
+
+The decay port of a bank takes a one-cycle ``dcy_req`` with ``dcy_write``,
+``dcy_index`` and ``dcy_wdata`` valid with it. It answers with a one-cycle
+``dcy_ack``, with ``dcy_rdata`` valid with it for a read, at most 6 cycles
+after ``dcy_req``. Both ports see at most one request outstanding, because the
+configuration bus carries one ring access at a time.
+
+``sweep_done`` is 0 during ``rst`` and the 256-cycle sweep, and 1 after it.
+
+Resets
+======
+
+Reset timing
+------------
+
+Edges below are rising edges of the named clock, counted from the change of
+the reset pin. The synchronizers assert at once and release after two edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Internal reset
+     - High from
+     - Low from
+   * - ``rst`` (core, all levels)
+     - edge 2 after ``rst_n`` falls, so registers clear at edge 3
+     - edge 4 after ``rst_n`` rises, so edge 5 is the first normal one
+   * - ring side
+     - edge 1 after ``ring_rst_n`` falls, so registers clear at edge 2
+     - edge 3 after ``ring_rst_n`` rises, so edge 4 is the first normal one
+   * - ``cfg_rst``
+     - ``clk`` edge 2 after ``ring_rst_n`` falls
+     - ``clk`` edge 4 after ``ring_rst_n`` rises
+
+``rst_n`` must be low for at least 6 ``clk`` cycles and ``ring_rst_n`` for at
+least 6 ``ring_clk`` cycles. The two may be asserted in any order and may
+overlap, and together they do what each does alone.
+
+Core reset
+----------
+
+A core reset discards all events in the engine and clears the state of all
+keys. The weights, the decay tables and the ring node keep working and keep
+their contents. After the release each bank sweeps its state for 256 cycles,
+and the events accepted meanwhile wait in the lanes and queues. The first
+update of each key after the reset starts its state at x and p.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Port
+     - During ``rst_n``
+     - After ``rst_n`` rises
+   * - ``inN_ready``
+     - 0 from ``clk`` edge 3 after the fall
+     - 1 from edge 5 after the rise while the skid has room
+   * - ``inN_valid``, ``inN_data``
+     - a word transferred up to edge 3 after the fall is lost
+     - normal, the testbench waits for ``inN_ready``
+   * - ``outN_valid``, ``outN_data``
+     - records presented after edges 1 and 2 are valid, 0 from edge 3
+     - 0 until the first record of an event accepted after the reset, which comes after the sweep
+   * - ring ports
+     - unaffected, see Ring access across resets
+     - unaffected
+   * - status counters
+     - 0
+     - count from edge 5
+   * - ``sweep_done`` (register 0x010C)
+     - 0
+     - 0xF no later than 262 ``clk`` cycles after the rise
+
+Ring reset
+----------
+
+A ring reset clears the ring node, the configuration bus and the decay staging
+register, sets all weights to 0x8000 and abandons a bank's pending decay
+access. Events keep flowing. Events whose records leave before ``ring_rst_n``
+falls used the old weights, events transferred on ``inN`` more than 3 ``clk``
+cycles after the fall use 0x8000, and others may use either. The core half of the
+handshake leaves reset within five ``clk`` cycles of the rise, long before the
+node accepts its first word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Port
+     - During ``ring_rst_n``
+     - After ``ring_rst_n`` rises
+   * - ``ring_in_valid``, ``ring_in_data``
+     - words sampled from ``ring_clk`` edge 1 after the fall are dropped
+     - words sampled from edge 4 after the rise are accepted, earlier ones dropped
+   * - ``ring_out_valid``, ``ring_out_data``
+     - a word leaving after edge 1 is valid, 0 from edge 2, and words in the node are lost
+     - 0 until the first accepted word leaves, 8 cycles after it entered
+   * - lane and record ports
+     - unaffected
+     - unaffected
+
+Ring access across resets
+-------------------------
+
+The core side alone decides whether an access is performed, and the status of
+the answer always says what it did. An access that has not been issued when
+the core is in reset is answered with an error and not performed. An issued
+access completes, because the configuration bus, its return path and the
+banks' pending decay access are reset only by ``cfg_rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - engine word sampled at least 2 ``clk`` cycles after ``rst_n`` fell, with ``rst_n`` low until 2 ``ring_clk`` cycles after the sampling edge
+     - status 10, not performed
+   * - engine word sampled at least 4 ``clk`` cycles after ``rst_n`` rose, with ``rst_n`` high until 2 ``ring_clk`` cycles after the sampling edge
+     - status 01, performed
+   * - engine word sampled between those cases
+     - either, and the status says which
+   * - ``rst_n`` falls after the access was issued
+     - status 01, performed, a counter read returns the count before or after the reset
+   * - ``ring_rst_n`` falls while a word is in the node
+     - the word is dropped, and its access may or may not have been performed (weights end at 0x8000 either way)
+   * - first engine word after a ring reset (sampled at edge 4)
+     - performed normally, and a last-part decay write uses a staging register of 0 unless a lower part was written since
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - one instrument on two lanes in one cycle
+     - both are applied, in the arbiter's order (free). The bank's record order shows which came first. If the second has the older timestamp within 2^24 ticks, it is not aged and the stored time does not move back.
+   * - two lanes to one bank queue in one cycle
+     - one is written, the round-robin arbiter chooses (free), and the other lane holds
+   * - the same key back to back (starts 2, 4, 6 or more cycles apart)
+     - each update sees the results of all earlier ones, as if they were applied one at a time in start order
+   * - a second event for a bank 1, 3, 5 or 7 cycles after a start
+     - it waits one cycle and its record leaves one cycle later
+   * - events during the sweep
+     - accepted and held, no update starts before all four banks have finished
+   * - decay write to a table that updates are reading
+     - one whole word or the other, not a mix. Records that leave before the word enters ``ring_in`` used the old word, records that leave more than 5 ``clk`` cycles after the answer leaves ``ring_out`` the new one, and those between either.
+   * - weight write during traffic
+     - events transferred on ``inN`` after the answer leaves ``ring_out`` use the new weight, events whose records leave before the word enters ``ring_in`` the old one, others either
+   * - decay access during the sweep or a core reset
+     - performed normally
+   * - a second engine word during an access
+     - status 11 (busy), not performed
+   * - ring answers and passing words
+     - no meeting, because each word keeps its slot and its fixed delay of 8 cycles
+   * - counter read during traffic
+     - a value the counter held between the word's arrival and its departure
+   * - decay parts of two entries interleaved
+     - the last-part write uses whatever the staging register holds, so software writes the parts of one entry in order
+
+Ordering
+========
+
+Records of one instrument that came in on one lane leave in that order.
+Records of different banks leave in any order, so records of one lane for
+different banks can overtake each other. Events of one instrument on different
+lanes are applied in arbitration order, which is free. A reference model
+applies the updates of each bank in the order in which that bank's records
+leave.

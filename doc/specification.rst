@@ -1,0 +1,1060 @@
+=====================================
+Reticulum-OFI engine specification
+=====================================
+
+The Reticulum-OFI engine turns the book builder's depth deltas into order-flow
+imbalance (OFI) and microprice signals for the trigger logic of our
+tick-to-trade ASIC. Four ingress lanes carry one delta per cycle each. A
+front-end partition computes, per lane, a level-weighted OFI contribution and
+the microprice of the top of book. A 4x4 crossbar at the top steers each event
+by the two low bits of its instrument number to one of four bank partitions.
+Each bank keeps decayed state for its 512 instruments at four horizons and
+sends one 315-bit record per update on a separate east-edge lane. The engine
+covers 2,048 instruments.
+
+The kit is ASAP7. The core clock ``clk`` runs at 1.2 GHz (0.833 ns) at SS,
+0.63 V and 100 C. A register ring on ``ring_clk`` (100 MHz, asynchronous to
+``clk``) loads the decay tables and the front-end weights and reads the status
+counters. Ports, word layouts, registers and the outcome of requests that
+meet one another are given in the *Reticulum-OFI engine interface*.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 22 14 28
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Content
+   * - top
+     - ``ofi_engine``
+     - 1
+     - 26,000 own
+     - crossbar, queues, dispatchers, band stages, ring node, configuration bus, status counters, reset synchronizers
+   * - front end
+     - ``ofi_frontend``
+     - 1 (``u_frontend``)
+     - 60,000
+     - four lanes of OFI weighting, divider and microprice
+   * - bank
+     - ``ofi_bank``
+     - 4 (``u_bank0`` to ``u_bank3``)
+     - 50,000 each
+     - state SRAMs, decay table, read-modify-write pipeline
+
+The cell counts are estimates and are replaced by the counts of the first
+synthesis. The total of about 286,000 cells and 28 SRAMs is close to the
+290,000 placed cells that the engine is sized for.
+
+Data flow and latency
+=====================
+
+Front end
+---------
+
+Each lane has a two-entry skid buffer at its input, so ``inN_ready`` comes
+from a register. Behind the skid the lane is a stall-all pipeline. Its advance
+register captures the crossbar's ``evN_advance`` in each cycle, and when it
+holds 1 all stages move one place. The data stages are clock-gated by
+``(advance & stage valid) | rst``, while valid bits, skid pointers and control
+registers stay on the ungated clock.
+
+``FRONTEND_CYCLES`` is the number of ``clk`` edges from the edge that
+transfers a word on ``inN`` to the edge at which the crossbar ingress register
+captures the event, with the advance held at 1. It is 14 in the current
+design, and the testbench takes it from this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50
+
+   * - Capture edge
+     - Register
+   * - T
+     - skid buffer (transfer edge)
+   * - T+1
+     - decode
+   * - T+2 to T+10
+     - divider, nine stages
+   * - T+11, T+12
+     - multiply, two stages
+   * - T+13
+     - final add and lane output register
+   * - T+14
+     - crossbar ingress register (``FRONTEND_CYCLES`` = 14)
+
+Crossbar, queues and dispatcher
+-------------------------------
+
+Each lane ends in a crossbar ingress register, a two-entry skid that captures
+each event the front end hands over. The crossbar drives ``evN_advance`` = 1
+in a cycle only if the skid will hold at most one entry after that cycle's
+push and pop, so the event handed over in the cycle after a stall still finds
+room. Each bank has a queue of ``QUEUE_DEPTH`` = 8 entries with one write per
+cycle, filled by a round-robin arbiter over the lanes whose skid head targets
+that bank (instrument[1:0]). A lane that is not granted, or whose bank queue is
+full, holds its head. Events of one lane keep their order.
+
+A dispatcher per bank starts at most one update in a cycle, under the start
+rule of the bank (see Bank schedule), and starts nothing until all four banks
+have raised ``sweep_done``. An idle bank starts the head of its queue at once.
+
+Latency
+-------
+
+Latency is counted from the edge at which the crossbar ingress register
+captures an event to the edge at which the east-edge output register captures
+its record. A one-register band stage balances the four banks. For banks 0 and
+3 it sits before the bank on the 123-bit event, and for banks 1 and 2 after the
+bank on the 315-bit record, where it is the output register. Either way the
+long wire (the event across the band to an east bank, or a west bank's record
+to the east edge) gets a cycle of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14
+
+   * - Step
+     - Banks 0, 3
+     - Banks 1, 2
+   * - crossbar ingress register
+     - edge 0
+     - edge 0
+   * - queue write
+     - 1
+     - 1
+   * - band stage (event)
+     - 2
+     -
+   * - bank input register (s)
+     - 3
+     - 2
+   * - bank record register (s+7)
+     - 10
+     - 9
+   * - band stage (record)
+     -
+     - 10
+   * - east-edge output register
+     - 10
+     - 10
+
+The latency is 10 cycles for each bank without contention, against a limit of
+15. From the transfer on ``inN`` to the edge that raises ``outN_valid`` an
+isolated event takes ``FRONTEND_CYCLES`` + 10 = 24 cycles. An event that
+arrives at its bank 1, 3, 5 or 7 cycles after the previous start waits one
+cycle under the start rule, and an event behind others in a queue waits for
+them. The testbench measures the latency on isolated events to each bank and
+prints the largest (``FIGURE latency_cycles``, which must be 10) and the
+spread over the banks (``FIGURE latency_spread_cycles``, which must be 0).
+
+Bank
+====
+
+Memories
+--------
+
+The local key of an instrument is instrument[10:2]. Key bit 0 selects the even
+or odd macro of a pair and key[8:1] is the SRAM address. Each SRAM sits behind
+a project wrapper with a behavioural model of ours, because the kit's model ORs
+a write into the old word. The macros are the only instances of the kit's
+SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Instances
+     - Macro
+     - Word
+   * - ``u_ofi_even``, ``u_ofi_odd``
+     - fakeram_256x128
+     - four 32-bit OFI accumulators
+   * - ``u_ema_even``, ``u_ema_odd``
+     - fakeram_256x128
+     - four 32-bit microprice EMAs
+   * - ``u_ts_even``, ``u_ts_odd``
+     - fakeram_256x64
+     - [47:0] last timestamp, [48] seen, other bits zero
+   * - ``u_decay``
+     - fakeram_256x64
+     - four 16-bit decay complements per elapsed-time index
+
+After the core reset each bank writes zero to all addresses of its state and
+timestamp SRAMs in a 256-cycle sweep and then raises ``sweep_done``, which is
+0 during the reset and the sweep. The decay table keeps its contents through
+any reset. Its contents are unknown at power-up until they are loaded over the
+ring.
+
+Bank schedule
+-------------
+
+Cycle s is the edge at which the bank input register captures the event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Work
+   * - s+1
+     - state and timestamp SRAMs capture the read address
+   * - s+2
+     - read data registered, timestamp forward, elapsed time and decay index
+   * - s+3
+     - decay SRAM captures the index
+   * - s+4
+     - decay word registered, loop mux, multiplier stage 1 (radix-4 Booth, 4:2 compressors)
+   * - s+5
+     - multiplier stage 2 (final add)
+   * - s+6
+     - results registered
+   * - s+7
+     - record registered (``out_valid``, ``out_data`` drive the pins), write data registered
+   * - s+8
+     - write captured by the state and timestamp SRAMs
+
+Read and write are seven cycles apart, an odd distance. The start rule is that
+an update may start at cycle t only if none started at t-1, t-3, t-5 or t-7.
+All updates in flight therefore share one parity, so a read does not meet a write
+on the single-port SRAMs. A saturated bank starts in alternate cycles, an idle
+bank starts at once, and a late arrival waits at most one cycle. Records leave
+a bank in start order.
+
+As an example, if a bank starts updates at 0 and 2 and the next event reaches
+it at 5, the rule bars 5 (2 is t-3 and 0 is t-5) and the update starts at 6.
+
+Forward points
+--------------
+
+With starts on one parity, the only updates still in flight when an update
+started at s reads its key at s+1 are those started at s-2, s-4 and s-6. The
+update started at s-8 has written at s and is read directly. Each of the three
+producers is merged into the waiting update at the point where its result
+appears, and a later merge overrides an earlier one, so the newest result of
+the key wins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Producer
+     - Where its result is
+     - Merged into update s
+   * - s-6
+     - write-data register at s+1, written at s+2 (after the read at s+1)
+     - at s+2, in place of the read data
+   * - s-4
+     - result register at s+2
+     - at s+3, into the state register
+   * - s-2
+     - result register at s+4
+     - at s+4, in the loop mux in front of multiplier stage 1
+
+The path from the s-2 result register through the loop mux and both
+multiplier stages back to the result register is the recurrence of the bank.
+It spans two cycles and sets the clock.
+
+Timestamps take a separate forward. A seven-deep register of (valid, key,
+written timestamp) follows the updates in flight, and at s+2 the written
+timestamp of the newest in-flight update of the same key replaces the SRAM
+word, with the seen bit set. The update started at s-2 computes its written
+timestamp at s and registers it at s+1, in time for s+2. The written timestamp
+is forwarded, not the event's timestamp, because the two differ for a
+reordered event (see Elapsed time).
+
+Decay table access
+------------------
+
+The configuration bus reaches the decay SRAM through a one-cycle request that
+is registered at the bank boundary. The bank performs the access in the first
+cycle in which no update reads the decay SRAM and answers with a one-cycle
+acknowledge, at most 6 cycles after the request. Because updates read the
+decay SRAM at most in alternate cycles, a free cycle always comes within two
+cycles. An update whose decay read comes after the write's cycle uses the new
+word, one before it the old word, and no update sees part of a word. The
+pending access is reset only by the core-clock copy of the ring reset, so an
+issued access completes through a core reset.
+
+Arithmetic
+==========
+
+All rounding is to nearest with ties toward plus infinity, written below as
+``floor(v + 1/2)`` in integer form.
+
+OFI contribution
+----------------
+
+The weights w[side][level] are 16-bit unsigned Q1.15 values (0x8000 = 1.0) for
+levels 0 to 9. A ring reset sets them to 0x8000. With the size delta as a
+signed 32-bit integer::
+
+   prod = size_delta * w                  48-bit signed
+   x0   = floor((prod + 2^14) / 2^15)
+   x    = sat32(side ? -x0 : x0)          saturated to [-2^31, 2^31 - 1]
+
+A level above 9 gives x = 0 and a level error, which the top counts. The event
+still updates the state and carries its microprice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 10 20 36
+
+   * - size delta
+     - w
+     - side
+     - x
+     - note
+   * - 1,000
+     - 0x8000
+     - bid
+     - 1,000
+     -
+   * - -250
+     - 0x6000
+     - bid
+     - -187
+     - -187.5 rounds up
+   * - -250
+     - 0x6000
+     - ask
+     - 187
+     - rounding happens before the negation
+   * - 301
+     - 0x4000
+     - ask
+     - -151
+     - 150.5 rounds to 151
+   * - -2^31
+     - 0x8000
+     - ask
+     - 2^31 - 1
+     - saturated
+
+Microprice
+----------
+
+Prices and sizes are unsigned. The bid share q of the top-of-book size is a 17-bit
+value from the pipelined restoring divider, which retires one or two quotient
+bits a stage. The product is formed in two stages::
+
+   q      = floor(bid_size * 2^16 / (bid_size + ask_size))     0 to 65,536
+   q      = 32,768 when both sizes are zero
+   spread = ask - bid                                          33-bit signed
+   mp     = bid + floor((spread * q + 2^15) / 2^16)            32-bit unsigned
+
+The microprice always lies between the bid and the ask, and also on a crossed
+book, where the spread is negative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 14 14
+
+   * - bid
+     - ask
+     - bid size
+     - ask size
+     - q
+     - mp
+   * - 10,000
+     - 10,010
+     - 300
+     - 100
+     - 49,152
+     - 10,008
+   * - 10,000
+     - 10,010
+     - 1
+     - 2
+     - 21,845
+     - 10,003
+   * - 10,000
+     - 10,010
+     - 0
+     - 0
+     - 32,768
+     - 10,005
+   * - 10,000
+     - 10,010
+     - 5
+     - 0
+     - 65,536
+     - 10,010
+   * - 10,000
+     - 9,990
+     - 300
+     - 100
+     - 49,152
+     - 9,993
+
+Elapsed time
+------------
+
+Timestamps are 48-bit tick counts, and all arithmetic on them is modulo 2^48.
+For an update with timestamp ts on a key with stored timestamp last::
+
+   back = (last - ts) mod 2^48
+
+   seen = 0                   d = 0, written timestamp = ts
+   0 < back < 2^24            elapsed = 0, written timestamp = last
+   otherwise                  elapsed = (ts - last) mod 2^48, written timestamp = ts
+
+The middle case is the reorder window (``REORDER_WINDOW`` = 2^24 ticks). It
+covers an instrument whose events come in on two lanes and are applied out of
+timestamp order. Such an event is not aged and does not move the stored time
+backwards. A wrapped or restarted counter falls in the last case, decays by
+the modular difference and moves the stored time forward. A restart to a value
+within 2^24 ticks below the stored time looks like a reorder, and the key is
+then not aged until the counter passes its stored time. The written timestamp
+is stored with seen = 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 30 14 18
+
+   * - last
+     - ts
+     - case
+     - elapsed
+     - written
+   * - 1,000
+     - 1,500
+     - normal
+     - 500
+     - 1,500
+   * - 1,000
+     - 990
+     - reordered (back = 10)
+     - 0
+     - 1,000
+   * - 1,000
+     - 1,000
+     - equal (back = 0)
+     - 0
+     - 1,000
+   * - 2^48 - 100
+     - 50
+     - wrapped
+     - 150
+     - 50
+   * - 5,000,000,000
+     - 7
+     - restarted, far
+     - 2^48 - 4,999,999,993
+     - 7
+   * - 1,000,000
+     - 10
+     - restarted, inside the window
+     - 0
+     - 1,000,000
+
+Decay factor and index
+----------------------
+
+The factor d of horizon h is a 17-bit unsigned value with 65,536 = 1.0::
+
+   seen = 0        d = 0
+   elapsed = 0     d = 65,536 (the table is not read)
+   otherwise       d = 65,536 - c[h]
+
+where c[h] is bits [16h +: 16] of the decay word at the elapsed time's index.
+The table holds the complement of the factor, so c = 0 gives 1.0 with no error and a
+table factor lies between 1 and 65,536. Examples are c = 0x0100 (d = 0xFF00,
+about 0.9961), c = 0x8000 (0.5) and c = 0xFFFF (1/65,536).
+
+The 8-bit index of an elapsed time e > 0 splits each octave into four::
+
+   e < 4        index = e
+   e >= 4       k = floor(log2 e)                         2 to 47
+                index = 4 * (k - 1) + ((e >> (k - 2)) & 3)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14
+
+   * - e
+     - k
+     - index
+   * - 1, 3
+     -
+     - 1, 3
+   * - 4, 7
+     - 2
+     - 4, 7
+   * - 8, 10
+     - 3
+     - 8, 9
+   * - 150
+     - 7
+     - 24
+   * - 500
+     - 8
+     - 31
+   * - 1,000
+     - 9
+     - 35
+   * - 1,200,000
+     - 20
+     - 76
+   * - 2^24 - 1
+     - 23
+     - 91
+   * - 2^48 - 1
+     - 47
+     - 187
+
+The largest index is 187. Entries 0 and 188 to 255 do not affect any result, so
+software loads entries 1 to 187 of each bank before traffic.
+
+Recurrences
+-----------
+
+The accumulator is signed and the EMA and microprice are unsigned, all 32 bits::
+
+   acc' = sat32(floor((acc * d + 2^15) / 2^16) + x)
+   ema' = floor((d * ema + (65,536 - d) * p + 2^15) / 2^16)
+
+The product with the old state is the only one in the loop. The product with p
+and the rounding constant join the same carry-save tree, so the rounding costs
+the loop nothing. At d = 0 the state becomes x and p, and at d = 65,536 the
+accumulator becomes acc + x (saturated) and the EMA keeps its value. The EMA
+always lies between its old value and p, so it needs no saturation.
+
+Dead band
+---------
+
+Both recurrences can be written as a step toward a target. With
+D = (65,536 - d) * (p - ema)::
+
+   ema' = ema + floor((D + 2^15) / 2^16)
+
+so the EMA rises only when D >= 2^15 and falls only when D < -2^15. The
+accumulator's decay is the same step toward 0 with D = -(65,536 - d) * acc.
+The half-width of the dead band is therefore 2^15 / (65,536 - d) LSB. At
+d = 0xFF00, where 65,536 - d = 256, the EMA ignores a microprice from 128 LSB
+below to 127 LSB above it, and an accumulator from -127 to 128 does not decay.
+Truncation instead of rounding would have made the band 256 LSB wide and one-sided.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ema
+     - p
+     - ema' at d = 0xFF00
+     - D
+   * - 1,000,000
+     - 1,000,127
+     - 1,000,000
+     - 32,512
+   * - 1,000,000
+     - 1,000,128
+     - 1,000,001
+     - 32,768
+   * - 1,000,000
+     - 999,872
+     - 1,000,000
+     - -32,768
+   * - 1,000,000
+     - 999,871
+     - 999,999
+     - -33,024
+
+For the accumulator, acc = 10,000 with x = 500 at d = 0xFF00 gives
+floor(9,960.94 + 0.5) + 500 = 10,461.
+
+Throughput
+==========
+
+A bank completes one update in two cycles, because its single-port SRAMs
+alternate read and write, so the four banks together sustain two updates per
+cycle (2,000 per 1,000 cycles). The lanes can offer four a cycle and are held
+back by the queues.
+
+The testbench's workload run keeps the four lanes at full rate. In round k,
+lane l sends a ten-delta message for random instruments of bank (l + k) mod 4,
+so each bank receives one lane's message in each round and does not run dry.
+It prints ``FIGURE updates_per_kcycle``, which must be at least 1,995.
+
+The random run uses random instruments and message lengths and prints a second
+figure, which is lower because of head-of-line blocking. A lane's skid head
+can only enter the queue of its bank. When two or three lanes hold messages for
+one bank, that queue fills, and the events queued behind those heads for other
+banks wait while those banks run dry. A simple cycle model of the lanes, the
+queues and the start rule gives about 1,450 updates per 1,000 cycles for this
+traffic. This is an estimate, and the figure of the run is the one recorded.
+
+Resets
+======
+
+The engine has two resets, ``rst_n`` for the core and ``ring_rst_n`` for the
+register ring. Both are active low, asserted asynchronously and released
+through synchronizers at the top. Registers with a reset use a synchronous,
+active-high reset, because no ASAP7 scan flop has an asynchronous one. Only
+the reset synchronizers are asynchronous.
+
+``rst_n`` passes an ``ofi_reset_sync`` on ``clk`` and then two distribution
+registers, one at the top and one inside each partition at its boundary. Their
+output ``rst`` resets all core logic, and the top's core logic uses a copy
+delayed by the same two registers, so all levels leave reset in the same
+cycle. ``ring_rst_n`` passes an ``ofi_reset_sync`` on ``ring_clk`` and one
+distribution register for the ring side. A second ``ofi_reset_sync``, on
+``clk``, and the same two distribution registers make ``cfg_rst``, the
+core-clock copy of the ring reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - Logic that it resets
+   * - ``rst`` (from ``rst_n``)
+     - front-end lanes, crossbar skids, queues, dispatchers, band stages, bank pipelines and sweep, status counters
+   * - ring side (from ``ring_rst_n``)
+     - ring node delay line and the ring half of the handshake
+   * - ``cfg_rst`` (from ``ring_rst_n``)
+     - core half of the handshake, configuration bus, front-end weight registers, decay staging register, the banks' pending decay accesses
+
+A core reset alone therefore clears all events in the engine and the state of
+all keys, and leaves the weights, the decay tables and the ring node as they
+were. Ring accesses that reach the core while it is in reset are answered with
+an error and not performed, and one that was issued before completes. A ring
+reset alone drops the words in the ring node, sets the weights to 1.0 and
+abandons a pending access, while events keep flowing. The port behaviour of
+each case is given in the *Reticulum-OFI engine interface*, section Resets.
+
+The reset is ORed into each clock-gate enable, so that a stalled lane, whose
+stage gates are closed, still sees the reset edge and drops its valid bits.
+The same term keeps the gate enables known at power-up.
+
+Minimum lengths
+---------------
+
+A reset must be held for the synchronizer depth plus the distribution pipeline
+plus two cycles of its clock, so that it reaches all registers and each
+register sees it on at least two edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 14 16
+
+   * - Reset
+     - Synchronizer
+     - Distribution
+     - Own
+     - Minimum
+   * - ``rst_n``
+     - 2
+     - 2
+     - 2
+     - 6 ``clk`` cycles
+   * - ``ring_rst_n``
+     - 2
+     - 2
+     - 2
+     - 6 ``ring_clk`` cycles
+
+The ring side has one distribution register and would need five cycles, so
+the sixth is margin. Six ``ring_clk`` cycles (60 ns) also cover the six
+``clk`` cycles that ``cfg_rst`` needs. The two resets may be asserted in any
+order and may overlap. After a release, ``cfg_rst`` falls within five ``clk``
+cycles (about 4 ns) while the ring side needs at least three ``ring_clk``
+edges, so the core half of the handshake is always out of reset before the
+node accepts its first word.
+
+Clocks
+======
+
+``clk`` enters at the south edge below the middle channel, rises on M7 to the
+centre of the band and is balanced from there to the five partition clock pins
+and to the top's registers. Each bank has its clock pin at the middle of its
+south edge, so the four bank pins are about the same distance (100 um) from the
+band centre, and the front end's pin sits on its east edge beside the band,
+about 160 um away. Each partition places its stage clock gates next to its
+clock entry, so the ungated trunk is short and idle power stays low. The gates
+add insertion delay inside the partitions. The top's tree matches the latency
+that each partition's timing view reports, so that hold across partition edges
+is met at FF.
+
+``ring_clk`` enters at the south edge and has a small tree of its own in the band
+for the ring node (about 650 flops). The clocks cross only in the ring node's
+four-phase handshake, through two-flop synchronizers (``ofi_sync``) for the
+request and acknowledge and held data for the rest. Each crossing path is
+bounded to one ``clk`` period as a data-path delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - Settings
+   * - func
+     - 0.833 ns
+     - 10 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Uncertainty is 25 ps for setup and 8 ps for hold in both modes. Setup and hold
+are met at SS with 5% OCV, and hold also at FF. SLVT cells are at most 25% of
+the cells. The standard-cell power with clocks running and no events is at
+most 15% of the power at full load, measured by the idle and workload runs.
+
+Scan
+====
+
+Scan uses the kit's SDFH flops and the test enable of the clock gates
+(``test_enable`` = ``scan_en``). A chain holds at most 1,500 flops and does not
+mix clocks. Each level stitches its chains, and the top connects them to
+its ports. In test mode the reset synchronizers pass the pin directly, and
+they are the only flops outside the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 20 20 22
+
+   * - Level
+     - Chains
+     - ``scan_in`` bits
+     - Flops (estimate)
+     - Per chain
+   * - top
+     - 8
+     - [7:0]
+     - 6,500 ``clk``, 650 ``ring_clk``
+     - 7 x about 930, 1 x 650
+   * - front end
+     - 12
+     - [19:8]
+     - 13,000
+     - about 1,080
+   * - bank b
+     - 4
+     - [23+4b:20+4b]
+     - 4,400
+     - about 1,100
+   * - total
+     - 36
+     -
+     -
+     -
+
+One of the top's eight chains holds the ``ring_clk`` flops alone.
+
+Floorplan
+=========
+
+Cell area
+---------
+
+The placement site of the kit's 7.5-track library is 0.054 x 0.270 um
+(0.01458 um\ :sup:`2`). We estimate an average cell from the sites of
+representative cells and a share of each class per level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 12
+
+   * - Class
+     - Cells (sites)
+     - Average
+   * - scan flops
+     - SDFHx1 (25)
+     - 25
+   * - adder and XOR cells
+     - FAx1 (14), HAxp5 (9), XOR2xp5 (9), MAJIxp5 (7)
+     - 10
+   * - gates, inverters, buffers
+     - INVx1 (3), NAND2xp5 (4), NOR2xp33 (4), BUFx2 (5), AOI22xp5 (6)
+     - 5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14
+
+   * - Level
+     - Flops
+     - Adders
+     - Gates
+     - Sites
+     - um\ :sup:`2`
+   * - bank
+     - 10%
+     - 30%
+     - 60%
+     - 8.5
+     - 0.124
+   * - front end
+     - 20%
+     - 20%
+     - 60%
+     - 10.0
+     - 0.146
+   * - top
+     - 25%
+     - 5%
+     - 70%
+     - 10.25
+     - 0.149
+
+The bank is mostly multipliers, the front end mostly pipeline registers
+around the divider, and the top mostly queues, skids and wire buffers. Over
+the engine this gives a typical cell of about 0.13 um\ :sup:`2` (9 sites). All
+of these figures are estimates and are replaced by the counts and areas of the
+first synthesis.
+
+Area per level
+--------------
+
+The macro sizes come from the kit's LEF: fakeram_256x128 is 16.72 x 84.0 um
+(1,404.5 um\ :sup:`2`) and fakeram_256x64 is 16.72 x 42.0 um
+(702.2 um\ :sup:`2`). A bank's seven macros take 7,724.6 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 16 14 14 14
+
+   * - Level
+     - Cell area
+     - Utilization
+     - Cells and macros
+     - Region
+     - Region area
+     - Spare
+   * - bank
+     - 6,197
+     - 63%
+     - 9,836 + 7,725 = 17,560
+     - 140 x 131
+     - 18,340
+     - 780 (4.3%)
+   * - front end
+     - 8,748
+     - 68%
+     - 12,865
+     - 44 x 312
+     - 13,728
+     - 863 (6.3%)
+   * - top
+     - 3,886
+     -
+     -
+     - band and channels
+     - 21,488
+     -
+
+Areas are in um\ :sup:`2`. The bank's spare area must hold the macro
+keep-outs and is thin, so a first synthesis count a few percent above the
+estimate grows the bank in height. The front end would sit at 64% in its region with
+our estimate. Its width is set from the first synthesis count to give 68%, and
+at 0.156 um\ :sup:`2` per cell it would be about 44 um. The top's cells fill
+about 18% of its area, and the rest is left for the buffers of the 832-bit
+ingress fan-out and the 1,260-bit return and for routing.
+
+Regions
+-------
+
+The front end takes the west edge at full height. A band 50 um high crosses
+the middle of the die from the front end's channel to the east edge and holds
+the top's logic. The banks sit in two columns, two north of the band in R0 and
+two south of it in MX, so the south edge of each bank faces the band. Plain
+channels of 12 um separate the front end from the west banks and the west
+banks from the east banks. Coordinates are in um from the die's lower left
+corner and snap to the placement grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 40
+
+   * - Region
+     - Lower left to upper right
+     - Orientation
+     - Content
+   * - ``u_frontend``
+     - (0, 0) to (44, 312)
+     - R0
+     - lanes 0 to 3 from north to south
+   * - west channel
+     - (44, 0) to (56, 312)
+     -
+     - front-end outputs beside the band
+   * - ``u_bank2`` (SW)
+     - (56, 0) to (196, 131)
+     - MX
+     -
+   * - ``u_bank3`` (SE)
+     - (208, 0) to (348, 131)
+     - MX
+     -
+   * - band
+     - (56, 131) to (348, 181)
+     -
+     - crossbar, queues, dispatchers, band stages, ring node, counters
+   * - ``u_bank1`` (NW)
+     - (56, 181) to (196, 312)
+     - R0
+     -
+   * - ``u_bank0`` (NE)
+     - (208, 181) to (348, 312)
+     - R0
+     -
+   * - middle channel
+     - (196, 0) to (208, 312), outside the band
+     -
+     - records of banks 1 and 2 to the band
+
+The die is 348 x 312 um (108,576 um\ :sup:`2`), an aspect ratio of 1.12
+against a limit of 1.25. Standard cells take about 34% of the die and macros
+28%.
+
+Inside a bank the SRAMs sit along the north and west edges with their pin
+edges facing the logic, and the logic fills the corner next to the south and
+east pins. The crossbar's ingress skids sit at the west end of the band next
+to the front end's outputs, the band stages at its east end. Banks 0 and 3
+drive the east edge directly. Banks 1 and 2 send their records down the middle
+channel into the band, where their output stage sits, and their pins fill the
+middle of the east edge.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so a top
+signal can cross a partition only from north to south, and all east-to-west
+top signals run in the band or a channel. The south-edge ports reach the band
+on M7 over the south banks.
+
+Pins per edge
+-------------
+
+Pins on the west and east edges use M4 and M6 (pitch 0.048 and 0.064 um), and
+pins on the south edge M5 (0.048 um) in the partitions and M5 or M7 at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 12 50
+
+   * - Level
+     - Edge
+     - Pins
+     - Length (um)
+     - Content
+   * - top
+     - west
+     - 840
+     - 312
+     - four lanes of valid, ready and 208 data bits, lane 0 at the north end
+   * - top
+     - east
+     - 1,264
+     - 312
+     - four lanes of 316, lane 0 on bank 0's edge, lanes 1 and 2 in the band's 50 um, lane 3 on bank 3's edge
+   * - top
+     - south
+     - 208
+     - 348
+     - clocks and resets 4, ring 130, ``scan_en`` and ``test_mode`` 2, scan 72
+   * - front end
+     - west
+     - 840
+     - 312
+     - the top's west ports
+   * - front end
+     - east
+     - 573
+     - 50
+     - events 4 x 126, configuration 40, clock and resets 3, scan and test 26
+   * - bank
+     - south
+     - 277
+     - 140
+     - event 124, clock and resets 3, scan and test 10, ``sweep_done`` 1, decay access 139
+   * - bank
+     - east
+     - 316
+     - 131
+     - record
+
+The densest edge is the east edge of the band, with 632 pins in 50 um. The
+band's height offers 1,041 M4 and 781 M6 tracks, so the pins take about a
+third of them. The front end's 573 east pins take a similar share. Each half of
+the middle channel carries one bank's 316 record wires on about 770 vertical
+tracks (M3, M5, M7), about 41% of them.
+
+Power
+=====
+
+Partition supply pins are M6 straps. The top carries power on M8 and M9 and
+reaches the partitions with M7 straps. The static IR-drop limit of 3% per rail
+is shared out as 2% at the top and 1% inside each partition, because the drops
+of the levels add. At the typical corner's 0.70 V these are 14 mV and 7 mV.
+
+For the drop each fakeram_256x128 counts 6 mW and each fakeram_256x64 4 mW,
+which is 36 mW per bank and 144 mW for the engine. The SRAM Liberty is typical
+only, so the SRAM instances get a 10% timing derate, and all figures that
+rest on the SRAM models are estimates.
+
+Sizing parameter
+================
+
+``HORIZONS`` is a package constant, planned at 4 with a range of 1 to 6. No
+partition has it overridden by a module parameter. Each horizon is worth about
+32,000 cells (8,000 per bank), and at 1 the engine shrinks by about a third.
+The value is set from the first synthesis and placement, to bring the placed
+total nearest 290,000 cells, and the floorplan follows before it is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - HORIZONS
+     - 1 to 4
+     - 5
+     - 6
+   * - state macros (4)
+     - fakeram_256x128
+     - fakeram7_256x256
+     - fakeram7_256x256
+   * - timestamp macros (2)
+     - fakeram_256x64
+     - fakeram_256x64
+     - fakeram_256x64
+   * - decay macro (1)
+     - fakeram_256x64
+     - fakeram_256x128
+     - fakeram_256x128
+   * - state bits used
+     - 32H of 128
+     - 160 of 256
+     - 192 of 256
+   * - decay bits used
+     - 16H of 64
+     - 80 of 128
+     - 96 of 128
+   * - ``DECAY_PARTS``
+     - 1 (H = 1, 2), 2 (H = 3, 4)
+     - 3
+     - 3
+   * - record (``REC_W``)
+     - 59 + 64H (315 at 4)
+     - 379
+     - 443
+   * - macro area per bank (um\ :sup:`2`)
+     - 7,725
+     - 13,981
+     - 13,981
+
+A bank keeps seven SRAMs at each value. At 5 or 6 the macro area per bank
+nearly doubles (fakeram7_256x256 is 33.25 x 84.0 um), a bank needs about
+25,400 or 27,000 um\ :sup:`2`, and the east edge carries 1,520 or 1,776 pins,
+so the floorplan is redone.
+
+Design decisions from model checking
+====================================
+
+The outcomes of the bank pipeline and crossbar models, and the decisions they
+led to, are recorded in this section.
