@@ -1,0 +1,96 @@
+// Pipelined restoring divider for the bid share of top-of-book size.
+// Decode has already settled quotient bit 16 and passes on a remainder below
+// the divisor. Lane stages 2 to 8 find two bits each by comparing four times
+// the remainder with one, two and three divisors at once, and stages 9 and 10
+// find one bit each.
+module ofi_frontend_divider (
+  input  logic [8:0] stage_clk,
+  input  logic [24:0] divisor_in,
+  input  logic [23:0] remainder_in,
+  input  logic quotient_in,
+  output logic [16:0] quotient
+);
+
+  localparam int WIDTH = 25;
+
+  // One quotient bit. The remainder stays below the divisor, so the doubled
+  // value needs one bit more.
+  function automatic logic [WIDTH:0] single_step(input logic [WIDTH-1:0] remainder, input logic [WIDTH-1:0] divisor);
+    logic [WIDTH:0] doubled;
+    logic [WIDTH+1:0] less_one;
+    doubled = {remainder, 1'b0};
+    less_one = {1'b0, doubled} - {2'b00, divisor};
+    if (!less_one[WIDTH+1]) begin
+      return {1'b1, less_one[WIDTH-1:0]};
+    end
+    return {1'b0, doubled[WIDTH-1:0]};
+  endfunction
+
+  // Two quotient bits, from the largest multiple of the divisor that fits.
+  function automatic logic [WIDTH+1:0] double_step(input logic [WIDTH-1:0] remainder, input logic [WIDTH-1:0] divisor);
+    logic [WIDTH+1:0] quadrupled;
+    logic [WIDTH+2:0] less_one;
+    logic [WIDTH+2:0] less_two;
+    logic [WIDTH+2:0] less_three;
+    quadrupled = {remainder, 2'b00};
+    less_one = {1'b0, quadrupled} - {3'b000, divisor};
+    less_two = {1'b0, quadrupled} - {2'b00, divisor, 1'b0};
+    less_three = {1'b0, quadrupled} - {3'b000, divisor} - {2'b00, divisor, 1'b0};
+    if (!less_three[WIDTH+2]) begin
+      return {2'b11, less_three[WIDTH-1:0]};
+    end
+    if (!less_two[WIDTH+2]) begin
+      return {2'b10, less_two[WIDTH-1:0]};
+    end
+    if (!less_one[WIDTH+2]) begin
+      return {2'b01, less_one[WIDTH-1:0]};
+    end
+    return {2'b00, quadrupled[WIDTH-1:0]};
+  endfunction
+
+  // lane stages 2 to 9
+  for (genvar stage = 0; stage < 8; stage++) begin : g_stage
+    localparam int STEPS = (stage < 7) ? 2 : 1;
+    localparam int QUOTIENT_W = 1 + 2 * stage + STEPS;
+
+    logic [WIDTH-1:0] divisor;
+    logic [WIDTH-1:0] remainder;
+    logic [QUOTIENT_W-1:0] partial;
+    logic [WIDTH-1:0] divisor_previous;
+    logic [WIDTH-1:0] remainder_previous;
+    logic [QUOTIENT_W-STEPS-1:0] partial_previous;
+    logic [WIDTH+STEPS-1:0] step;
+
+    if (stage == 0) begin : g_first
+      assign divisor_previous = divisor_in;
+      assign remainder_previous = {1'b0, remainder_in};
+      assign partial_previous = quotient_in;
+    end else begin : g_next
+      assign divisor_previous = g_stage[stage-1].divisor;
+      assign remainder_previous = g_stage[stage-1].remainder;
+      assign partial_previous = g_stage[stage-1].partial;
+    end
+
+    if (STEPS == 2) begin : g_two
+      assign step = double_step(remainder_previous, divisor_previous);
+    end else begin : g_one
+      assign step = single_step(remainder_previous, divisor_previous);
+    end
+
+    always_ff @(posedge stage_clk[stage]) begin
+      divisor <= divisor_previous;
+      remainder <= step[WIDTH-1:0];
+      partial <= {partial_previous, step[WIDTH+STEPS-1:WIDTH]};
+    end
+  end
+
+  // lane stage 10: quotient bit 0
+  logic [WIDTH:0] last;
+
+  assign last = single_step(g_stage[7].remainder, g_stage[7].divisor);
+
+  always_ff @(posedge stage_clk[8]) begin
+    quotient <= {g_stage[7].partial, last[WIDTH]};
+  end
+
+endmodule
