@@ -2,7 +2,7 @@
 package ofi_pkg;
 
   // sizing
-  localparam int HORIZONS = 4;
+  localparam int HORIZONS = 6;
   localparam int LANES = 4;
   localparam int BANKS = 4;
   localparam int KEYS = 512;
