@@ -38,7 +38,7 @@ Murphi models are run by ``make model``.
      - Every lane was stalled when ``rst_n`` fell. The closed stage gates gave the front end no edge during the reset, its valid bits stayed 1, and the old events were released onto the swept state. At power-up the gate enables were unknown.
      - high
      - The reset is ORed into each clock-gate enable, and valid bits, skid pointers and control registers are on the ungated clock.
-     - +test=core_reset (reset in mid-traffic with every lane stalled), the four-state simulation after reset
+     - +test=core_reset (reset in mid-traffic with every lane stalled), the four-state run after reset, +test=idle (no record and no toggling output while every stage gate is closed)
    * - R5
      - Instrument 5 came on lanes 0 and 1 in one cycle with timestamps 1,000 and 990, lane 0 first. The elapsed time of 2^48 - 10 wiped the key and moved its time back. After the sweep a key's first event was aged by its whole timestamp.
      - medium
@@ -57,8 +57,8 @@ Murphi models are run by ``make model``.
    * - R8
      - Each horizon is worth about 32,000 cells, so a first synthesis 4% under the estimate would set ``HORIZONS`` to 5. The state word (160 bits), the decay word (80 bits) and the record (379 bits) then no longer fit the macros or the pins.
      - medium
-     - ``HORIZONS`` is set from the first synthesis and placement before the floorplan is frozen. The specification gives the memories for 5 and 6 (fakeram7_256x256 for state, fakeram_256x128 for decay, seven SRAMs a bank).
-     - the cell count of the first synthesis and placement in the run records
+     - ``HORIZONS`` is set from the first synthesis and placement before the floorplan is frozen. The specification gives the memories for 5 and 6 (fakeram7_256x256 for state, fakeram_256x128 for decay, seven SRAMs a bank). ``HORIZONS`` was set to 6 from the first synthesis.
+     - runs/synth-1.rst (First synthesis of every level), whose section Size and HORIZONS records the decision
    * - S1
      - A key stored at 1,000 received events at 990 and 995 back to back. The forward passed the first event's timestamp, so the second saw an elapsed time of 5, decayed the key and wrote 995 over 1,000.
      - high

@@ -76,7 +76,7 @@ Top-level ports
      - 415 ps, from a register
    * - ``out0_data`` to ``out3_data``
      - out
-     - 315
+     - 443
      - ``clk``
      - east
      - 415 ps, from a register
@@ -137,7 +137,7 @@ On the west edge lane 0 is at the north end, and within a lane the pins run
 ``valid``, ``ready``, then ``data[0]`` to ``data[207]`` going south, which is
 the book builder's order. On the east edge lane 0 is at the north end and lane
 3 at the south end, and within a lane the pins run ``valid``, then ``data[0]``
-to ``data[314]`` going south.
+to ``data[442]`` going south.
 
 ``scan_in`` and ``scan_out`` bits [7:0] are the top's chains, [19:8] the front
 end's and [23+4b:20+4b] bank b's. Each chain is shifted by the clock of its
@@ -189,29 +189,33 @@ Output record
 =============
 
 A record carries the state of its instrument after the update. With H =
-``HORIZONS`` the record is ``REC_W`` = 59 + 64H bits (315 at H = 4). The OFI
+``HORIZONS`` (6) the record is ``REC_W`` = 59 + 64H = 443 bits. The OFI
 accumulator of horizon h is at bits [32(2H-1-h) +: 32] and the EMA of horizon h
-at [32(H-1-h) +: 32].
+at [32(H-1-h) +: 32], so the accumulators come first and horizon 0 leads each
+group.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 40 42
 
-   * - Bits (H = 4)
+   * - Bits (H = 6)
      - Field
      - Notes
-   * - [314:304]
+   * - [442:432]
      - instrument
      -
-   * - [303:256]
+   * - [431:384]
      - timestamp
      - the event's own timestamp
-   * - [255:224], [223:192], [191:160], [159:128]
-     - OFI accumulator, horizons 0, 1, 2, 3
+   * - [383:352], [351:320], [319:288], [287:256], [255:224], [223:192]
+     - OFI accumulator, horizons 0 to 5
      - signed
-   * - [127:96], [95:64], [63:32], [31:0]
-     - microprice EMA, horizons 0, 1, 2, 3
+   * - [191:160], [159:128], [127:96], [95:64], [63:32], [31:0]
+     - microprice EMA, horizons 0 to 5
      - unsigned
+
+At another value of ``HORIZONS`` (1 to 6) the same formulas place the fields,
+and the record of four horizons, for example, is 315 bits.
 
 Ring
 ====
@@ -255,27 +259,33 @@ slots, and outside a ring reset no word is added or dropped.
 
 The engine executes a word whose op is read or write, whose status is 00 and
 whose node is 0x01. All other words pass unchanged. An executed word leaves in
-the same slot with the status filled in. A done read carries the read data in
-[31:0]. A done write, an error and a busy answer keep the data field as it
-came. Op, node, address and the reserved bits are not changed.
+the same slot with the status filled in. Only a read answered done carries new
+data, the read data in [31:0]. A done write, an error and a busy answer keep
+the data field as it came. Op, node, address and the reserved bits are not
+changed.
 
 When the node is idle, an engine word starts an access. The request and its
 held address and data cross to ``clk`` by a four-phase handshake. On the core
 side, in the cycle in which the request is first seen, the access is either
 answered with an error (if the core is in reset) or issued to its target, and
 an issued access is answered done when the target acknowledges. The answer is
-always in place before the word leaves. An engine word that arrives while an
-access is still in its handshake leaves with status 11 (busy) and is not
-performed, and the ring master retries it. The node is idle again no later
-than 16 ``ring_clk`` cycles after it sampled the word of the access (about 11
-in the worst case), so an engine word sampled 16 or more cycles after the
-previous one that started an access is not answered busy.
+always in place before the word leaves. The node is busy from the edge at
+which it accepts an engine word until that word has left the delay line and
+the handshake is complete, so at most one access is in flight at any time. An
+engine word that arrives while the node is busy leaves with status 11 (busy)
+and is not performed, and the ring master retries it. An engine word sampled
+fewer than 8 cycles after the one that started an access is always answered
+busy. The node is idle again no later than 16 ``ring_clk`` cycles after it
+sampled the word of the access (about 11 in the worst case), so an engine
+word sampled 16 or more cycles after it is not answered busy.
 
 Registers
 =========
 
 Addresses are 16-bit word addresses with 32-bit data. Any address that the
-table does not list is answered done, reads 0 and ignores writes.
+table does not list is answered done, reads 0 and ignores writes. This
+includes the weight addresses of levels 10 to 15 (0x000A to 0x000F and 0x001A
+to 0x001F), 0x010D to 0x010F, and part 3 of each decay entry.
 
 .. list-table::
    :header-rows: 1
@@ -325,19 +335,25 @@ table does not list is answered done, reads 0 and ignores writes.
 Weights are Q1.15 (0x8000 = 1.0). A weight read returns zeros in [31:16], and a
 weight write ignores them. The counters are 32 bits wide and wrap. Events are
 counted when the crossbar ingress register captures them, level errors with
-them, and records when the east-edge output register captures them. A write
-to a read-only register is ignored and answered done. ``sweep_done`` of a bank
-is 0 during the core reset and the 256-cycle sweep after it.
+them, and records when the east-edge output register captures them. The
+increment is registered, so a counter shows each event one cycle late. A
+write to a counter or to 0x010C is ignored and answered done. ``sweep_done``
+of a bank is 0 during the core reset and the 256-cycle sweep after it, and
+0x010C shows the bits as the banks drive them.
 
-Part p of a decay word is bits [32p +: 32], and ``DECAY_PARTS`` is 2 at H = 4,
-so part 0 holds c[1] and c[0] and part 1 holds c[3] and c[2], each c[h] in
-bits [16h +: 16] of the word. A write to a part below the last stores the data
-in the staging register, one for the whole engine, and does not touch a bank.
-A write to the last part writes {data, staging register} into the bank's decay
+Part p of a decay word is bits [32p +: 32], and ``DECAY_PARTS`` is 3 at H = 6.
+Part 0 holds c[1] and c[0], part 1 holds c[3] and c[2] and part 2 holds c[5]
+and c[4], each c[h] in bits [16h +: 16] of the word. Bits [127:96] of the
+128-bit word are unused and written as zero. A write to part 0 or 1 stores the
+data in the staging register, one for the whole engine, and does not touch a
+bank. A write to part 2 writes {data, staging register} into the bank's decay
 SRAM as one word. A read returns the addressed part of the word in the SRAM.
 Software therefore writes the parts of one entry in order, lowest first. As an
-example, bank 2 index 35 is loaded by a write of {c[1], c[0]} to 0x188C and
-then a write of {c[3], c[2]} to 0x188D. The decay tables are unknown at
+example, bank 2 index 35 is loaded by a write of {c[1], c[0]} to 0x188C, a
+write of {c[3], c[2]} to 0x188D and then a write of {c[5], c[4]} to 0x188E.
+Staging writes follow the same rule as every other access in a core reset
+(see Ring access across resets), so one that reaches the core in reset is
+answered with an error and stores nothing. The decay tables are unknown at
 power-up and keep their contents through both resets.
 
 Partition ports
@@ -353,10 +369,15 @@ to output or the setup of the register at the pin. Ports that reach a top
 port directly get the top port's budget plus 40 ps for the top's port buffer
 and wire, which is 415 ps for the front end's lane inputs and 455 ps for
 ``inN_ready`` and the bank's record. Scan ports get 4 ns in shift, like the
-top's. ``evN_advance`` is computed from registers of the top only, not from the
-same cycle's ``evN_valid``, because the budgets leave no time for a round trip.
-The crossbar counts a push in any cycle in which the front end's advance
-register is 1, which is the ``evN_advance`` it drove in the cycle before.
+top's. The exception is the lane handshake. ``evN_valid`` is the AND of two
+registers at the front end's east edge, and the crossbar computes
+``evN_advance`` from its skid count, that cycle's ``evN_valid`` and that
+cycle's pop, so the round trip from the front end's registers through the
+crossbar and back to the advance register must fit in one cycle. This is what
+lets a lane run at full rate. The front end's event pins face the band across
+the west channel, and the budgets give the path 150 ps inside the front end on
+each side and 533 ps in the top. ``evN_valid`` and ``evN_advance`` therefore
+each get 683 ps outside the front end.
 
 ofi_frontend
 ------------
@@ -412,7 +433,7 @@ ofi_frontend
      - 1
      - ``clk``
      - east
-     - 500 ps, AND of two registers
+     - 683 ps, AND of two registers
    * - ``evN_data``
      - out
      - 123
@@ -430,7 +451,7 @@ ofi_frontend
      - 1
      - ``clk``
      - east
-     - 500 ps, registered at the pin
+     - 683 ps, registered at the pin
    * - ``cfg_req``, ``cfg_write``
      - in
      - 1
@@ -507,7 +528,7 @@ ofi_bank
      - 500 ps, bank input register
    * - ``out_valid``, ``out_data``
      - out
-     - 1, ``REC_W``
+     - 1, ``REC_W`` (443)
      - ``clk``
      - east
      - 455 ps, record register
@@ -531,7 +552,7 @@ ofi_bank
      - 500 ps, registered at the pin
    * - ``dcy_wdata``
      - in
-     - ``DECAY_W``
+     - ``DECAY_W`` (128)
      - ``clk``
      - south
      - 500 ps, registered at the pin
@@ -543,7 +564,7 @@ ofi_bank
      - 500 ps, from a register
    * - ``dcy_rdata``
      - out
-     - ``DECAY_W``
+     - ``DECAY_W`` (128)
      - ``clk``
      - south
      - 500 ps, from a register
@@ -578,24 +599,37 @@ A front-end lane hands an event over by raising ``evN_valid`` for one cycle,
 with ``evN_data`` and ``evN_level_error`` valid with it. ``evN_valid`` is the
 last stage's valid bit ANDed with the lane's advance register, and the
 crossbar ingress skid captures the event in each cycle in which it is 1. The
-advance register captures ``evN_advance`` at each edge, and the crossbar drives
-``evN_advance`` = 1 only when its skid will hold at most one entry after that
-cycle's push and pop.
+advance register captures ``evN_advance`` at each edge. The crossbar computes
+``evN_advance`` from its skid count, that cycle's ``evN_valid`` and that
+cycle's pop, and drives 1 exactly when the skid will hold at most one entry
+after that cycle's push and pop (and during the core reset). The front end
+clears each lane's advance and ``inN_ready`` registers from its ``rst`` input,
+one cycle ahead of the lane reset, so ``evN_valid`` and ``inN_ready`` are 0 in
+every cycle of the lane reset.
 
 The configuration port of the front end takes a one-cycle ``cfg_req`` with
 ``cfg_write``, ``cfg_addr`` ({ask, level[3:0]}) and ``cfg_wdata`` valid with
 it. It answers with a one-cycle ``cfg_ack``, with ``cfg_rdata`` valid with it,
-at most 4 cycles later. A weight write applies to each event that reaches
-the weighting stage after the write, and an event in that stage in the cycle
-of the write may use either weight.
+exactly 2 cycles after ``cfg_req``. The addresses of levels 10 to 15 hold no
+weight. A write to them is ignored, a read returns 0, and both are
+acknowledged like any other. A weight write changes the weight register at
+the edge that raises ``cfg_ack``. An event captured by the decode stage after
+that edge uses the new weight, and one captured at that edge or earlier the
+old one.
 
 The decay port of a bank takes a one-cycle ``dcy_req`` with ``dcy_write``,
 ``dcy_index`` and ``dcy_wdata`` valid with it. It answers with a one-cycle
-``dcy_ack``, with ``dcy_rdata`` valid with it for a read, at most 6 cycles
-after ``dcy_req``. Both ports see at most one request outstanding, because the
-configuration bus carries one ring access at a time.
+``dcy_ack``, with ``dcy_rdata`` valid with it for a read, 3 cycles after
+``dcy_req``, or 4 when an update's decay lookup takes the cycle in which the
+access would be made. Every update looks up the table, also one whose factor
+is forced. ``dcy_rdata`` is unknown after ``cfg_rst`` until the first read and
+is meaningful only with ``dcy_ack``. Both ports see at most one request
+outstanding, because the configuration bus carries one ring access at a time.
 
-``sweep_done`` is 0 during ``rst`` and the 256-cycle sweep, and 1 after it.
+``sweep_done`` falls when the bank's internal reset takes effect, stays 0
+until the 256-cycle sweep after the release has finished, and then rises.
+While ``rst`` is held the bank writes address 0 of its state and timestamp
+SRAMs in every cycle, and the sweep then writes addresses 0 to 255.
 
 Resets
 ======
@@ -644,10 +678,10 @@ update of each key after the reset starts its state at x and p.
      - During ``rst_n``
      - After ``rst_n`` rises
    * - ``inN_ready``
-     - 0 from ``clk`` edge 3 after the fall
-     - 1 from edge 5 after the rise while the skid has room
+     - 0 from ``clk`` edge 2 after the fall, one edge before the lane registers clear
+     - 1 from edge 4 after the rise while the skid has room, so the first transfer is at edge 5
    * - ``inN_valid``, ``inN_data``
-     - a word transferred up to edge 3 after the fall is lost
+     - a word transferred up to edge 2 after the fall is lost
      - normal, the testbench waits for ``inN_ready``
    * - ``outN_valid``, ``outN_data``
      - records presented after edges 1 and 2 are valid, 0 from edge 3
@@ -741,8 +775,10 @@ Where requests meet
      - one whole word or the other, not a mix. Records that leave before the word enters ``ring_in`` used the old word, records that leave more than 5 ``clk`` cycles after the answer leaves ``ring_out`` the new one, and those between either.
    * - weight write during traffic
      - events transferred on ``inN`` after the answer leaves ``ring_out`` use the new weight, events whose records leave before the word enters ``ring_in`` the old one, others either
-   * - decay access during the sweep or a core reset
+   * - decay access during the sweep
      - performed normally
+   * - decay access that reaches the core during a core reset
+     - status 10 and not performed, unless it was issued before the reset, see Ring access across resets
    * - a second engine word during an access
      - status 11 (busy), not performed
    * - ring answers and passing words

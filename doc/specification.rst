@@ -8,8 +8,8 @@ tick-to-trade ASIC. Four ingress lanes carry one delta per cycle each. A
 front-end partition computes, per lane, a level-weighted OFI contribution and
 the microprice of the top of book. A 4x4 crossbar at the top steers each event
 by the two low bits of its instrument number to one of four bank partitions.
-Each bank keeps decayed state for its 512 instruments at four horizons and
-sends one 315-bit record per update on a separate east-edge lane. The engine
+Each bank keeps decayed state for its 512 instruments at six horizons and
+sends one 443-bit record per update on a separate east-edge lane. The engine
 covers 2,048 instruments.
 
 The kit is ASAP7. The core clock ``clk`` runs at 1.2 GHz (0.833 ns) at SS,
@@ -28,27 +28,32 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells (first synthesis)
      - Content
    * - top
      - ``ofi_engine``
      - 1
-     - 26,000 own
+     - 15,262 own
      - crossbar, queues, dispatchers, band stages, ring node, configuration bus, status counters, reset synchronizers
    * - front end
      - ``ofi_frontend``
      - 1 (``u_frontend``)
-     - 60,000
+     - 47,992
      - four lanes of OFI weighting, divider and microprice
    * - bank
      - ``ofi_bank``
      - 4 (``u_bank0`` to ``u_bank3``)
-     - 50,000 each
+     - 39,837 each
      - state SRAMs, decay table, read-modify-write pipeline
 
-The cell counts are estimates and are replaced by the counts of the first
-synthesis. The total of about 286,000 cells and 28 SRAMs is close to the
-290,000 placed cells that the engine is sized for.
+The counts come from the first synthesis (run ``synth-2`` in the run
+records). The front end and the top were synthesized at four horizons. The
+front end does not depend on the value, and the top's record band stages add
+about 140 cells a horizon. The bank's count is that of the trial synthesis at
+six horizons. The engine then has about 223,000 synthesized cells
+and 28 SRAMs, and the placement trial projects about 264,000 placed cells,
+the nearest of the six sizes to the 290,000 that the engine is sized for (see
+Sizing parameter).
 
 Data flow and latency
 =====================
@@ -62,6 +67,17 @@ register captures the crossbar's ``evN_advance`` in each cycle, and when it
 holds 1 all stages move one place. The data stages are clock-gated by
 ``(advance & stage valid) | rst``, while valid bits, skid pointers and control
 registers stay on the ungated clock.
+
+The lane takes its reset from a register at the partition boundary. The
+advance register and the ``inN_ready`` register are cleared by the partition's
+``rst`` input instead, one cycle ahead of the lane reset, so ``evN_valid`` and
+``inN_ready`` are 0 in every cycle of the lane reset.
+
+The weights of both sides sit in one set of registers that the four lanes
+share, and a lane looks up its event's weight in the decode stage. A weight
+write over the configuration port changes the register at the edge that
+raises ``cfg_ack``. An event captured by the decode stage after that edge uses
+the new weight, and one captured at that edge or earlier the old one.
 
 ``FRONTEND_CYCLES`` is the number of ``clk`` edges from the edge that
 transfers a word on ``inN`` to the edge at which the crossbar ingress register
@@ -77,31 +93,42 @@ design, and the testbench takes it from this table.
    * - T
      - skid buffer (transfer edge)
    * - T+1
-     - decode
-   * - T+2 to T+10
-     - divider, nine stages
+     - decode, weight lookup, divisor and quotient bit 16
+   * - T+2 to T+8
+     - divider, two quotient bits a stage (bits 15 to 2)
+   * - T+9, T+10
+     - divider, one quotient bit a stage (bits 1 and 0)
    * - T+11, T+12
-     - multiply, two stages
+     - multiply, carry-save stage and final add
    * - T+13
-     - final add and lane output register
+     - bid plus the share of the spread, lane output register
    * - T+14
      - crossbar ingress register (``FRONTEND_CYCLES`` = 14)
+
+The OFI contribution takes stages T+2 to T+4 (product in carry-save form,
+final add with rounding, then negation and saturation) and waits in registers
+alongside the divider.
 
 Crossbar, queues and dispatcher
 -------------------------------
 
 Each lane ends in a crossbar ingress register, a two-entry skid that captures
-each event the front end hands over. The crossbar drives ``evN_advance`` = 1
-in a cycle only if the skid will hold at most one entry after that cycle's
+each event the front end hands over. The crossbar computes ``evN_advance``
+from the skid's count, that cycle's ``evN_valid`` and that cycle's pop. It
+drives 1 exactly when the skid will hold at most one entry after that cycle's
 push and pop, so the event handed over in the cycle after a stall still finds
-room. Each bank has a queue of ``QUEUE_DEPTH`` = 8 entries with one write per
-cycle, filled by a round-robin arbiter over the lanes whose skid head targets
-that bank (instrument[1:0]). A lane that is not granted, or whose bank queue is
-full, holds its head. Events of one lane keep their order.
+room, and the lane can hand over an event in every cycle. Each bank has a
+queue of ``QUEUE_DEPTH`` = 8 entries with one write per cycle, filled by a
+round-robin arbiter over the lanes whose skid head targets that bank
+(instrument[1:0]). A lane that is not granted, or whose bank queue is full,
+holds its head. Events of one lane keep their order.
 
 A dispatcher per bank starts at most one update in a cycle, under the start
 rule of the bank (see Bank schedule), and starts nothing until all four banks
-have raised ``sweep_done``. An idle bank starts the head of its queue at once.
+have raised ``sweep_done``. The top registers the AND of the four
+``sweep_done`` bits once before the dispatchers use it. This only delays the
+first start after a sweep and does not change the latency. An idle bank starts
+the head of its queue at once.
 
 Latency
 -------
@@ -110,7 +137,7 @@ Latency is counted from the edge at which the crossbar ingress register
 captures an event to the edge at which the east-edge output register captures
 its record. A one-register band stage balances the four banks. For banks 0 and
 3 it sits before the bank on the 123-bit event, and for banks 1 and 2 after the
-bank on the 315-bit record, where it is the output register. Either way the
+bank on the 443-bit record, where it is the output register. Either way the
 long wire (the event across the band to an east bank, or a west bank's record
 to the east edge) gets a cycle of its own.
 
@@ -172,23 +199,29 @@ SRAMs.
      - Macro
      - Word
    * - ``u_ofi_even``, ``u_ofi_odd``
-     - fakeram_256x128
-     - four 32-bit OFI accumulators
+     - fakeram7_256x256
+     - six 32-bit OFI accumulators, horizon h in bits [32h +: 32]
    * - ``u_ema_even``, ``u_ema_odd``
-     - fakeram_256x128
-     - four 32-bit microprice EMAs
+     - fakeram7_256x256
+     - six 32-bit microprice EMAs, horizon h in bits [32h +: 32]
    * - ``u_ts_even``, ``u_ts_odd``
      - fakeram_256x64
      - [47:0] last timestamp, [48] seen, other bits zero
    * - ``u_decay``
-     - fakeram_256x64
-     - four 16-bit decay complements per elapsed-time index
+     - fakeram_256x128
+     - six 16-bit decay complements per elapsed-time index, c[h] in bits [16h +: 16]
+
+The state SRAMs use 192 of their 256 bits and the decay SRAM 96 of its 128.
+The unused bits are written as zero.
 
 After the core reset each bank writes zero to all addresses of its state and
-timestamp SRAMs in a 256-cycle sweep and then raises ``sweep_done``, which is
-0 during the reset and the sweep. The decay table keeps its contents through
-any reset. Its contents are unknown at power-up until they are loaded over the
-ring.
+timestamp SRAMs in a 256-cycle sweep and then raises ``sweep_done``. While the
+reset is held the bank writes address 0 in every cycle, and after the release
+it writes addresses 0 to 255 in turn. ``sweep_done`` falls with the bank's
+internal reset and rises after the last write of the sweep. Every write
+outside the sweep is an update and stores the seen bit as 1. The decay table
+keeps its contents through any reset. Its contents are unknown at power-up
+until they are loaded over the ring.
 
 Bank schedule
 -------------
@@ -271,14 +304,16 @@ Decay table access
 ------------------
 
 The configuration bus reaches the decay SRAM through a one-cycle request that
-is registered at the bank boundary. The bank performs the access in the first
-cycle in which no update reads the decay SRAM and answers with a one-cycle
-acknowledge, at most 6 cycles after the request. Because updates read the
-decay SRAM at most in alternate cycles, a free cycle always comes within two
-cycles. An update whose decay read comes after the write's cycle uses the new
-word, one before it the old word, and no update sees part of a word. The
-pending access is reset only by the core-clock copy of the ring reset, so an
-issued access completes through a core reset.
+is registered at the bank boundary. The bank performs the access in the next
+cycle, or in the cycle after it when an update's lookup takes the decay SRAM,
+and answers with a one-cycle acknowledge. ``dcy_ack`` therefore follows
+``dcy_req`` by 3 cycles, or by 4 when a lookup was in the way. Every update
+reads the table at s+3, also one whose d is forced to 0 or 1.0, and updates
+start at most in alternate cycles, so two lookups never come in a row. An
+update whose decay read comes after the write's cycle uses the new word, one
+before it the old word, and no update sees part of a word. The pending access
+is reset only by the core-clock copy of the ring reset, so an issued access
+completes through a core reset.
 
 Arithmetic
 ==========
@@ -348,7 +383,9 @@ bits a stage. The product is formed in two stages::
    mp     = bid + floor((spread * q + 2^15) / 2^16)            32-bit unsigned
 
 The microprice always lies between the bid and the ask, and also on a crossed
-book, where the spread is negative.
+book, where the spread is negative. When both sizes are zero the decode stage
+feeds the divider 1 / 2 in their place, which gives q = 32,768 exactly with no
+case of its own behind the divider.
 
 .. list-table::
    :header-rows: 1
@@ -672,9 +709,9 @@ Clocks
 ``clk`` enters at the south edge below the middle channel, rises on M7 to the
 centre of the band and is balanced from there to the five partition clock pins
 and to the top's registers. Each bank has its clock pin at the middle of its
-south edge, so the four bank pins are about the same distance (100 um) from the
+south edge, so the four bank pins are about the same distance (130 um) from the
 band centre, and the front end's pin sits on its east edge beside the band,
-about 160 um away. Each partition places its stage clock gates next to its
+about 210 um away. Each partition places its stage clock gates next to its
 clock entry, so the ungated trunk is short and idle power stays low. The gates
 add insertion delay inside the partitions. The top's tree matches the latency
 that each partition's timing view reports, so that hold across partition edges
@@ -724,30 +761,33 @@ they are the only flops outside the chains.
    * - Level
      - Chains
      - ``scan_in`` bits
-     - Flops (estimate)
+     - Flops (first synthesis)
      - Per chain
    * - top
      - 8
      - [7:0]
-     - 6,500 ``clk``, 650 ``ring_clk``
-     - 7 x about 930, 1 x 650
+     - about 6,650 ``clk``, 650 ``ring_clk``
+     - 7 x about 950, 1 x 650
    * - front end
      - 12
      - [19:8]
-     - 13,000
-     - about 1,080
+     - 12,657
+     - about 1,060
    * - bank b
      - 4
      - [23+4b:20+4b]
-     - 4,400
-     - about 1,100
+     - 4,742
+     - about 1,190
    * - total
      - 36
      -
      -
      -
 
-One of the top's eight chains holds the ``ring_clk`` flops alone.
+One of the top's eight chains holds the ``ring_clk`` flops alone. The top had
+7,045 flops at four horizons, and its record band stages add 256 at six. The
+split between the clocks is still the estimate of about 650 ``ring_clk``
+flops.
 
 Floorplan
 =========
@@ -755,109 +795,90 @@ Floorplan
 Cell area
 ---------
 
-The placement site of the kit's 7.5-track library is 0.054 x 0.270 um
-(0.01458 um\ :sup:`2`). We estimate an average cell from the sites of
-representative cells and a share of each class per level.
+The first synthesis and the placement trial give the cell area of each level.
+The placed counts include the taps. The figures rest on the typical-only SRAM
+models and on a placement without clock tree or repair, so they are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 44 12
-
-   * - Class
-     - Cells (sites)
-     - Average
-   * - scan flops
-     - SDFHx1 (25)
-     - 25
-   * - adder and XOR cells
-     - FAx1 (14), HAxp5 (9), XOR2xp5 (9), MAJIxp5 (7)
-     - 10
-   * - gates, inverters, buffers
-     - INVx1 (3), NAND2xp5 (4), NOR2xp33 (4), BUFx2 (5), AOI22xp5 (6)
-     - 5
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 14 14 14 14
+   :widths: 22 16 16 18 14
 
    * - Level
-     - Flops
-     - Adders
-     - Gates
-     - Sites
-     - um\ :sup:`2`
-   * - bank
-     - 10%
-     - 30%
-     - 60%
-     - 8.5
-     - 0.124
+     - Cells, synthesis
+     - Cells, placed
+     - Placed area (um\ :sup:`2`)
+     - Per cell
+   * - bank (six horizons)
+     - 39,837
+     - 43,005
+     - 5,271
+     - 0.123
    * - front end
-     - 20%
-     - 20%
-     - 60%
-     - 10.0
-     - 0.146
-   * - top
-     - 25%
-     - 5%
-     - 70%
-     - 10.25
-     - 0.149
+     - 47,992
+     - 49,372
+     - 7,797
+     - 0.158
+   * - top (four horizons)
+     - 15,262
+     - 21,701
+     - 3,809
+     - 0.176
 
-The bank is mostly multipliers, the front end mostly pipeline registers
-around the divider, and the top mostly queues, skids and wire buffers. Over
-the engine this gives a typical cell of about 0.13 um\ :sup:`2` (9 sites). All
-of these figures are estimates and are replaced by the counts and areas of the
-first synthesis.
+The bank is mostly multipliers and has the smallest cells. The front end is
+mostly pipeline registers around the divider, and the top mostly queues, skids
+and the buffers that placement adds to its long wires, which is why the top
+grows by 1.41 placed cells for each synthesized one.
 
 Area per level
 --------------
 
-The macro sizes come from the kit's LEF: fakeram_256x128 is 16.72 x 84.0 um
+The macro sizes come from the kit's LEF: fakeram7_256x256 is 33.25 x 84.0 um
+(2,793.0 um\ :sup:`2`), fakeram_256x128 is 16.72 x 84.0 um
 (1,404.5 um\ :sup:`2`) and fakeram_256x64 is 16.72 x 42.0 um
-(702.2 um\ :sup:`2`). A bank's seven macros take 7,724.6 um\ :sup:`2`.
+(702.2 um\ :sup:`2`). A bank's seven macros take 13,981 um\ :sup:`2`.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 16 14 14 14
+   :widths: 14 14 14 20 16 14
 
    * - Level
      - Cell area
-     - Utilization
-     - Cells and macros
+     - Macros
      - Region
      - Region area
-     - Spare
+     - Utilization
    * - bank
-     - 6,197
-     - 63%
-     - 9,836 + 7,725 = 17,560
-     - 140 x 131
-     - 18,340
-     - 780 (4.3%)
+     - 5,244
+     - 13,981
+     - 192 x 172
+     - 33,024
+     - 58%
    * - front end
-     - 8,748
-     - 68%
-     - 12,865
-     - 44 x 312
-     - 13,728
-     - 863 (6.3%)
-   * - top
-     - 3,886
+     - 7,700
      -
+     - 36 x 312 (trial)
+     - 11,232
+     - 68%
+   * - top
+     - about 3,900
      -
      - band and channels
-     - 21,488
-     -
+     - 28,656
+     - 14%
 
-Areas are in um\ :sup:`2`. The bank's spare area must hold the macro
-keep-outs and is thin, so a first synthesis count a few percent above the
-estimate grows the bank in height. The front end would sit at 64% in its region with
-our estimate. Its width is set from the first synthesis count to give 68%, and
-at 0.156 um\ :sup:`2` per cell it would be about 44 um. The top's cells fill
-about 18% of its area, and the rest is left for the buffers of the 832-bit
-ingress fan-out and the 1,260-bit return and for routing.
+Areas are in um\ :sup:`2` and are estimates from the first synthesis and the
+placement trial. The bank's outline is set by its macros rather than by its
+cells. Its width is that of the north row: the column of table SRAMs, the four
+state SRAMs of 33.25 um, two routing channels and a logic column. Its height
+is that of the west column, the 84 um decay SRAM and two 42 um timestamp
+SRAMs. The bank therefore sits at 58%, where the starting
+utilization of 63% would need only about 30,500 um\ :sup:`2`, and the spare
+area holds the macro keep-outs. The front end was placed at the
+four-horizon height of 312 um. It spans the die's height, and at 394 um the
+same cells need about 29 um at 68%. The die below keeps the trial's 36 um, so
+its width has a few um in hand. The top's cells fill about 14% of its area,
+and the rest is left for the buffers of the 832-bit ingress fan-out and the
+1,772-bit return and for routing.
 
 Regions
 -------
@@ -879,41 +900,43 @@ corner and snap to the placement grid.
      - Orientation
      - Content
    * - ``u_frontend``
-     - (0, 0) to (44, 312)
+     - (0, 0) to (36, 394)
      - R0
      - lanes 0 to 3 from north to south
    * - west channel
-     - (44, 0) to (56, 312)
+     - (36, 0) to (48, 394)
      -
      - front-end outputs beside the band
    * - ``u_bank2`` (SW)
-     - (56, 0) to (196, 131)
+     - (48, 0) to (240, 172)
      - MX
      -
    * - ``u_bank3`` (SE)
-     - (208, 0) to (348, 131)
+     - (252, 0) to (444, 172)
      - MX
      -
    * - band
-     - (56, 131) to (348, 181)
+     - (48, 172) to (444, 222)
      -
      - crossbar, queues, dispatchers, band stages, ring node, counters
    * - ``u_bank1`` (NW)
-     - (56, 181) to (196, 312)
+     - (48, 222) to (240, 394)
      - R0
      -
    * - ``u_bank0`` (NE)
-     - (208, 181) to (348, 312)
+     - (252, 222) to (444, 394)
      - R0
      -
    * - middle channel
-     - (196, 0) to (208, 312), outside the band
+     - (240, 0) to (252, 394), outside the band
      -
      - records of banks 1 and 2 to the band
 
-The die is 348 x 312 um (108,576 um\ :sup:`2`), an aspect ratio of 1.12
-against a limit of 1.25. Standard cells take about 34% of the die and macros
-28%.
+The die is about 444 x 394 um (174,936 um\ :sup:`2`). The width is the front
+end's 36 um, two channels of 12 um and two bank columns of 192 um, and the
+height is two banks of 172 um and the band of 50 um. The aspect ratio is about
+1.13 against a limit of 1.25. Standard cells take about 19% of the die and
+macros 32%.
 
 Inside a bank the SRAMs sit along the north and west edges with their pin
 edges facing the logic, and the logic fills the corner next to the south and
@@ -946,22 +969,22 @@ pins on the south edge M5 (0.048 um) in the partitions and M5 or M7 at the top.
    * - top
      - west
      - 840
-     - 312
+     - 394
      - four lanes of valid, ready and 208 data bits, lane 0 at the north end
    * - top
      - east
-     - 1,264
-     - 312
-     - four lanes of 316, lane 0 on bank 0's edge, lanes 1 and 2 in the band's 50 um, lane 3 on bank 3's edge
+     - 1,776
+     - 394
+     - four lanes of 444, lane 0 on bank 0's edge, lanes 1 and 2 in the band's 50 um, lane 3 on bank 3's edge
    * - top
      - south
      - 208
-     - 348
+     - 444
      - clocks and resets 4, ring 130, ``scan_en`` and ``test_mode`` 2, scan 72
    * - front end
      - west
      - 840
-     - 312
+     - 394
      - the top's west ports
    * - front end
      - east
@@ -970,20 +993,20 @@ pins on the south edge M5 (0.048 um) in the partitions and M5 or M7 at the top.
      - events 4 x 126, configuration 40, clock and resets 3, scan and test 26
    * - bank
      - south
-     - 277
-     - 140
-     - event 124, clock and resets 3, scan and test 10, ``sweep_done`` 1, decay access 139
+     - 405
+     - 192
+     - event 124, clock and resets 3, scan and test 10, ``sweep_done`` 1, decay access 267
    * - bank
      - east
-     - 316
-     - 131
+     - 444
+     - 172
      - record
 
-The densest edge is the east edge of the band, with 632 pins in 50 um. The
-band's height offers 1,041 M4 and 781 M6 tracks, so the pins take about a
-third of them. The front end's 573 east pins take a similar share. Each half of
-the middle channel carries one bank's 316 record wires on about 770 vertical
-tracks (M3, M5, M7), about 41% of them.
+The densest edge is the east edge of the band, with 888 pins in 50 um. The
+band's height offers 1,041 M4 and 781 M6 tracks, so the pins take about half
+of them. The front end's 573 east pins take about a third of the same tracks.
+Each half of the middle channel carries one bank's 444 record wires on about
+770 vertical tracks (M3, M5, M7), about 58% of them.
 
 Power
 =====
@@ -993,19 +1016,64 @@ reaches the partitions with M7 straps. The static IR-drop limit of 3% per rail
 is shared out as 2% at the top and 1% inside each partition, because the drops
 of the levels add. At the typical corner's 0.70 V these are 14 mV and 7 mV.
 
-For the drop each fakeram_256x128 counts 6 mW and each fakeram_256x64 4 mW,
-which is 36 mW per bank and 144 mW for the engine. The SRAM Liberty is typical
-only, so the SRAM instances get a 10% timing derate, and all figures that
-rest on the SRAM models are estimates.
+For the drop each fakeram_256x128 counts 6 mW and each fakeram_256x64 4 mW, as
+the requirements give. They give no figure for fakeram7_256x256, so we count it
+at 12 mW, twice the fakeram_256x128 for twice the bits, until one is fixed. A
+bank's SRAMs then draw 62 mW and the engine's 248 mW. The SRAM Liberty is
+typical only, so the SRAM instances get a 10% timing derate, and all figures
+that rest on the SRAM models are estimates.
 
 Sizing parameter
 ================
 
-``HORIZONS`` is a package constant, planned at 4 with a range of 1 to 6. No
-partition has it overridden by a module parameter. Each horizon is worth about
-32,000 cells (8,000 per bank), and at 1 the engine shrinks by about a third.
-The value is set from the first synthesis and placement, to bring the placed
-total nearest 290,000 cells, and the floorplan follows before it is frozen.
+``HORIZONS`` is a package constant with a range of 1 to 6, and it is set to 6.
+No partition has it overridden by a module parameter. It was planned at 4 and
+set from the first synthesis, to bring the placed total nearest 290,000 cells.
+The bank was synthesized at every value, and the front end does not depend on
+it. The placed totals below apply the growth from synthesis to placement that
+the trial measured (1.069 in the bank, 1.029 in the front end and 1.41 at the
+top) and add the taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 28 28
+
+   * - HORIZONS
+     - Bank cells, synthesis
+     - Engine cells, synthesis
+     - Engine cells, placed with taps
+   * - 1
+     - 8,879
+     - 98,350
+     - 121,000
+   * - 2
+     - 14,704
+     - 121,790
+     - 146,700
+   * - 3
+     - 20,985
+     - 147,050
+     - 174,500
+   * - 4
+     - 26,535
+     - 169,390
+     - 199,100
+   * - 5
+     - 32,865
+     - 194,850
+     - 233,000
+   * - 6
+     - 39,837
+     - 222,880
+     - 263,700
+
+A horizon is worth about 6,200 synthesized cells a bank and about 26,700
+placed cells across the engine. At 6 the engine comes to about 264,000 placed
+cells, or about 277,000 after the clock tree and hold repair, while at 4 it
+would stay about 30% under 290,000. These are estimates, and the placed counts
+of later runs replace them.
+
+The memories and widths change with the value as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1048,10 +1116,12 @@ total nearest 290,000 cells, and the floorplan follows before it is frozen.
      - 13,981
      - 13,981
 
-A bank keeps seven SRAMs at each value. At 5 or 6 the macro area per bank
-nearly doubles (fakeram7_256x256 is 33.25 x 84.0 um), a bank needs about
-25,400 or 27,000 um\ :sup:`2`, and the east edge carries 1,520 or 1,776 pins,
-so the floorplan is redone.
+A bank keeps seven SRAMs at each value. Going from 4 to 6 nearly doubles the
+macro area of a bank, widens the record from 315 to 443 bits and the east edge
+from 1,264 to 1,776 pins, and splits the decay word into three ring parts
+instead of two. At 1 to 4 the bank of the first placement (142 x 131 um) and a
+die of about 346 x 312 um apply, so a change across 4 and 5 needs a new
+floorplan.
 
 Design decisions from model checking
 ====================================
