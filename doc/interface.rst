@@ -252,9 +252,10 @@ Ring word
 Ring node
 ---------
 
-A word sampled on ``ring_in`` at ``ring_clk`` edge R is presented on
-``ring_out`` from edge R + ``RING_DELAY`` (8), with ``ring_out_valid`` equal to
-the ``ring_in_valid`` that came with it. Words keep their order and their
+A word sampled on ``ring_in`` at ``ring_clk`` edge R is driven on
+``ring_out`` from edge R + 7, so that the next node samples it at edge
+R + ``RING_DELAY`` (8), with ``ring_out_valid`` equal to the
+``ring_in_valid`` that came with it. Words keep their order and their
 slots, and outside a ring reset no word is added or dropped.
 
 The engine executes a word whose op is read or write, whose status is 00 and

@@ -392,9 +392,9 @@ module ofi_bank
   end
 
   // start rule and memory port checks
-  start_spacing : assert property (@(posedge clk) disable iff (rst || core_rst) !(valid[0] && (valid[1] || valid[3] || valid[5] || valid[7])));
-  start_after_sweep : assert property (@(posedge clk) disable iff (rst || core_rst) !(valid[0] && sweeping));
-  even_port : assert property (@(posedge clk) disable iff (rst || core_rst) !(read_even && write_even));
-  odd_port : assert property (@(posedge clk) disable iff (rst || core_rst) !(read_odd && write_odd));
+  start_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0 || core_rst !== 1'b0) !(valid[0] && (valid[1] || valid[3] || valid[5] || valid[7])));
+  start_after_sweep : assert property (@(posedge clk) disable iff (rst !== 1'b0 || core_rst !== 1'b0) !(valid[0] && sweeping));
+  even_port : assert property (@(posedge clk) disable iff (rst !== 1'b0 || core_rst !== 1'b0) !(read_even && write_even));
+  odd_port : assert property (@(posedge clk) disable iff (rst !== 1'b0 || core_rst !== 1'b0) !(read_odd && write_odd));
 
 endmodule
