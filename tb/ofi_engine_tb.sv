@@ -843,6 +843,11 @@ module ofi_engine_tb;
     return d;
   endfunction
 
+  // Assertion control is not allowed inside a class in every simulator
+  function automatic void assertions_on();
+    $asserton;
+  endfunction
+
   // ------------------------------------------------------------------
 
   // Test sequences live in a class, so that the simulator keeps each task as one routine
@@ -1140,7 +1145,7 @@ module ofi_engine_tb;
       #(RING_PERIOD * (RING_RESET_CYCLES + 2));
       // The design's assertions watch from here on. Before both resets have
       // reached every register, a random start state can break any of them.
-      $asserton;
+      assertions_on();
       rst_n = 1'b1;
       core_low_to[0] = $realtime;
       core_rise_cycle = cycle;
