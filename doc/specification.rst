@@ -1126,5 +1126,37 @@ floorplan.
 Design decisions from model checking
 ====================================
 
-The outcomes of the bank pipeline and crossbar models, and the decisions they
-led to, are recorded in this section.
+Two Murphi models (``make model``) check the bank's read-modify-write
+pipeline at two keys and the crossbar at two lanes, two banks and two
+instruments of one bank. Neither found a fault in the design as specified.
+Mutated copies of each show that they would: a start rule that bars only
+t-1 and t-7 (finding R1), a pipeline without the s-4 and s-6 merges
+(finding R2) and a timestamp forward that carries the event's own
+timestamp instead of the written one all give a record that differs from
+the reference, an advance rule that ignores the cycle's own push overflows
+the ingress skid, and a fixed arbiter priority breaks fairness. The
+Protocol models document in model/ gives their sizes, run times and what
+they leave out.
+
+The models settled these points, which the RTL follows:
+
+* Every valid update reads the decay SRAM, whatever its elapsed time, so the
+  read enable stays off the elapsed-time path. An update sees the decay word
+  present at its own lookup edge, and a ring access never shares that edge.
+* A ring access to the decay table takes the first edge without a lookup.
+  Under the start rule that is at most one edge late, so ``dcy_ack`` comes
+  within 4 cycles of ``dcy_req``.
+* Among in-flight updates of one key the latest merge wins (s-2 over s-4
+  over s-6), because a newer update already holds the older ones. Only
+  updates started at s-2 to s-6 can forward a timestamp; older ones have
+  written.
+* The crossbar's ``evN_advance`` counts the same cycle's push and pop, the
+  queue takes a write only below its depth before that cycle's dispatch, and
+  the round-robin pointer moves to the lane after the granted one.
+* Order is checked per lane and instrument only. With lane 1 sending X to a
+  busy bank 1 and then Y to an idle bank 0, Y leaves first (finding R7).
+
+Each counterexample is a bench case: the same key three cycles after an
+event (held to four by the dispatcher), the same key at start distances 4
+and 6 (``+test=same_key``), and a reordered event of one key between two
+events at one timestamp (``+test=same_key``).
