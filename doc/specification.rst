@@ -1158,5 +1158,6 @@ The models settled these points, which the RTL follows:
 
 Each counterexample is a bench case: the same key three cycles after an
 event (held to four by the dispatcher), the same key at start distances 4
-and 6 (``+test=same_key``), and a reordered event of one key between two
-events at one timestamp (``+test=same_key``).
+and 6 (``+test=same_key``), and two reordered events of one key back to
+back after a newer one (``+test=same_key``: stored time 200, then 100 and
+150, where the second must see 200 forwarded and keep it).
