@@ -1,0 +1,199 @@
+# Reticulum-OFI engine: simulation, synthesis, layout, checks and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+comma := ,
+space := $(eval) $(eval)
+LEVELS := ofi_bank ofi_frontend ofi_engine
+PARTITIONS := ofi_frontend ofi_bank
+
+include tools/tools.mk
+
+# Layout targets and the names of their results come from the layout flow.
+FLOW_MK := $(wildcard flow/flow.mk)
+ifneq ($(FLOW_MK),)
+include $(FLOW_MK)
+endif
+
+# lists from a design's JSON, by key path: $(call design_list,LEVEL,bench files)
+design_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(*value)' designs/$(1).json $(2))
+
+# Each stamp holds the SHA-256 sums of a stage's inputs and the versions it
+# depends on. It is rewritten only when that content changes, so a stage is
+# redone when its inputs change, not when their dates do.
+# $(call stamp,FILES,VERSIONS)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all tools sim model synth place early check eqcheck ci signoff clean FORCE
+all: synth
+
+# simulation
+
+SIM_DIR := $(BUILD)/sim
+SIM_FILES = $(call design_list,ofi_engine,files) $(wildcard tb/models/*.sv) $(call design_list,ofi_engine,bench files)
+SIM_PERIOD := $(shell python3 -c 'import json; print(json.load(open("designs/ofi_engine.json"))["clocks"][0]["period_ns"])')
+
+# Every run of the bench in the simulator; a run passes on exit 0 with BENCH PASS as its last line.
+sim:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_FILES) > $(SIM_DIR)/files.f
+	@python3 -c 'import json; print(*json.load(open("designs/ofi_engine.json"))["bench"]["plusargs"], sep="\n")' > $(SIM_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while IFS= read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(SIM_DIR)/$$name.log; \
+	  if $(call sim,ofi_engine_tb,$(SIM_DIR)/files.f,$$args +period_ns=$(SIM_PERIOD),$$log) \
+	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass $$name"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$name (see $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	echo "sim: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# protocol models
+model:
+	$(MAKE) -C model
+
+# synthesis
+
+BLACKBOXES_ofi_engine := $(PARTITIONS)
+# The top takes a partition's slow view only when the layout flow wrote it
+# from the partition's present netlist, as its views/netlist.sha256 records.
+# Otherwise the partition stays a black box.
+BLOCK_LIBS_ofi_engine = $(shell for level in $(PARTITIONS); do \
+                          views=$(BUILD)/$$level/views; \
+                          [ -f $$views/netlist.sha256 ] && [ -f $(BUILD)/$$level/synth.v ] && \
+                          [ "$$(cut -d' ' -f1 $$views/netlist.sha256)" = "$$(sha256sum < $(BUILD)/$$level/synth.v | cut -d' ' -f1)" ] && \
+                          echo $$views/$${level}_SS.lib; done)
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+
+# The top reads the partitions' views, so their netlists come first.
+$(BUILD)/stamps/synth-ofi_engine.sum: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/synth.v)
+
+$(BUILD)/stamps/synth-%.sum: FORCE
+	$(call stamp,$(call design_list,$*,files) constraints/$*.sdc designs/$*.json $(SYNTH_SCRIPT) tools/tools.mk $(BLOCK_LIBS_$*),$(SYNTH_VERSION))
+
+$(BUILD)/%/synth.v: $(BUILD)/stamps/synth-%.sum
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call design_list,$*,files) > $(@D)/files.f
+	BLOCK_LIBS="$(BLOCK_LIBS_$*)" $(call synth,$*,$(@D),constraints/$*.sdc,$(@D)/files.f,$(BLACKBOXES_$*))
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/results.txt | sed 's/^/$*: /'
+
+# Trial of the bank at another HORIZONS, from a copy of the package under build/.
+trial-horizons-%:
+	@mkdir -p $(BUILD)/trial/horizons-$*
+	sed 's/localparam int HORIZONS = [0-9]*;/localparam int HORIZONS = $*;/' rtl/ofi_pkg.sv > $(BUILD)/trial/horizons-$*/ofi_pkg.sv
+	@printf '%s\n' $(BUILD)/trial/horizons-$*/ofi_pkg.sv $(filter-out rtl/ofi_pkg.sv,$(call design_list,ofi_bank,files)) > $(BUILD)/trial/horizons-$*/files.f
+	$(call synth,ofi_bank,$(BUILD)/trial/horizons-$*,constraints/ofi_bank.sdc,$(BUILD)/trial/horizons-$*/files.f,)
+	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/trial/horizons-$*/results.txt | sed 's/^/HORIZONS=$*: /'
+
+# layout
+
+# The layout flow names its targets and its last database for each level.
+place: synth
+ifeq ($(FLOW_MK),)
+	@echo "place: flow/flow.mk is missing, so no level can be placed" >&2; exit 1
+else
+	$(MAKE) $(PLACE_TARGETS)
+endif
+
+# The early check runs on the placed DEF where the flow made one, else on the netlist.
+early_input = $(firstword $(wildcard $(PLACED_DEF_$(1))) $(BUILD)/$(1)/synth.v)
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+early-%: $(BUILD)/%/synth.v
+	signoff run signoff/$*.toml --early $(call early_input,$*) --out $(BUILD)/signoff/$*-early
+
+# Checks of the sources at every level, mutants included now that the bench passes.
+CHECK_GROUPS ?= lock,design,bench,mutants
+
+check: $(foreach level,$(LEVELS),check-$(level))
+
+check-%:
+	signoff run signoff/$*.toml --only $(CHECK_GROUPS) -j 4 --out $(BUILD)/signoff/$*-check
+
+# equivalence of the last netlist of each level with the RTL
+
+EQUIV_CLOCKS_ofi_engine := 'clk', 'ring_clk'
+EQUIV_EXTRA_ofi_engine := control_rule: off
+last_netlist = $(or $(wildcard $(LAST_NETLIST_$(1))),$(BUILD)/$(1)/synth.v)
+
+eqcheck: $(foreach level,$(LEVELS),eqcheck-$(level))
+
+eqcheck-%: $(BUILD)/%/equiv/pass
+	@true
+
+$(BUILD)/stamps/equiv-%.sum: $(BUILD)/%/synth.v FORCE
+	$(call stamp,$(call last_netlist,$*) $(call design_list,$*,files) $(EQUIV_INPUTS) tools/tools.mk,$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+# The checker refuses paths through the build link, so it runs in the real folder.
+$(BUILD)/%/equiv/pass: $(BUILD)/stamps/equiv-%.sum
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call equiv_ref,$*,$(@D)/in,$(BUILD)/$*/files.f,$(BLACKBOXES_$*),scan_out)
+	$(call equiv_netlist,scan_out,$(call last_netlist,$*),$(@D)/in/net.v)
+	cp -r $(BUILD)/$*/stages $(@D)/in/stages
+	sed -e "s/@TOP@/$*/" -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))|" \
+	    -e "s/@CLOCKS@/$(or $(EQUIV_CLOCKS_$*),'clk')/" $(EQUIV_TEMPLATE) > $(@D)/job.yaml
+	@[ -z "$(EQUIV_EXTRA_$*)" ] || echo '$(EQUIV_EXTRA_$*)' >> $(@D)/job.yaml
+	$(call equiv,$$(realpath $(@D)))
+	@tail -n 1 $(@D)/$(EQUIV_LOG)
+	@touch $@
+
+# continuous integration
+
+# Every command that the steps below call must be installed.
+tools:
+	@for command in $(TOOL_COMMANDS) signoff openroad verilator yosys python3 sha256sum; do \
+	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
+	done
+	@[ -d "$(FLOW_HOME)/platforms/asap7" ] || { echo "missing: the ASAP7 platform under FLOW_HOME"; exit 1; }
+
+# Each step is one check. A failed step whose key (ci.STEP) stands in
+# signoff/pending is counted as open; any other failure fails the run.
+CI_STEPS = tools $(foreach level,$(LEVELS),check-$(level)) synth place $(foreach level,$(LEVELS),early-$(level)) \
+           $(foreach level,$(LEVELS),eqcheck-$(level)) $(FLOW_CI_STEPS)
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; open=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    echo "pass  $$step ($$((SECONDS - start)) s)"; passed=$$((passed + 1)); \
+	  elif grep -q "^ci\.$$step[[:space:]]" signoff/pending 2>/dev/null; then \
+	    echo "open  $$step, listed in signoff/pending ($$((SECONDS - start)) s)"; open=$$((open + 1)); \
+	  else \
+	    echo "FAIL  $$step ($$((SECONDS - start)) s), from $(BUILD)/ci/$$step.log:"; \
+	    tail -n 25 $(BUILD)/ci/$$step.log | sed 's/^/      /'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed, $$open skipped" > $(BUILD)/ci/summary.txt; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Full rebuild of every level from the sources, then sign-off, one level at a time.
+signoff:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/stamps
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) eqcheck
+	status=0; for level in $(PARTITIONS) ofi_engine; do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; exit $$status
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/stamps $(BUILD)/sim $(BUILD)/trial $(BUILD)/signoff
+
+.SECONDARY:
+
+FORCE:

@@ -1,0 +1,25 @@
+run,date,level,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+synth-1,2026-12-25,ofi_bank,synthesis,22566,7,-,-,-,-,10492.0
+synth-1,2026-12-25,ofi_frontend,synthesis,46697,3,-,-,-,-,6441.3
+synth-1,2026-12-25,ofi_engine,synthesis,14178,1,-,-,-,-,2501.7
+synth-2,2026-12-25,ofi_bank,synthesis,26535,1,-,-,-,-,10896.2
+synth-2,2026-12-25,ofi_frontend,synthesis,47992,5,-,-,-,-,6763.9
+synth-2,2026-12-25,ofi_engine,synthesis,15262,2,-,-,-,-,2703.7
+trial-h1,2026-12-25,ofi_bank,synthesis,8879,0,-,-,-,-,8722.4
+trial-h2,2026-12-25,ofi_bank,synthesis,14704,1,-,-,-,-,9441.4
+trial-h3,2026-12-25,ofi_bank,synthesis,20985,3,-,-,-,-,10184.0
+trial-h5,2026-12-25,ofi_bank,synthesis,32865,2,-,-,-,-,17879.2
+trial-h6,2026-12-25,ofi_bank,synthesis,39837,8,-,-,-,-,18657.6
+place-1,2026-12-25,ofi_bank,placement,28343,14.9,0.0,-7.8,4,-,11289.3
+place-1,2026-12-25,ofi_frontend,placement,49433,-25.3,-157.3,-7.6,2,-,7802.1
+place-1,2026-12-25,ofi_engine,placement,21568,-203.2,-538.4,-6.1,134,-,3791.0
+place-2,2026-12-25,ofi_bank,placement,28334,6.6,0.0,-8.2,1,-,11296.2
+place-2,2026-12-25,ofi_frontend,placement,49372,-22.8,-259.0,-7.5,1,-,7797.3
+place-2,2026-12-25,ofi_engine,placement,21701,0.4,0.0,-6.1,4,-,3809.2
+trial-h6-place,2026-12-25,ofi_bank,placement,43005,-17.2,-42.4,-11.5,75,-,19251.6
+synth-3,2026-12-25,ofi_bank,synthesis,37590,3,-,-,-,-,18417.7
+synth-3,2026-12-25,ofi_frontend,synthesis,48755,-10,-,-,-,-,6793.8
+synth-3,2026-12-25,ofi_engine,synthesis,16766,5,-,-,-,-,2881.1
+place-3,2026-12-25,ofi_bank,placement,40262,-58.2,-324.2,-6.7,49,-,18993.3
+place-3,2026-12-25,ofi_frontend,placement,50201,-73.8,-794.0,-7.6,1,-,7855.6
+place-3,2026-12-25,ofi_engine,placement,27027,-30.0,-119.3,-6.1,915,-,4388.6

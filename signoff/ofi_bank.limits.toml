@@ -1,0 +1,28 @@
+# Bank partition (ofi_bank): the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 6.0
+macro_mw.fakeram_256x64 = 4.0

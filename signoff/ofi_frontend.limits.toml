@@ -1,0 +1,24 @@
+# Front-end partition (ofi_frontend): the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 120000
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
