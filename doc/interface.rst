@@ -375,10 +375,12 @@ registers at the front end's east edge, and the crossbar computes
 ``evN_advance`` from its skid count, that cycle's ``evN_valid`` and that
 cycle's pop, so the round trip from the front end's registers through the
 crossbar and back to the advance register must fit in one cycle. This is what
-lets a lane run at full rate. The front end's event pins face the band across
-the west channel, and the budgets give the path 150 ps inside the front end on
-each side and 533 ps in the top. ``evN_valid`` and ``evN_advance`` therefore
-each get 683 ps outside the front end.
+lets a lane run at full rate. The crossbar's part of that path starts from
+its own registers (the arbiter and the pop), and ``evN_valid`` only enters
+the last gates of the skid count. ``evN_valid`` therefore gets 500 ps outside
+the front end, like a registered port, and ``evN_advance`` arrives 683 ps into
+the cycle, which leaves 150 ps for the pin buffer and the setup of the
+advance register.
 
 ofi_frontend
 ------------
@@ -434,7 +436,7 @@ ofi_frontend
      - 1
      - ``clk``
      - east
-     - 683 ps, AND of two registers
+     - 500 ps, AND of two registers
    * - ``evN_data``
      - out
      - 123
