@@ -21,5 +21,5 @@ synth-3,2026-12-25,ofi_bank,synthesis,37590,3,-,-,-,-,18417.7
 synth-3,2026-12-25,ofi_frontend,synthesis,48755,-10,-,-,-,-,6793.8
 synth-3,2026-12-25,ofi_engine,synthesis,16766,5,-,-,-,-,2881.1
 place-3,2026-12-25,ofi_bank,placement,40262,-58.2,-324.2,-6.7,49,-,18993.3
-place-3,2026-12-25,ofi_frontend,placement,50201,-73.8,-794.0,-7.6,1,-,7855.6
-place-3,2026-12-25,ofi_engine,placement,27027,-30.0,-119.3,-6.1,915,-,4388.6
+place-3,2026-12-25,ofi_frontend,placement,50193,-95.4,-2778.2,-7.1,2,-,7854.7
+place-3,2026-12-25,ofi_engine,placement,26851,-57.0,-432.3,-6.1,779,-,4389.4

@@ -1,0 +1,37 @@
+# Bank power grid: M1/M2 rails, M5 straps over cells and SRAMs, M6 straps as the supply pins
+
+set stage_db $::env(BUILD_DIR)/1_floorplan.odb
+source $::env(FLOW_DIR)/ofi_bank/setup.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cells
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The SRAMs' supply pins are M4 bars across the macro; the core's M5 straps pass over them.
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isBlock]} {
+    lappend srams [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $srams] \
+  -halo {2 2 2 2}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/2_pdn.odb
+write_def $build_dir/2_pdn.def

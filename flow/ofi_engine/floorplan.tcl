@@ -1,0 +1,102 @@
+# Engine floorplan: front end on the west, banks in two columns around the band, edge pins
+
+source $::env(FLOW_DIR)/ofi_engine/setup.tcl
+source $::env(FLOW_DIR)/common/macros.tcl
+source $::env(FLOW_DIR)/common/pins.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+
+# partitions
+set frontend [find_macro u_frontend]
+foreach bank {0 1 2 3} {
+  set banks($bank) [find_macro u_bank$bank]
+}
+lassign [lef_size $bank_lef ofi_bank] bank_width bank_height
+lassign [lef_size $frontend_lef ofi_frontend] frontend_width height
+set band_height [band_height $::env(FLOW_DIR)/ofi_engine/pins_east.txt]
+if {abs($height - (2 * $bank_height + $band_height)) > 0.001} {
+  error "front end height $height is not two banks and the band"
+}
+
+# Outline. A strip of 0.864 um on the west and east edges leaves the top room to join its
+# pins to the partitions'. Channels are 11.664 um, the largest multiple of 0.432 um (sites
+# and M5 tracks) within the specification's 12 um.
+set edge_strip 0.864
+set channel 11.664
+set west_column [expr {$edge_strip + $frontend_width + $channel}]
+set east_column [expr {$west_column + $bank_width + $channel}]
+set width [expr {$east_column + $bank_width + $edge_strip}]
+set aspect [expr {max($width, $height) / min($width, $height)}]
+if {$aspect > 1.25} {
+  error [format "die of %.1f x %.1f um has an aspect of %.2f, over 1.25" $width $height $aspect]
+}
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+  -site asap7sc7p5t
+source $kit_dir/openRoad/make_tracks.tcl
+set_layer_ranges
+puts [format "outline: %.3f x %.3f um, aspect %.3f" $width $height $aspect]
+
+# Front end over the full height. Banks 1 (north-west) and 0 (north-east) as drawn, banks
+# 2 (south-west) and 3 (south-east) mirrored about X, so that every bank's input edge
+# faces the band and its records leave on the east.
+set band_bottom $bank_height
+set band_top [expr {$bank_height + $band_height}]
+foreach {inst x y orientation} [list \
+    $frontend $edge_strip 0 R0 \
+    $banks(1) $west_column $band_top R0 \
+    $banks(0) $east_column $band_top R0 \
+    $banks(2) $west_column 0 MX \
+    $banks(3) $east_column 0 MX] {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+foreach inst [list $frontend $banks(0) $banks(1) $banks(2) $banks(3)] {
+  $inst setPlacementStatus FIRM
+}
+
+# Rows in the band only: the channels' rows are shorter than the 14 um that a tap needs,
+# so they are dropped, and the channels carry wires alone.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 14
+
+# The records of banks 1 and 2 turn into the band at the ends of the channel between the
+# bank columns. The band's rows for 12 um around each mouth are kept free of logic, so that
+# the turn has the lower layers to itself. The blockages are soft because taps stand there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set mouth_x0 [expr {round(($east_column - $channel - 12) * $dbu)}]
+set mouth_x1 [expr {round(($east_column + 12) * $dbu)}]
+foreach {y0 y1} [list $band_bottom [expr {$band_bottom + 12}] [expr {$band_top - 12}] $band_top] {
+  set blockage [odb::dbBlockage_create $block $mouth_x0 [expr {round($y0 * $dbu)}] $mouth_x1 \
+    [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+
+# West: each lane pin level with its front-end pin.
+place_pins_beside [read_pin_order $::env(FLOW_DIR)/ofi_engine/pins_west.txt] west $frontend {}
+
+# East: lanes 0 and 3 level with the pins of banks 0 and 3, which drive them directly;
+# lanes 1 and 2 leave the band's output stage beside the band, on M4 and M6 in turn.
+set east [read_pin_order $::env(FLOW_DIR)/ofi_engine/pins_east.txt]
+place_pins_beside [lsearch -all -inline -glob $east out0_*] east $banks(0) {out0_ out_}
+place_pins_beside [lsearch -all -inline -glob $east out3_*] east $banks(3) {out3_ out_}
+set middle [concat [lsearch -all -inline -glob $east out1_*] \
+  [lsearch -all -inline -glob $east out2_*]]
+place_edge_pins $middle east {M4 M6} [expr {$band_top - 4}] [expr {$band_bottom + 4}]
+
+# South: on M7, which crosses the south banks, between the M7 supply straps; the core clock
+# enters at the channel between the bank columns and rises in it to the band. A pin keeps
+# 0.7 um, a global routing cell and more, clear of a strap pair, so that its cell keeps its
+# M7 track; over a bank no other layer can take a jog.
+set straps {}
+for {set x $m7_strap_offset} {$x < $width} {set x [expr {$x + $m7_strap_pitch}]} {
+  lappend straps [list [expr {$x - $m7_strap_width / 2 - 0.7}] \
+    [expr {$x + 2.5 * $m7_strap_width + 0.7}]]
+}
+set clock_x [expr {$east_column - $channel / 2}]
+place_edge_pins_free [read_pin_order $::env(FLOW_DIR)/ofi_engine/pins_south.txt] south M7 \
+  [expr {$west_column + 2}] [expr {$width - 2}] $straps [list clk $clock_x]
+check_pins_placed
+
+scan_swap_flops
+
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def

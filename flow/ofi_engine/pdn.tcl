@@ -1,0 +1,63 @@
+# Engine power grid: M8 and M9 mesh, M7 straps down to the partitions' M6 pins and the band
+
+set stage_db $::env(BUILD_DIR)/1_floorplan.odb
+source $::env(FLOW_DIR)/ofi_engine/setup.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Band and channels: rails, then M5 and M6 straps up to the M7 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+
+# Across the whole die. M8 and M9 straps are 1.6 um.
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_width \
+  -pitch $m7_strap_pitch -offset $m7_strap_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# The kit's rules want wider via spacing than pdngen's arrays give: 45 nm between V6 cuts
+# and more than the LEF's 57 nm between V8 cuts.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions: their M6 supply straps meet the M7 straps.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ofi_bank ofi_frontend} \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# The channels beside the banks hold no rows, so they get no M5 or M6 straps and are left to
+# the wires that run in them. Obstructions keep pdngen out and are removed after it.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set frontend [[$block findInst u_frontend] getBBox]
+set channel_obstructions {}
+foreach {west east} {u_bank2 u_bank3 u_bank1 u_bank0} {
+  set west_box [[$block findInst $west] getBBox]
+  set east_box [[$block findInst $east] getBBox]
+  foreach {x0 x1} [list [$frontend xMax] [$west_box xMin] [$west_box xMax] [$east_box xMin]] {
+    foreach layer {M5 M6} {
+      lappend channel_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        $x0 [$west_box yMin] $x1 [$west_box yMax]]
+    }
+  }
+}
+
+pdngen
+foreach obstruction $channel_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/2_pdn.odb
+write_def $build_dir/2_pdn.def
