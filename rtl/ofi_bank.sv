@@ -329,19 +329,17 @@ module ofi_bank
     .rdata(decay_rdata)
   );
 
-  // event fields for the loop
+  // record fields held through the loop
   logic [TS_W-1:0] s4_ts;
-  logic [VALUE_W-1:0] s4_contribution;
-  logic [VALUE_W-1:0] s4_price;
 
   always_ff @(posedge stage_clk[4]) begin
     s4_instrument <= s2_instrument;
     s4_ts <= s2_ts;
-    s4_contribution <= s2_contribution;
-    s4_price <= s2_price;
   end
 
-  // recurrences, one unit per horizon
+  // Recurrences, one unit per horizon. Each unit registers its own copy of the
+  // price and contribution at s+4, because one register feeding all six price
+  // multipliers spread across the bank missed the clock by its wire and buffers.
   logic [HORIZONS-1:0][VALUE_W-1:0] result_ofi;
   logic [HORIZONS-1:0][VALUE_W-1:0] result_ema;
 
@@ -357,8 +355,8 @@ module ofi_bank
       .read_ema(s2_ema[h]),
       .merge_older(s2_hit_older),
       .merge_previous(s2_hit_previous),
-      .contribution(s4_contribution),
-      .price(s4_price),
+      .contribution(s2_contribution),
+      .price(s2_price),
       .result_ofi(result_ofi[h]),
       .result_ema(result_ema[h])
     );

@@ -2,7 +2,8 @@
 //
 // The Booth digits of the factor d and of its complement 65536 - d are formed from the
 // decay word at s+3, or forced for a key's first update (d = 0) and for no elapsed time
-// (d = 1.0). The loop is two cycles long. At s+4 the old state, taken from the result
+// (d = 1.0). The price and contribution come from the s+2 register and are copied here
+// at s+4. The loop is two cycles long. At s+4 the old state, taken from the result
 // register when the update two cycles ahead has the same key, is multiplied by d into
 // carry-save form, beside the price product that does not depend on it. At s+5 the
 // contribution, the rounding constant and the price product join, and the sum is
@@ -165,6 +166,8 @@ module ofi_bank_horizon
   logic [7:0] price_negative;
   logic [VALUE_W-1:0] state_ofi;
   logic [VALUE_W-1:0] state_ema;
+  logic [VALUE_W-1:0] event_price;
+  logic [VALUE_W-1:0] event_contribution;
 
   always_ff @(posedge clk_factor) begin
     result_one <= factor_one & {9{merge_previous}};
@@ -177,6 +180,8 @@ module ofi_bank_horizon
     price_negative <= price_negative_next;
     state_ofi <= merge_older ? result_ofi : read_ofi;
     state_ema <= merge_older ? result_ema : read_ema;
+    event_price <= price;
+    event_contribution <= contribution;
   end
 
   // loop partial products
@@ -209,7 +214,7 @@ module ofi_bank_horizon
   logic [8:0][48:0] price_rows;
 
   ofi_bank_booth_rows u_price_rows (
-    .first({1'b0, price}),
+    .first({1'b0, event_price}),
     .second('0),
     .first_one(price_one),
     .first_two({1'b0, price_two}),
@@ -323,7 +328,7 @@ module ofi_bank_horizon
   logic [48:0] ema_final_sum;
   logic [48:0] ema_final_carry;
 
-  assign contribution_row = {contribution[VALUE_W-1], contribution, 1'b1, 15'b0};
+  assign contribution_row = {event_contribution[VALUE_W-1], event_contribution, 1'b1, 15'b0};
 
   ofi_bank_csa_tree #(
     .ROWS(4),
