@@ -98,16 +98,19 @@ design, and the testbench takes it from this table.
      - divider, two quotient bits a stage (bits 15 to 2)
    * - T+9, T+10
      - divider, one quotient bit a stage (bits 1 and 0)
-   * - T+11, T+12
-     - multiply, carry-save stage and final add
+   * - T+11
+     - spread times the share, with the bid and the rounding constant, to four carry-save words
+   * - T+12
+     - two carry-save words and the carry of the dropped fraction
    * - T+13
-     - bid plus the share of the spread, lane output register
+     - final add, lane output register
    * - T+14
      - crossbar ingress register (``FRONTEND_CYCLES`` = 14)
 
-The OFI contribution takes stages T+2 to T+4 (product in carry-save form,
-final add with rounding, then negation and saturation) and waits in registers
-alongside the divider.
+The OFI contribution takes stages T+2 to T+4 (the product to four carry-save
+words, then two words and the carry of the dropped fraction, then the final
+add with the sign and saturation) and waits in registers alongside the
+divider.
 
 Crossbar, queues and dispatcher
 -------------------------------

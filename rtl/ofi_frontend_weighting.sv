@@ -1,7 +1,8 @@
 // Weighted OFI contribution of one event, over lane stages 2 to 4.
-// Stage 2 reduces the 32 x 16 product and the rounding constant to carry-save
-// form above the 15 fraction bits, stage 3 adds the two words (rounding to
-// nearest), and stage 4 negates for the ask side and saturates to 32 bits.
+// Stage 2 reduces the 32 x 16 product and the rounding constant to four
+// carry-save words. Stage 3 takes them to two and keeps the carry out of the 15
+// fraction bits (rounding to nearest), and stage 4 adds the two words, negated
+// for the ask side, and saturates to 32 bits.
 module ofi_frontend_weighting
   import ofi_pkg::*;
 (
@@ -15,16 +16,21 @@ module ofi_frontend_weighting
   localparam int PRODUCT_W = DELTA_W + WEIGHT_W;
   localparam int SHIFT = WEIGHT_W - 1;
   localparam int SCALED_W = PRODUCT_W - SHIFT;
+  localparam int WORDS = 4;
 
-  logic [SCALED_W-1:0] product_sum;
-  logic [SCALED_W-1:0] product_carry;
-  logic fraction_carry;
-  logic [SCALED_W-1:0] sum_2;
-  logic [SCALED_W-1:0] carry_2;
-  logic fraction_carry_2;
+  logic [WORDS-1:0][PRODUCT_W-1:0] words_2;
   logic side_2;
-  logic [SCALED_W-1:0] scaled;
+  logic [PRODUCT_W-1:0] first_sum;
+  logic [PRODUCT_W-1:0] first_carry;
+  logic [PRODUCT_W-1:0] sum_word;
+  logic [PRODUCT_W-1:0] carry_word;
+  logic [SHIFT:0] fraction_sum;
+  logic [SCALED_W-1:0] sum_3;
+  logic [SCALED_W-1:0] carry_3;
+  logic fraction_carry_3;
   logic side_3;
+  logic [SCALED_W-1:0] sum_signed;
+  logic [SCALED_W-1:0] carry_signed;
   logic [SCALED_W-1:0] signed_value;
   logic overflow;
 
@@ -33,32 +39,41 @@ module ofi_frontend_weighting
     .SIGNED_W(DELTA_W),
     .UNSIGNED_W(WEIGHT_W),
     .WIDTH(PRODUCT_W),
-    .FRACTION(SHIFT),
+    .WORDS(WORDS),
     .ADDEND(PRODUCT_W'(1) << (SHIFT - 1))
   ) u_multiplier (
+    .clk(stage_clk[0]),
     .multiplicand(delta),
     .multiplier(weight),
-    .sum(product_sum),
-    .carry(product_carry),
-    .fraction_carry(fraction_carry)
+    .addend('0),
+    .words(words_2)
   );
 
   always_ff @(posedge stage_clk[0]) begin
-    sum_2 <= product_sum;
-    carry_2 <= product_carry;
-    fraction_carry_2 <= fraction_carry;
     side_2 <= side;
   end
 
-  // stage 3: final add
+  // stage 3: two words and the fraction's carry
+  assign first_sum = words_2[0] ^ words_2[1] ^ words_2[2];
+  assign first_carry = ((words_2[0] & words_2[1]) | (words_2[0] & words_2[2]) | (words_2[1] & words_2[2])) << 1;
+  assign sum_word = first_sum ^ first_carry ^ words_2[3];
+  assign carry_word = ((first_sum & first_carry) | (first_sum & words_2[3]) | (first_carry & words_2[3])) << 1;
+  assign fraction_sum = {1'b0, sum_word[SHIFT-1:0]} + {1'b0, carry_word[SHIFT-1:0]};
+
   always_ff @(posedge stage_clk[1]) begin
-    scaled <= sum_2 + carry_2 + SCALED_W'(fraction_carry_2);
+    sum_3 <= sum_word[PRODUCT_W-1:SHIFT];
+    carry_3 <= carry_word[PRODUCT_W-1:SHIFT];
+    fraction_carry_3 <= fraction_sum[SHIFT];
     side_3 <= side_2;
   end
 
   // stage 4: sign and saturation
   // The rounded value lies within [-2^32, 2^32), so its negation fits the same 33 bits.
-  assign signed_value = side_3 ? -scaled : scaled;
+  // For the ask side both words are inverted, which takes 2 off the negated sum,
+  // so 2 - fraction_carry goes in where the bid side adds fraction_carry.
+  assign sum_signed = sum_3 ^ {SCALED_W{side_3}};
+  assign carry_signed = carry_3 ^ {SCALED_W{side_3}};
+  assign signed_value = sum_signed + carry_signed + SCALED_W'({side_3 & ~fraction_carry_3, fraction_carry_3});
   assign overflow = signed_value[SCALED_W-1] ^ signed_value[SCALED_W-2];
 
   always_ff @(posedge stage_clk[2]) begin

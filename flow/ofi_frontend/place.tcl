@@ -19,6 +19,12 @@ scan_stitch [dict create clk {0 1 2 3 4 5 6 7 8 9 10 11}] 1500
 
 estimate_parasitics -placement
 repair_design
+
+# Wires along the strip add to the divider steps what the netlist's estimate left out,
+# and sizing and threshold swaps win that back. The repair may trade more area for
+# slack than by default, because the strip is under 70% full.
+set_opt_config -area_per_period 20
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -29,6 +35,6 @@ write_verilog $build_dir/3_place.v
 estimate_parasitics -placement
 report_placed_timing $build_dir/3_place_timing.rpt
 
-# Congestion estimate for the floorplan; the routes are not kept.
+# congestion estimate for the floorplan
 set_global_routing_layer_adjustment M2-M6 0.25
-global_route -allow_congestion -verbose -congestion_report_file $build_dir/3_place_congestion.rpt
+estimate_congestion $build_dir/3_place_timing.rpt $build_dir/3_place_congestion.rpt
