@@ -30,6 +30,7 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 sim = poppy sim -f $(2) -v $(SIM_CELL_MODELS) -nospecify --top $(1) --threads 2 --build-threads 2 $(3) > $(4) 2>&1
 
-# place and route
+# place and route: $(PNR) SCRIPT runs one layout stage in its own session and exits
 PNR_TOOL := laypnr
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+PNR := $(PNR_TOOL) -exit -no_splash
