@@ -23,3 +23,14 @@ synth-3,2026-12-25,ofi_engine,synthesis,16766,5,-,-,-,-,2881.1
 place-3,2026-12-25,ofi_bank,placement,40262,-58.2,-324.2,-6.7,49,-,18993.3
 place-3,2026-12-25,ofi_frontend,placement,50193,-95.4,-2778.2,-7.1,2,-,7854.7
 place-3,2026-12-25,ofi_engine,placement,26851,-57.0,-432.3,-6.1,779,-,4389.4
+place-4-bank,2026-12-25,ofi_bank,placement,40459,33.3,0.0,-7.0,78,-,19107.1
+place-5-bank,2026-12-25,ofi_bank,placement,40468,30.2,0.0,-7.0,70,-,19107.8
+place-6-bank,2026-12-25,ofi_bank,placement,40512,11.4,0.0,-6.6,27,-,19112.4
+synth-4-frontend,2026-12-25,ofi_frontend,synthesis,48826,10,-,-,-,-,6964.2
+place-4-frontend,2026-12-25,ofi_frontend,placement,51075,-33.9,-97.6,-7.6,1,-,8150.6
+place-5-frontend,2026-12-25,ofi_frontend,placement,51080,0.5,0.0,-6.9,1,-,8236.2
+place-6-frontend,2026-12-25,ofi_frontend,placement,50398,-10.3,-58.5,-7.5,1,-,8064.7
+place-7-frontend,2026-12-25,ofi_frontend,placement,50401,3.9,0.0,-7.5,0,-,8066.3
+place-4-engine,2026-12-25,ofi_engine,placement,26986,51.7,0.0,-6.1,525,-,4379.5
+place-5-engine,2026-12-25,ofi_engine,placement,25540,51.7,0.0,-6.1,22,-,4194.4
+place-6-engine,2026-12-25,ofi_engine,placement,25770,77.8,0.0,-6.1,8,-,4209.5

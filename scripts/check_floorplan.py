@@ -14,6 +14,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 TARGETS = {
     "ofi_bank": {
         "utilization": 63.0,
+        "macros": 7,
         "chains": 4,
         "clocks": {"clk"},
         "top_layer": "M6",
@@ -22,12 +23,14 @@ TARGETS = {
     },
     "ofi_frontend": {
         "utilization": 68.0,
+        "macros": 0,
         "chains": 12,
         "clocks": {"clk"},
         "top_layer": "M6",
         "edges": ["west", "east"],
     },
     "ofi_engine": {
+        "macros": 5,
         "chains": 8,
         "clocks": {"clk", "ring_clk"},
         "top_layer": "M7",
@@ -200,6 +203,32 @@ def utilization_setting(level, target):
 def placed(layout, masters):
     unplaced = [name for name, component in layout.components.items() if component["x"] is None]
     return not unplaced, f"{len(layout.components)} components, {len(unplaced)} unplaced {unplaced[:3]}"
+
+
+def macros(layout, masters, count):
+    """There are COUNT macros and partitions, each fixed, inside the die and overlapping no other."""
+    x_min, y_min, x_max, y_max = layout.die
+    blocks = []
+    problems = []
+    for name, component in layout.components.items():
+        master = masters[component["master"]]
+        if master["class"] != "BLOCK":
+            continue
+        if component["x"] is None:
+            problems.append(f"{name} unplaced")
+            continue
+        x0, y0, x1, y1 = box(component, master)
+        if component["status"] not in ("FIXED", "FIRM"):
+            problems.append(f"{name} {component['status']}")
+        if x0 < x_min - 1e-3 or y0 < y_min - 1e-3 or x1 > x_max + 1e-3 or y1 > y_max + 1e-3:
+            problems.append(f"{name} outside the die")
+        for other, ox0, oy0, ox1, oy1 in blocks:
+            if x0 < ox1 - 1e-3 and x1 > ox0 + 1e-3 and y0 < oy1 - 1e-3 and y1 > oy0 + 1e-3:
+                problems.append(f"{name} over {other}")
+        blocks.append((name, x0, y0, x1, y1))
+    if len(blocks) != count:
+        problems.append(f"{len(blocks)} macros and partitions, not {count}")
+    return not problems, f"{len(blocks)} fixed inside the die without overlaps; problems: {problems[:3]}"
 
 
 def keep_outs(layout, masters, halo):
@@ -482,6 +511,7 @@ def check_level(check, level, def_path, build):
         return
 
     check.run(level, "placed", placed, layout, masters)
+    check.run(level, "macros", macros, layout, masters, target["macros"])
     if "utilization" in target:
         check.run(level, "utilization", utilization, level, layout, masters, target["utilization"])
         check.run(level, "utilization setting", utilization_setting, level, target["utilization"])

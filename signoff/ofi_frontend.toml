@@ -27,11 +27,13 @@ output_ns = [0.0, 0.44]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# event handover and the crossbar's advance, one round trip a cycle
+# event handover and the crossbar's advance, one round trip a cycle; the
+# crossbar's own part starts from its registers, so evN_valid gets a
+# registered port's budget and evN_advance arrives late
 [[timing.port]]
 name = "ev*_valid"
 modes = ["func"]
-output_ns = [0.0, 0.683]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -48,6 +48,20 @@ proc cell_figures {} {
   return [list $cells $area [expr {100.0 * $used / $core_area}]]
 }
 
+# Power and ground pins of the placed instances, repair buffers and partitions included,
+# that are on no net.
+proc supply_pins_on_no_net {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $open
+}
+
 # Writes FILE with the slack figures, the worst paths, and the failing endpoints by module.
 # Returns a dict of the figures for the run table.
 proc report_placed_timing {file {paths 20}} {
@@ -56,10 +70,14 @@ proc report_placed_timing {file {paths 20}} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   lassign [cell_figures] cells area utilization
 
+  set open_supplies [supply_pins_on_no_net]
+
   set out [open $file w]
   puts $out [format "cells %d, area %.1f um2, utilization %.1f%%" $cells $area $utilization]
   puts $out [format "setup worst slack %.1f ps, TNS %.1f ps, hold worst slack %.1f ps" \
     $wns $tns $hold]
+  puts $out [string trimright [format "supply pins on no net %d %s" [llength $open_supplies] \
+    [lrange $open_supplies 0 2]]]
   puts $out ""
 
   # worst endpoints with the modules they start and end in
@@ -98,4 +116,35 @@ proc report_placed_timing {file {paths 20}} {
   puts [format "placed: cells %d, utilization %.1f%%, setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
     $cells $utilization $wns $tns $hold]
   return [dict create cells $cells area $area utilization $utilization wns $wns tns $tns hold $hold]
+}
+
+# Global routing of the placed level as an estimate of its congestion; the routes are not
+# kept. The overflow, summed over the edges of the congestion report, is appended to the
+# timing report, where the placed-timing check reads it. The router writes no congestion
+# report when nothing overflows, so an old one is removed first.
+proc estimate_congestion {timing_report congestion_report} {
+  file delete $congestion_report
+  global_route -allow_congestion -verbose -congestion_report_file $congestion_report
+
+  set overflow 0
+  set edges 0
+  if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    set text [read $channel]
+    close $channel
+    set entries [regexp -all {violation type:} $text]
+    foreach {- count} [regexp -all -inline {congestion:(\d+)} $text] {
+      incr overflow $count
+      incr edges
+    }
+    if {$edges != $entries} {
+      error "congestion report $congestion_report: $entries entries, $edges with a figure"
+    }
+  }
+
+  set out [open $timing_report a]
+  puts $out [format "global route overflow %d tracks on %d edges" $overflow $edges]
+  close $out
+  puts [format "congestion: overflow %d tracks on %d edges" $overflow $edges]
+  return $overflow
 }

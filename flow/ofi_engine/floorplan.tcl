@@ -58,17 +58,30 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 14
 
 # The records of banks 1 and 2 turn into the band at the ends of the channel between the
-# bank columns. The band's rows for 12 um around each mouth are kept free of logic, so that
-# the turn has the lower layers to itself. The blockages are soft because taps stand there.
+# bank columns. The band's rows within 18 um of each mouth hold no cells, so that the turn
+# has the lower layers to itself and the records' repair buffers line the edge of the
+# blockage instead of crowding the corner (at 12 um the buffers still crowded its west
+# half). The blockages are hard, so the taps under them are removed; no cell there needs one.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set mouth_x0 [expr {round(($east_column - $channel - 12) * $dbu)}]
-set mouth_x1 [expr {round(($east_column + 12) * $dbu)}]
-foreach {y0 y1} [list $band_bottom [expr {$band_bottom + 12}] [expr {$band_top - 12}] $band_top] {
-  set blockage [odb::dbBlockage_create $block $mouth_x0 [expr {round($y0 * $dbu)}] $mouth_x1 \
-    [expr {round($y1 * $dbu)}]]
-  $blockage setSoft
+set mouth 18
+set mouth_x0 [expr {round(($east_column - $channel - $mouth) * $dbu)}]
+set mouth_x1 [expr {round(($east_column + $mouth) * $dbu)}]
+set removed_taps 0
+foreach {y0 y1} [list $band_bottom [expr {$band_bottom + $mouth}] [expr {$band_top - $mouth}] $band_top] {
+  set y0 [expr {round($y0 * $dbu)}]
+  set y1 [expr {round($y1 * $dbu)}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box xMax] > $mouth_x0
+        && [$box xMin] < $mouth_x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr removed_taps
+    }
+  }
+  odb::dbBlockage_create $block $mouth_x0 $y0 $mouth_x1 $y1
 }
+puts "mouths: $removed_taps taps removed under the blockages"
 
 # West: each lane pin level with its front-end pin.
 place_pins_beside [read_pin_order $::env(FLOW_DIR)/ofi_engine/pins_west.txt] west $frontend {}

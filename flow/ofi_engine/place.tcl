@@ -50,6 +50,9 @@ scan_stitch [dict create clk {0 1 2 3 4 5 6} ring_clk {7}] 1500 {*_sync.meta*}
 
 estimate_parasitics -placement
 repair_design
+
+# setup repair under the constraints' derates, then legal places again
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -59,7 +62,3 @@ write_def $build_dir/3_place.def
 write_verilog $build_dir/3_place.v
 estimate_parasitics -placement
 report_placed_timing $build_dir/3_place_timing.rpt
-
-# Congestion estimate for the floorplan; the routes are not kept.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -verbose -congestion_report_file $build_dir/3_place_congestion.rpt
