@@ -12,70 +12,88 @@ Murphi models are run by ``make model``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 30 7 27 21 10
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - The first start rule allowed starts 3 or 5 cycles apart. A bank that started key B at 0 and then a burst of key A from 3 settled at three updates in eight cycles, and the update at 8 read stale state because its producers at s-3 and s-5 were outside the forward set.
      - high
      - An update starts at t only if none started at t-1, t-3, t-5 or t-7, so all updates in flight share one parity.
      - +test=same_key (one event, then a burst 1, 3 and 5 cycles later), model bank_pipeline (a start allowed in any legal cycle), the figures of +test=workload and +test=random
+     - passes
    * - R2
      - One instrument started at 0 and 6. The update at 6 read at 7, before the write at 8, and at its loop mux (12) the result of update 0 was in no register, so it was missed and then overwritten at 14.
      - high
      - Each producer in flight is merged where its result appears: s-6 from the write-data register at s+2, s-4 from the result register at s+3 and s-2 in the loop mux at s+4. Timestamps come from a seven-deep forward register.
      - +test=same_key (start distances 2, 4 and 6), model bank_pipeline
+     - passes
    * - R3
      - With truncation an accumulator of -1 stayed at -1 for any d while +1 decayed to 0, and an EMA at d = 0xFF00 ignored rises under 256 LSB but followed falls. Q0.16 could not hold 1.0, and 2^16 - d needed 17 bits at d = 0.
      - high
      - Both recurrences round to nearest, with the constant in the carry-save tree. The table stores the complement so that d = 1.0 is exact, and the specification states the dead band of the 32-bit EMA. More fraction bits in more SRAMs were not taken, because the 32-bit values and the SRAM count are fixed.
      - +test=arith (d = 0, d = 1.0 and d just below 1.0, rising and falling steps of both signs)
+     - passes
    * - R4
      - Every lane was stalled when ``rst_n`` fell. The closed stage gates gave the front end no edge during the reset, its valid bits stayed 1, and the old events were released onto the swept state. At power-up the gate enables were unknown.
      - high
      - The reset is ORed into each clock-gate enable, and valid bits, skid pointers and control registers are on the ungated clock.
      - +test=core_reset (reset in mid-traffic with every lane stalled), the four-state run after reset, +test=idle (no record and no toggling output while every stage gate is closed)
+     - passes
    * - R5
      - Instrument 5 came on lanes 0 and 1 in one cycle with timestamps 1,000 and 990, lane 0 first. The elapsed time of 2^48 - 10 wiped the key and moved its time back. After the sweep a key's first event was aged by its whole timestamp.
      - medium
      - A reordered event is not aged (d = 1.0) and keeps the stored time. A seen bit, cleared by the sweep, forces d = 0 on a key's first update. The reorder test became the window of S2.
      - +test=reorder, +test=core_reset (first event after the sweep)
+     - passes
    * - R6
      - A ring write raised its request, the core wrote and acknowledged, and ``rst_n`` fell before the ring side sampled the acknowledge, so the ring reported an error for a write that was done. With a short ``rst_n`` the ring side missed the reset and the core performed the access twice.
      - medium
      - The core half of the handshake is reset only by the core-clock copy of ``ring_rst_n`` and alone decides. An access not issued when the core is in reset is answered with an error and not performed.
      - +test=reset_in_access (core reset in each cycle of an access, and both resets together), +test=ring_reset (ring reset alone in mid-access)
+     - passes
    * - R7
      - Lane 0 sent A to a bank with a full queue and then B to an idle bank. B's record left about 11 cycles before A's, so a testbench that checked lane order on all records failed a correct design.
      - medium
      - Order is guaranteed per lane and instrument only, and the testbench checks only that.
      - the scoreboard's order check in all runs, model crossbar (order and deadlock freedom at two instruments of one bank)
+     - passes
    * - R8
      - Each horizon is worth about 32,000 cells, so a first synthesis 4% under the estimate would set ``HORIZONS`` to 5. The state word (160 bits), the decay word (80 bits) and the record (379 bits) then no longer fit the macros or the pins.
      - medium
      - ``HORIZONS`` is set from the first synthesis and placement before the floorplan is frozen. The specification gives the memories for 5 and 6 (fakeram7_256x256 for state, fakeram_256x128 for decay, seven SRAMs a bank). ``HORIZONS`` was set to 6 from the first synthesis.
-     - runs/synth-1.rst (First synthesis of every level), whose section Size and HORIZONS records the decision
+     - the run record *First synthesis of every level*, section Size and HORIZONS
+     - done, 6 horizons
    * - S1
      - A key stored at 1,000 received events at 990 and 995 back to back. The forward passed the first event's timestamp, so the second saw an elapsed time of 5, decayed the key and wrote 995 over 1,000.
      - high
      - The forward carries the written timestamp of the newest update of the key in flight, with the seen bit set.
-     - +test=reorder (two reordered events back to back), model bank_pipeline
+     - +test=same_key (stored time 200, then events at 100 and 150 back to back), model bank_pipeline
+     - passes
    * - S2
      - After the 48-bit timestamp wrapped or the counter restarted, every event looked older than the stored time and was not aged, so the state of every instrument froze at d = 1.0.
      - high
      - Time is compared modulo 2^48. Only an event up to 2^24 ticks older than the stored time counts as reordered, and any other one decays by (ts - last) mod 2^48 and writes its own timestamp.
      - +test=reorder (wrap and restart of the counter)
+     - passes
    * - S3
      - The ring node had no rule for an engine word that arrived during an access, nor for an answer that met a passing word.
      - medium
      - Every word is delayed by 8 ring cycles and an answer takes its request's slot. An engine word that arrives during an access is answered busy and not performed.
      - +test=ring_stream
+     - passes
    * - S4
      - A core reset could clear a bank's pending decay write after the access was issued, so the ring reported success for a lost write, or it could clear the bus in mid-handshake, which then never completed.
      - high
      - The configuration bus, its return path and the banks' pending decay access are reset only by the core-clock copy of the ring reset, so an issued access completes during ``rst_n``.
      - +test=reset_in_access, +test=core_reset
+     - passes
+
+A row passes when every bench run that covers it ends with BENCH PASS in
+the simulator that sign-off uses and in the four-state simulator, and the
+models that cover it find no error. The four-state run after reset is the
+bench's ``+test=xcheck`` from a random start state.

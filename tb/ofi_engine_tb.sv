@@ -20,6 +20,7 @@ module ofi_engine_tb;
   localparam realtime RING_START = 3.7ns;
   localparam int WINDOW_CYCLES = 2000;
   localparam int REPORT_LIMIT = 12;
+  localparam int BOUNDARY_EVENTS = 400;
   localparam realtime WATCHDOG_TIME = 1.5ms;
 
   // run options
@@ -48,6 +49,7 @@ module ofi_engine_tb;
   logic ring_out_valid;
   logic [RING_W-1:0] ring_out_data;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic test_mode = 1'b0;
 
   ofi_engine dut (
     .clk(clk),
@@ -79,7 +81,7 @@ module ofi_engine_tb;
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in('0),
     .scan_out(scan_out)
   );
@@ -109,6 +111,15 @@ module ofi_engine_tb;
 
   function automatic logic [31:0] random32();
     return random64() >> 32;
+  endfunction
+
+  // inverse of an odd number modulo 2^16, by Newton's iteration
+  function automatic logic [15:0] odd_inverse(logic [15:0] a);
+    logic [15:0] x;
+    x = a;
+    repeat (4)
+      x = x * (16'd2 - a * x);
+    return x;
   endfunction
 
   // only the parts that the ring can write
@@ -208,10 +219,24 @@ module ofi_engine_tb;
   logic [31:0] level_errors [LANES];
   logic [31:0] records_sent [BANKS];
 
-  // weights before the last change, for events that can see either set
-  logic [WEIGHT_W-1:0] weight_before [2][LEVELS];
+  // the other set of weights, for events near a change that can see either set
+  logic [WEIGHT_W-1:0] weight_other [2][LEVELS];
   longint weight_change_from = -1;
   longint weight_change_to = -1;
+
+  // a decay entry rewritten during traffic, and the word that records near the write may use instead
+  int decay_change_bank = -1;
+  int decay_change_index = -1;
+  logic [DECAY_W-1:0] decay_other;
+  longint decay_change_to = -1;
+
+  // lanes of the latest records of one bank, while every lane sends to it
+  int fair_bank = -1;
+  int fair_lanes [$];
+
+  // records and level errors per lane, the least that the counters can show
+  logic [31:0] lane_records [LANES];
+  logic [31:0] lane_error_records [LANES];
 
   // latency probes
   int latency_low [BANKS];
@@ -239,7 +264,7 @@ module ofi_engine_tb;
     e.x = model.event_contribution(d);
     e.x_other = e.x;
     if (weight_change_from >= 0 && cycle >= weight_change_from && cycle <= weight_change_to)
-      e.x_other = contribution_with(weight_before, d);
+      e.x_other = contribution_with(weight_other, d);
     e.price = microprice(d.bid, d.ask, d.bid_size, d.ask_size);
     e.accepted = 64'(cycle);
     e.probe = probe;
@@ -248,6 +273,42 @@ module ofi_engine_tb;
     events_accepted[lane]++;
     if (d.level > TOP_LEVEL)
       level_errors[lane]++;
+  endfunction
+
+  function automatic void swap_decay_word();
+    logic [DECAY_W-1:0] word;
+    word = model.decay[decay_change_bank][decay_change_index];
+    model.decay[decay_change_bank][decay_change_index] = decay_other;
+    decay_other = word;
+  endfunction
+
+  // Every lane waits for the bank's queue, so the round-robin arbiter takes each of them once in
+  // every four writes. The latest eight records leave slack for the ends of the burst.
+  function automatic void check_fairness(int bank, int lane);
+    bit backlogged;
+    if (bank != fair_bank)
+      return;
+    fair_lanes.push_back(lane);
+    if (fair_lanes.size() > 2 * LANES)
+      void'(fair_lanes.pop_front());
+    backlogged = 1'b1;
+    for (int l = 0; l < LANES; l++)
+      if (lane_queue[l].size() == 0)
+        backlogged = 1'b0;
+    if (backlogged && fair_lanes.size() == 2 * LANES)
+      for (int l = 0; l < LANES; l++) begin
+        int found [$];
+        found = fair_lanes.find_first_index(x) with (x == l);
+        if (found.size() == 0)
+          fail($sformatf("lane %0d has no record among the last %0d of bank %0d while every lane waits for it", l,
+                         2 * LANES, bank));
+      end
+  endfunction
+
+  function automatic void count_lane_record(int lane, logic [IN_W-1:0] word);
+    lane_records[lane]++;
+    if (word[IN_LEVEL_LSB +: LEVEL_W] > TOP_LEVEL)
+      lane_error_records[lane]++;
   endfunction
 
   function automatic void take_record(int bank, logic [REC_W-1:0] r);
@@ -279,9 +340,15 @@ module ofi_engine_tb;
       if (pending[l][instrument].size() == 0 || pending[l][instrument][0].ts != ts)
         continue;
       e = pending[l][instrument][0];
-      for (int alternative = 0; alternative < 2 && !matched; alternative++) begin
+      for (int alternative = 0; alternative < 4 && !matched; alternative++) begin
         logic signed [31:0] x;
-        x = alternative == 0 ? e.x : e.x_other;
+        bit other_word;
+        x = alternative[0] ? e.x_other : e.x;
+        other_word = alternative[1];
+        if (other_word && !(bank == decay_change_bank && cycle <= decay_change_to))
+          continue;
+        if (other_word)
+          swap_decay_word();
         expected = model.predict(instrument, ts, x, e.price, known);
         if (!known)
           fail($sformatf("update of instrument %0d at ts %0h reads a decay entry that was never loaded",
@@ -296,6 +363,8 @@ module ofi_engine_tb;
           void'(pending[l][instrument].pop_front());
           outstanding--;
           records_checked++;
+          count_lane_record(l, e.word);
+          check_fairness(bank, l);
           record_cycle[{instrument, ts}] = cycle;
           if (e.probe) begin
             int latency;
@@ -307,6 +376,8 @@ module ofi_engine_tb;
               latency_high[bank] = latency;
           end
         end
+        if (other_word)
+          swap_decay_word();
       end
     end
     if (matched)
@@ -326,6 +397,7 @@ module ofi_engine_tb;
       end
       void'(pending[first_lane][instrument].pop_front());
       outstanding--;
+      count_lane_record(first_lane, e.word);
       return;
     end
     for (int l = 0; l < LANES; l++)
@@ -351,6 +423,8 @@ module ofi_engine_tb;
     for (int l = 0; l < LANES; l++) begin
       events_accepted[l] = '0;
       level_errors[l] = '0;
+      lane_records[l] = '0;
+      lane_error_records[l] = '0;
     end
     for (int b = 0; b < BANKS; b++)
       records_sent[b] = '0;
@@ -413,6 +487,7 @@ module ofi_engine_tb;
     logic valid;
     logic [RING_W-1:0] word;
     logic counters;
+    logic [31:0] floor;
     logic [31:0] tag;
   } ring_slot_t;
 
@@ -486,6 +561,17 @@ module ofi_engine_tb;
     return address >= ADDR_EVENTS && address <= ADDR_SWEEP_DONE;
   endfunction
 
+  // Events and level errors are counted before their records leave, and records as they leave.
+  function automatic logic [31:0] counter_floor(logic [15:0] address);
+    if (address >= ADDR_EVENTS && address < ADDR_EVENTS + LANES)
+      return lane_records[address - ADDR_EVENTS];
+    if (address >= ADDR_LEVEL_ERRORS && address < ADDR_LEVEL_ERRORS + LANES)
+      return lane_error_records[address - ADDR_LEVEL_ERRORS];
+    if (address >= ADDR_RECORDS && address < ADDR_RECORDS + BANKS)
+      return records_sent[address - ADDR_RECORDS];
+    return '0;
+  endfunction
+
   function automatic void ring_returned(ring_flight_t f, logic [RING_W-1:0] got);
     logic [RING_W-1:0] w;
     logic [1:0] status;
@@ -545,9 +631,14 @@ module ofi_engine_tb;
       int part;
       if (got[31:0] !== w[31:0])
         fail($sformatf("write %h left with changed data %h", w, got));
-      if (!crossed_reset)
+      if (!crossed_reset) begin
+        if (decay_address(address, bank, index, part) && bank == decay_change_bank
+            && index == decay_change_index && part == DECAY_PARTS - 1) begin
+          decay_other = model.decay[bank][index];
+          decay_change_to = cycle + 5;
+        end
         model.write(address, w[31:0]);
-      else if (decay_address(address, bank, index, part))
+      end else if (decay_address(address, bank, index, part))
         model.decay_known[bank][index] = 1'b0;
       return;
     end
@@ -557,6 +648,12 @@ module ofi_engine_tb;
       value = counter_value(address, known);
       if (known && f.slot.counters && got[31:0] !== value)
         fail($sformatf("read of counter %h returned %0d, expected %0d", address, got[31:0], value));
+      // during traffic, a value that the counter held while the word was in the node
+      if (known && !f.slot.counters && address < ADDR_SWEEP_DONE
+          && !overlaps(core_low_from, core_low_to, capture - RING_PERIOD, $realtime)
+          && (got[31:0] < f.slot.floor || got[31:0] > value))
+        fail($sformatf("read of counter %h during traffic returned %0d, outside %0d to %0d", address, got[31:0],
+                       f.slot.floor, value));
     end else begin
       bit known;
       logic [31:0] value;
@@ -608,6 +705,7 @@ module ofi_engine_tb;
           slot.valid = 1'b0;
           slot.word = {random32(), random32()};
           slot.counters = 1'b0;
+          slot.floor = '0;
           slot.tag = 0;
         end
         ring_in_valid = slot.valid;
@@ -631,7 +729,7 @@ module ofi_engine_tb;
     ring_fall_time = $realtime;
     ring_access_open = 1'b0;
     // configuration registers return to their reset values, events near the change may see either
-    weight_before = model.weight;
+    weight_other = model.weight;
     model.reset_configuration();
     weight_change_from = cycle;
     weight_change_to = cycle + 3;
@@ -859,6 +957,7 @@ module ofi_engine_tb;
       slot.valid = 1'b1;
       slot.word = word;
       slot.counters = counters;
+      slot.floor = counter_floor(word[RING_ADDR_LSB +: 16]);
       slot.tag = ring_next_tag;
       tag = ring_next_tag;
       ring_next_tag++;
@@ -1123,6 +1222,17 @@ module ofi_engine_tb;
       ring_stream(words);
     endtask
 
+    // every counter while it counts, checked against the counts before and after the access
+    task automatic read_counters_in_traffic();
+      logic [31:0] value;
+      for (int l = 0; l < LANES; l++) begin
+        ring_read(ADDR_EVENTS + 16'(l), 1'b0, value);
+        ring_read(ADDR_LEVEL_ERRORS + 16'(l), 1'b0, value);
+      end
+      for (int b = 0; b < BANKS; b++)
+        ring_read(ADDR_RECORDS + 16'(b), 1'b0, value);
+    endtask
+
     task automatic check_counters();
       logic [31:0] value;
       for (int l = 0; l < LANES; l++) begin
@@ -1177,7 +1287,10 @@ module ofi_engine_tb;
       window_start = cycle;
       records_start = records_total;
       $display("FIGURE workload_window_start_ns %0d", longint'($realtime / 1ns));
-      wait_cycles(WINDOW_CYCLES);
+      fork
+        wait_cycles(WINDOW_CYCLES);
+        read_counters_in_traffic();
+      join
       window_end = cycle;
       per_kcycle = int'((records_total - records_start) * 1000 / (window_end - window_start));
       $display("FIGURE workload_window_end_ns %0d", longint'($realtime / 1ns));
@@ -1281,6 +1394,21 @@ module ofi_engine_tb;
           drain();
         end
 
+      // Each key in turn with its neighbour at the same address of the other memory of the pair,
+      // far enough apart that every update reads its key from the memory.
+      for (int parity = 0; parity < 2; parity++) begin
+        ts = next_ts(0, 16);
+        start = cycle + 2;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          a = {8'd110, 1'(parity), 2'(bank)};
+          b = {8'd110, 1'(!parity), 2'(bank)};
+          push_event(bank, random_event(a, ts, 1'b0), start, 1'b0);
+          push_event(bank, random_event(b, ts + 48'd20, 1'b0), start + 12, 1'b0);
+          push_event(bank, random_event(a, ts + 48'd36, 1'b0), start + 24, 1'b0);
+        end
+        drain();
+      end
+
       // neighbouring keys interleaved, same and opposite parity
       for (int bank = 0; bank < BANKS; bank++) begin
         a = {9'd200, 2'(bank)};
@@ -1296,6 +1424,15 @@ module ofi_engine_tb;
         end
         drain();
       end
+
+      // every lane to one bank, served in turn
+      for (int bank = 0; bank < BANKS; bank++) begin
+        fair_bank = bank;
+        fair_lanes.delete();
+        saturate_bank(bank, 60);
+        drain();
+      end
+      fair_bank = -1;
 
       // one key from every lane in the same cycle
       for (int round = 0; round < 8; round++) begin
@@ -1433,6 +1570,54 @@ module ofi_engine_tb;
         send_one(j % LANES, random_event(pool_instrument(random_below(BANKS), 6), ts, 1'b1));
       end
       drain();
+
+      rounding_boundaries();
+    endtask
+
+    // Products whose fraction lies on a rounding boundary, one below it, or within 2^k of it, so that
+    // an error in a low bit of a product changes the result. The weights are odd for this, with the
+    // other bits random. A window instead of the boundary alone frees the low bits of the partial sums.
+    task automatic rounding_boundaries();
+      logic [RING_W-1:0] words [$];
+      for (int side = 0; side < 2; side++)
+        for (int level = 0; level < LEVELS; level++)
+          words.push_back(ring_word(OP_WRITE, RING_NODE, (side ? ADDR_ASK_WEIGHT : ADDR_BID_WEIGHT) + 16'(level),
+                                    {16'd0, 16'(random32()) | 16'd1}));
+      ring_stream(words);
+
+      for (int j = 0; j < 2 * BOUNDARY_EVENTS; j++) begin
+        delta_t d;
+        logic [15:0] target;
+        logic [15:0] span;
+        logic [15:0] low;
+        logic [16:0] share;
+        longint spread;
+        d = random_event(pool_instrument(random_below(BANKS), 6), next_ts(j % LANES, 1 + random_below(64)), 1'b0);
+        span = 16'd1 << (random_below(2) ? 0 : random_below(11));
+        target = 16'h8000 - span + 16'(random_below(2 * int'(span)));
+        if (j < BOUNDARY_EVENTS) begin
+          // delta * w is 2^14 - 1 or 2^14 modulo 2^15
+          low = (target >> 1) * odd_inverse(model.weight[d.side][d.level]);
+          d.delta = {random32()} << 15 | 32'(low[14:0]);
+        end else begin
+          // spread * q is 2^15 - 1 or 2^15 modulo 2^16
+          do begin
+            d.bid_size = 24'(random32());
+            d.ask_size = 24'(random32() >> random_below(24));
+            share = bid_share(d.bid_size, d.ask_size);
+          end while (!share[0]);
+          low = target * odd_inverse(share[15:0]);
+          spread = longint'(low) + (longint'(random_below(65536)) - 32768) * 65536;
+          if (spread >= 0)
+            d.bid = 32'(random64() % ((longint'(1) << 32) - spread));
+          else
+            d.bid = 32'(-spread + longint'(random64() % ((longint'(1) << 32) + spread)));
+          d.ask = 32'(longint'(d.bid) + spread);
+        end
+        send_one(j % LANES, d);
+      end
+      drain();
+      write_weights();
     endtask
 
     task automatic run_reorder();
@@ -1486,15 +1671,21 @@ module ofi_engine_tb;
         drain();
       end
 
-      // first event after the sweep on keys that held old timestamps
-      for (int bank = 0; bank < BANKS; bank++)
+      // First event after the sweep on keys that held old timestamps. Keys 0 and 1 share address 0,
+      // which the sweep writes first and last.
+      for (int bank = 0; bank < BANKS; bank++) begin
         push_event(bank, random_event({9'd33, 2'(bank)}, 48'h0100_0000_0000, 1'b0), 0, 1'b0);
+        for (int k = 0; k < 2; k++)
+          push_event(bank, random_event({9'(k), 2'(bank)}, 48'h0100_0000_0000 + 48'(k), 1'b0), 0, 1'b0);
+      end
       drain();
       core_reset(CORE_RESET_CYCLES, 0.3);
       wait_sweep();
       for (int bank = 0; bank < BANKS; bank++) begin
         push_event(bank, random_event({9'd33, 2'(bank)}, 48'h0100_0000_0400, 1'b0), 0, 1'b0);
         push_event(bank, random_event({9'd33, 2'(bank)}, 48'h0100_0000_0403, 1'b0), 0, 1'b0);
+        for (int k = 0; k < 2; k++)
+          push_event(bank, random_event({9'(k), 2'(bank)}, 48'h0100_0000_0400 + 48'(k), 1'b0), 0, 1'b0);
       end
       drain();
     endtask
@@ -1562,6 +1753,14 @@ module ofi_engine_tb;
       ring_read(ADDR_BID_WEIGHT + 16'd5, 1'b0, value);
       wait_sweep();
 
+      // In test mode the reset pins reach the logic directly, and out of reset the engine works as usual
+      test_mode = 1'b1;
+      traffic_after_reset(40);
+      ring_read(ADDR_BID_WEIGHT + 16'd2, 1'b0, value);
+      drain();
+      check_counters();
+      test_mode = 1'b0;
+
       // a reset while the lanes run freely to every bank
       traffic_after_reset(200);
       wait_cycles(150);
@@ -1606,6 +1805,18 @@ module ofi_engine_tb;
           fail($sformatf("bid weight %0d reads %h after the ring reset", round, value));
         restore_weights();
       end
+
+      // A write as the last access before a ring reset leaves its request in the configuration
+      // registers, which must not reach the weight once the reset is over.
+      for (int round = 0; round < 2; round++) begin
+        int level;
+        level = round ? 4 : 7;
+        ring_write((round ? ADDR_ASK_WEIGHT : ADDR_BID_WEIGHT) + 16'(level), {16'd0, 16'h1357 << round});
+        ring_reset(RING_RESET_CYCLES, 0.4);
+        repeat (4) @(posedge ring_clk);
+        ring_read((round ? ADDR_ASK_WEIGHT : ADDR_BID_WEIGHT) + 16'(level), 1'b0, value);
+      end
+      restore_weights();
 
       // the staging register is cleared and the decay table kept
       ring_write(decay_part_address(0, 250, DECAY_PARTS - 1), 32'hCAFE_F00D);
@@ -1764,6 +1975,69 @@ module ofi_engine_tb;
         fail("the decay offsets did not reach both outcomes");
     endtask
 
+    // A weight written while events flow. Events near the write may see either value, so each write
+    // must go to a weight that no other write of the same burst changes.
+    task automatic weight_write_in_traffic(int side, int level, logic [WEIGHT_W-1:0] value);
+      weight_other = model.weight;
+      weight_other[side][level] = value;
+      for (int l = 0; l < LANES; l++)
+        for (int i = 0; i < INSTRUMENTS; i++)
+          for (int k = 0; k < pending[l][i].size(); k++)
+            pending[l][i][k].x_other = contribution_with(weight_other, unpack_delta(pending[l][i][k].word));
+      weight_change_from = cycle;
+      weight_change_to = longint'(64'h7FFF_FFFF_FFFF_FFFF);
+      ring_write((side ? ADDR_ASK_WEIGHT : ADDR_BID_WEIGHT) + 16'(level), {16'd0, value});
+      weight_change_to = cycle;
+    endtask
+
+    // A decay entry written while updates read it. The answer of the last part closes the window.
+    task automatic decay_write_in_traffic(int bank, int index, logic [DECAY_W-1:0] word);
+      logic [32*DECAY_PARTS-1:0] wide;
+      wide = (32 * DECAY_PARTS)'(word);
+      for (int part = 0; part < DECAY_PARTS - 1; part++)
+        ring_write(decay_part_address(bank, index, part), wide[32*part +: 32]);
+      decay_change_bank = bank;
+      decay_change_index = index;
+      decay_other = DECAY_W'(wide);
+      decay_change_to = longint'(64'h7FFF_FFFF_FFFF_FFFF);
+      ring_write(decay_part_address(bank, index, DECAY_PARTS - 1), wide[32*(DECAY_PARTS-1) +: 32]);
+    endtask
+
+    // Lane l updates four keys of bank l, each at a fixed elapsed time, so that every update after
+    // the first reads one decay entry. Weights, that entry and the counters are accessed meanwhile.
+    task automatic configure_in_traffic();
+      localparam int ELAPSED = 100;
+      logic [TS_W-1:0] base;
+      int index;
+      bit flowing;
+      index = int'(decay_index(TS_W'(ELAPSED)));
+      base = next_ts(0, 64);
+      flowing = 1'b1;
+      fork
+        begin
+          for (int round = 0; flowing; round++) begin
+            for (int l = 0; l < LANES; l++)
+              for (int k = 0; k < 4; k++)
+                push_event(l, random_event({9'(230 + k), 2'(l)}, base + TS_W'(ELAPSED * round + k), 1'b1), 0,
+                           1'b0);
+            wait_cycles(16);
+          end
+        end
+        begin
+          wait_cycles(40);
+          weight_write_in_traffic(0, 3, 16'h2345);
+          for (int b = 0; b < BANKS; b++)
+            decay_write_in_traffic(b, index, random_decay_word());
+          weight_write_in_traffic(1, 6, 16'hC001);
+          read_counters_in_traffic();
+          flowing = 1'b0;
+        end
+      join
+      drain();
+      ring_write(ADDR_BID_WEIGHT + 16'd3, {16'd0, bid_weights[3]});
+      ring_write(ADDR_ASK_WEIGHT + 16'd6, {16'd0, ask_weights[6]});
+    endtask
+
     task automatic run_ring_stream();
       logic [RING_W-1:0] words [$];
       logic [RING_W-1:0] result;
@@ -1848,6 +2122,7 @@ module ofi_engine_tb;
       ring_stream(words);
       restore_weights();
 
+      configure_in_traffic();
       traffic_after_reset(100);
       drain();
     endtask
