@@ -107,3 +107,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# test_mode reaches no cell here: the clock gates take scan_en as their test enable, and
+# the reset synchronizers that test_mode bypasses stand at the top.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates take scan_en as their test enable, and the reset synchronizers that test_mode bypasses stand at the top"
