@@ -134,3 +134,4 @@ $(PLACED_CHECKS): check-placed-%: $(BUILD)/%/3_place_timing.rpt
 	python3 scripts/check_placed.py --pending signoff/pending $* $<
 
 FLOW_CI_STEPS := check-floorplan $(PLACED_CHECKS)
+include flow/backend.mk

@@ -34,3 +34,12 @@ place-7-frontend,2026-12-25,ofi_frontend,placement,50401,3.9,0.0,-7.5,0,-,8066.3
 place-4-engine,2026-12-25,ofi_engine,placement,26986,51.7,0.0,-6.1,525,-,4379.5
 place-5-engine,2026-12-25,ofi_engine,placement,25540,51.7,0.0,-6.1,22,-,4194.4
 place-6-engine,2026-12-25,ofi_engine,placement,25770,77.8,0.0,-6.1,8,-,4209.5
+cts-1-bank,2026-12-25,ofi_bank,cts,43317,0.2,0.0,10.2,-,-,5589.4
+route-1-bank,2026-12-25,ofi_bank,route,46032,-0.5,-0.5,9.4,48,2,5768.1
+signoff-1-bank,2026-12-25,ofi_bank,signoff,46032,16.3,0.0,4.1,48,2,5768.1
+cts-2-bank,2026-12-25,ofi_bank,cts,43824,-4.2,-4.2,10.1,-,-,5622.3
+route-2-bank,2026-12-25,ofi_bank,route,45743,1.0,0.0,9.6,58,2,5838.0
+cts-1-frontend,2026-12-25,ofi_frontend,cts,63724,-32.3,-171.3,1.5,-,-,9034.0
+route-1-frontend,2026-12-25,ofi_frontend,route,64768,-22.4,-68.3,-0.7,1,0,9100.5
+cts-2-frontend,2026-12-25,ofi_frontend,cts,64252,-28.1,-144.2,-2.8,-,-,9154.3
+route-2-frontend,2026-12-25,ofi_frontend,route,64823,-22.8,-76.2,-1.9,1,0,9179.0

@@ -1,0 +1,268 @@
+# Shared steps of the partitions' back end: corners, SRAM clock pins, stage reports
+
+source $::env(FLOW_DIR)/common/kit.tcl
+
+# Opens a stage database with the views of every corner in CORNERS (SS, TT or FF), the
+# level's constraints and the parasitic estimates. Repair then works on all of them.
+proc open_stage {db corners} {
+  global kit_dir kit_vts kit_srams
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach vt $kit_vts {
+      set tag [string map {R RVT L LVT SL SLVT} $vt]
+      foreach group {AO OA SIMPLE} {
+        read_liberty -corner $corner $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_211120.lib.gz
+      }
+      read_liberty -corner $corner $kit_dir/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
+      read_liberty -corner $corner $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+    }
+
+    # the SRAMs have a typical view only, used at every corner
+    foreach sram $kit_srams {
+      read_liberty -corner $corner $kit_dir/lib/NLDM/$sram.lib
+    }
+  }
+  read_db $db
+  read_sdc $::env(SDC)
+  set_kit_rc
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+# Puts a buffer between each switching port and its logic gates where none stands there
+# yet: after an input port that reaches a gate other than an inverter, and before an
+# output port that such a gate drives. Ports at registers, inverters or buffers keep
+# their nets, and so do the clock ports.
+proc buffer_bare_ports {buffer} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[sta::is_clock_src [sta::find_pin [$bterm getName]]]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set is_buffer [expr {[regexp {^(BUF|HB|INV)} [$master getName]] || [$master isSequential] \
+        || [$master isBlock]}]
+      if {[$bterm getIoType] eq "INPUT" && ![$iterm isOutputSignal] && !$is_buffer} {
+        set bare 1
+      }
+      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && !$is_buffer} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_net
+    } else {
+      insert_buffer -buffer_cell $buffer -load_pins [get_ports [$bterm getName]] \
+        -buffer_name port_buffer -net_name port_net
+    }
+    incr count
+  }
+  puts "ports: $count buffers put between ports and logic"
+}
+
+# The constraints again, now with port budgets counted from the built tree.
+proc reload_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Hold repair with the kit's delay cells, which the general list bars because their
+# weak drive suits no other use. One of them replaces two or three buffers on a scan link.
+proc repair_hold {margin {buffer_percent 20}} {
+  set delay_cells [get_lib_cells */HB*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  set_dont_use $delay_cells
+}
+
+# Takes the clock pins of the SRAMs off their nets and returns {iterm net} pairs. The tree
+# builder would otherwise put the SRAMs on a macro tree of their own, clocked well before
+# the registers that they talk to.
+proc detach_sram_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend detached [list $iterm $net]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "cts: [llength $detached] SRAM clock pins taken off the tree"
+  return $detached
+}
+
+# Nets below NET through the tree's buffers and inverters, down to the nets that reach
+# register clock pins; clock gates start trees of their own and are not entered.
+proc tree_leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set drives_sink 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match {BUF*} [$master getName]] || [string match {*INV*} [$master getName]]} {
+        set out [[$iterm getInst] findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      } elseif {[$master isBlock] == 0 && ![string match ICG* [$master getName]]} {
+        set drives_sink 1
+      }
+    }
+    if {$drives_sink} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# Driver location of NET in database units.
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return {0 0}
+}
+
+# Gives each SRAM clock pin a buffer of its own beside the pin, fed from the tree net one
+# level above the registers whose driver stands nearest. A leaf net itself would carry the
+# pin's load and a long wire to the macro edge, and the SRAM would be clocked late; one
+# level up, the new buffer brings the SRAM near the registers' arrival.
+proc attach_sram_clocks {detached buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  set index 0
+  foreach pair $detached {
+    lassign $pair iterm net
+    set parents {}
+    foreach leaf [tree_leaf_nets $net] {
+      foreach term [$leaf getITerms] {
+        if {[$term isOutputSignal]} {
+          set input [[$term getInst] findITerm A]
+          if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            lappend parents [$input getNet]
+          }
+        }
+      }
+    }
+    set parents [lsort -unique $parents]
+    if {![llength $parents]} {
+      error "no register tree below [$net getName] for [[$iterm getInst] getName]"
+    }
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach parent $parents {
+      lassign [net_driver_location $parent] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $parent
+        set best_distance $distance
+      }
+    }
+
+    set name sram_clock_buffer_$index
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $inst setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block sram_clock_$index]
+    $sram_net setSigType CLOCK
+    [$inst findITerm A] connect $best
+    [$inst findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    incr index
+    puts [format "cts: %s/%s behind %s on %s, driver %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $name [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+}
+
+# Standard cells without taps and fill, their area, and utilization as sign-off counts it.
+proc logic_figures {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match FILLER* $name]} {
+      continue
+    }
+    set size [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    set used [expr {$used + $size}]
+    if {![$master isBlock] && ![string match TAPCELL* $name]} {
+      incr cells
+      set area [expr {$area + $size}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+  return [list $cells $area [expr {100.0 * $used / $core_area}]]
+}
+
+# Worst setup and hold slack, TNS, skew and insertion delay of the stage at each corner,
+# printed and written to FILE with the worst paths.
+proc report_stage {stage file} {
+  set out [open $file w]
+  set figures [dict create]
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    set wns [worst_slack -max -corner $name]
+    set tns [total_negative_slack -max -corner $name]
+    set hold [worst_slack -min -corner $name]
+    set line [format "%s %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $stage $name $wns $tns $hold]
+    puts $line
+    puts $out $line
+    dict set figures $name [list $wns $tns $hold]
+  }
+  lassign [logic_figures] cells area utilization
+  set line [format "%s: cells %d, area %.1f um2, utilization %.1f%%" $stage $cells $area $utilization]
+  puts $line
+  puts $out $line
+  close $out
+  report_clock_skew >> $file
+  report_clock_latency >> $file
+  foreach corner [sta::corners] {
+    report_checks -corner [$corner name] -path_delay max -group_path_count 3 -digits 1 \
+      -fields {slew cap fanout} >> $file
+    report_checks -corner [$corner name] -path_delay min -group_path_count 3 -digits 1 >> $file
+  }
+  return $figures
+}
+
+# Largest fanout on the scan enable after buffering; a tree shows as a small figure.
+proc report_scan_enable {} {
+  set net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set loads [expr {[llength [$net getITerms]]}]
+  puts "scan_en: the port drives $loads pins"
+}
