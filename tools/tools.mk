@@ -34,3 +34,11 @@ sim = poppy sim -f $(2) -v $(SIM_CELL_MODELS) -nospecify --top $(1) --threads 2 
 PNR_TOOL := laypnr
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 PNR := $(PNR_TOOL) -exit -no_splash
+
+# netlist simulation in four states, with the cell models as a library and no specify blocks
+# $(call gate_sim,TOP,FILE_LIST,CELL_MODELS,PLUSARGS,LOG)
+gate_sim = poppy sim -v $(3) -f $(2) -nospecify --top $(1) --threads 2 --build-threads 2 $(4) > $(5) 2>&1
+
+# Activity dump for the power check (scripts/report_checks.mk): the simulator's own VCD
+# option, which goes among the plusargs of $(call sim,...): $(call sim_vcd,FILE)
+sim_vcd = -vcd $(1)
