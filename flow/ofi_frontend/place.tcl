@@ -35,6 +35,3 @@ write_verilog $build_dir/3_place.v
 estimate_parasitics -placement
 report_placed_timing $build_dir/3_place_timing.rpt
 
-# congestion estimate for the floorplan
-set_global_routing_layer_adjustment M2-M6 0.25
-estimate_congestion $build_dir/3_place_timing.rpt $build_dir/3_place_congestion.rpt
