@@ -105,7 +105,7 @@ module ofi_engine
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[19:8]),
-    .scan_out(),
+    .scan_out(scan_out[19:8]),
     .in0_valid(in0_valid),
     .in0_data(in0_data),
     .in0_ready(in0_ready),
@@ -201,7 +201,7 @@ module ofi_engine
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[23:20]),
-    .scan_out(),
+    .scan_out(scan_out[23:20]),
     .in_valid(bank_in_valid[0]),
     .in_data(bank_in_data[0]),
     .out_valid(bank_out_valid[0]),
@@ -222,7 +222,7 @@ module ofi_engine
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[27:24]),
-    .scan_out(),
+    .scan_out(scan_out[27:24]),
     .in_valid(bank_in_valid[1]),
     .in_data(bank_in_data[1]),
     .out_valid(bank_out_valid[1]),
@@ -243,7 +243,7 @@ module ofi_engine
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[31:28]),
-    .scan_out(),
+    .scan_out(scan_out[31:28]),
     .in_valid(bank_in_valid[2]),
     .in_data(bank_in_data[2]),
     .out_valid(bank_out_valid[2]),
@@ -264,7 +264,7 @@ module ofi_engine
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[35:32]),
-    .scan_out(),
+    .scan_out(scan_out[35:32]),
     .in_valid(bank_in_valid[3]),
     .in_data(bank_in_data[3]),
     .out_valid(bank_out_valid[3]),
@@ -368,7 +368,8 @@ module ofi_engine
     .read_data(counter_data)
   );
 
-  // Scan chains are stitched after synthesis, so the outputs are tied here.
-  assign scan_out = '0;
+  // The partitions' chains are stitched inside them and pass straight through. The top's
+  // own chains are stitched after synthesis, so their outputs are tied here.
+  assign scan_out[TOP_CHAINS-1:0] = '0;
 
 endmodule

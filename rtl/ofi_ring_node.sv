@@ -143,7 +143,11 @@ module ofi_ring_node
     end
 
     always_ff @(posedge stage_clk[i]) begin
-      word <= word_in;
+      if (ring_rst) begin
+        word <= '0;
+      end else begin
+        word <= word_in;
+      end
     end
 
     assign stage_word[i] = word;
