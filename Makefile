@@ -18,6 +18,10 @@ ifneq ($(FLOW_MK),)
 include $(FLOW_MK)
 endif
 
+# The project's own checks of what the sign-off command does not measure.
+include scripts/sim_checks.mk
+include scripts/report_checks.mk
+
 # lists from a design's JSON, by key path: $(call design_list,LEVEL,bench files)
 design_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(*value)' designs/$(1).json $(2))
 
@@ -161,7 +165,8 @@ tools:
 
 # Each step is one check. A failed step whose key (ci.STEP) stands in
 # signoff/pending is counted as open; any other failure fails the run.
-CI_STEPS = tools $(foreach level,$(LEVELS),check-$(level)) synth place $(foreach level,$(LEVELS),early-$(level)) \
+CI_STEPS = tools $(foreach level,$(LEVELS),check-$(level)) synth place $(FLOW_BUILD_STEPS) \
+           $(foreach level,$(LEVELS),early-$(level)) \
            $(foreach level,$(LEVELS),eqcheck-$(level)) $(FLOW_CI_STEPS)
 
 ci:
@@ -181,18 +186,26 @@ ci:
 	echo "$$passed passed, $$failed failed, $$open skipped" > $(BUILD)/ci/summary.txt; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# Full rebuild of every level from the sources, then sign-off, one level at a time.
+# Full rebuild of every level from the sources to GDS, then sign-off one level at a time,
+# then the project's own checks. Every step runs, and any failure fails the target.
+OWN_CHECKS := scan-shift xprop-netlist report-checks
+
 signoff:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/stamps
 	$(MAKE) synth
 	$(MAKE) place
+	$(MAKE) $(SIGNOFF_BUILD_TARGETS)
 	$(MAKE) eqcheck
 	status=0; for level in $(PARTITIONS) ofi_engine; do \
-	  signoff run signoff/$$level.toml || status=1; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/stamps $(BUILD)/sim $(BUILD)/trial $(BUILD)/signoff
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/stamps $(BUILD)/sim $(BUILD)/trial $(BUILD)/signoff \
+	  $(BUILD)/sim-checks $(BUILD)/checks
 
 .SECONDARY:
 

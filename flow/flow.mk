@@ -11,8 +11,8 @@ PLACE_TARGETS := place-ofi_bank views-ofi_bank place-ofi_frontend views-ofi_fron
 PLACED_DEF_ofi_bank := $(BUILD)/ofi_bank/3_place.def
 PLACED_DEF_ofi_frontend := $(BUILD)/ofi_frontend/3_place.def
 PLACED_DEF_ofi_engine := $(BUILD)/ofi_engine/3_place.def
-LAST_NETLIST_ofi_bank := $(BUILD)/ofi_bank/3_place.v
-LAST_NETLIST_ofi_frontend := $(BUILD)/ofi_frontend/3_place.v
+LAST_NETLIST_ofi_bank = $(firstword $(wildcard $(BUILD)/ofi_bank/final.v) $(BUILD)/ofi_bank/3_place.v)
+LAST_NETLIST_ofi_frontend = $(firstword $(wildcard $(BUILD)/ofi_frontend/final.v) $(BUILD)/ofi_frontend/3_place.v)
 LAST_NETLIST_ofi_engine := $(BUILD)/ofi_engine/3_place.v
 
 LAYOUT_COMMON := $(filter-out flow/common/abstract.tcl flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
@@ -134,4 +134,30 @@ $(PLACED_CHECKS): check-placed-%: $(BUILD)/%/3_place_timing.rpt
 	python3 scripts/check_placed.py --pending signoff/pending $* $<
 
 FLOW_CI_STEPS := check-floorplan $(PLACED_CHECKS)
+
 include flow/backend.mk
+
+# Routed partitions: slack at SS and FF, the router's violations and unrouted nets. Any
+# miss fails unless signoff/pending lists it as route.LEVEL.setup, hold, drc or unrouted.
+ROUTED_LEVELS := ofi_bank ofi_frontend
+ROUTED_CHECKS := $(foreach level,$(ROUTED_LEVELS),check-routed-$(level))
+
+.PHONY: route $(ROUTED_CHECKS)
+route: $(foreach level,$(ROUTED_LEVELS),route-$(level))
+
+$(LAYOUT_STAMPS)/unrouted-%.sum: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$(BUILD)/$*/final.odb flow/unrouted.tcl,$(PNR_VERSION))
+
+$(BUILD)/%/final_unrouted.rpt: $(LAYOUT_STAMPS)/unrouted-%.sum
+	BUILD_DIR=$(BUILD)/$* timeout 600 $(PNR) flow/unrouted.tcl > $(BUILD)/$*/unrouted.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/unrouted.log; exit 1; }
+
+$(ROUTED_CHECKS): check-routed-%: $(BUILD)/%/final_unrouted.rpt
+	python3 scripts/check_routed.py --pending signoff/pending $* $(BUILD)/$*
+
+# CI routes the partitions before the equivalence check, so that it proves the routed netlists.
+FLOW_BUILD_STEPS := route
+FLOW_CI_STEPS += $(ROUTED_CHECKS)
+
+# What make signoff builds after placement: routed partitions with their GDS and views.
+SIGNOFF_BUILD_TARGETS := $(foreach level,$(BACKEND_LEVELS),finish-$(level))
