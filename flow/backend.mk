@@ -1,4 +1,4 @@
-# Back end of the partitions: clock tree, routing, GDS, routed views and pictures
+# Back end of the partitions: clock tree, routing, ECO, GDS, routed views and pictures
 
 BACKEND_LEVELS := ofi_bank ofi_frontend
 BACKEND_COMMON := flow/backend.tcl flow/common/kit.tcl flow/common/report.tcl
@@ -26,7 +26,7 @@ $(LAYOUT_STAMPS)/cts-$(1).sum: $(BUILD)/$(1)/3_place.odb FORCE
 
 $(BUILD)/$(1)/4_cts.odb: $(LAYOUT_STAMPS)/cts-$(1).sum
 	$$(call layout_run,$(1),flow/$(1)/cts.tcl,cts)
-	@grep -h -E '^(cts|scan_en)' $(BUILD)/$(1)/cts.log | sed 's/^/$(1) /'
+	@grep -h -E '^(cts|ports|scan_en)' $(BUILD)/$(1)/cts.log | sed 's/^/$(1) /'
 
 $(BUILD)/$(1)/4_cts.def: $(BUILD)/$(1)/4_cts.odb
 
@@ -34,10 +34,23 @@ $(LAYOUT_STAMPS)/route-$(1).sum: $(BUILD)/$(1)/4_cts.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/4_cts.odb flow/$(1)/route.tcl constraints/$(1).sdc $(BACKEND_COMMON),$$(PNR_VERSION))
 
 # The router's violations are kept in 5_route_drc.rpt and counted here.
-$(BUILD)/$(1)/final.odb: $(LAYOUT_STAMPS)/route-$(1).sum
+$(BUILD)/$(1)/5_route.odb: $(LAYOUT_STAMPS)/route-$(1).sum
 	$$(call layout_run,$(1),flow/$(1)/route.tcl,route)
-	@grep -h -E '^(global_route|route) ' $(BUILD)/$(1)/route.log | sed 's/^/$(1) /'
+	@grep -h -E '^(global_route|detailed_route) ' $(BUILD)/$(1)/route.log | sed 's/^/$(1) /'
 	@echo "$(1) router violations: $$$$(grep -c '^violation type' $(BUILD)/$(1)/5_route_drc.rpt)"
+
+$(LAYOUT_STAMPS)/eco-$(1).sum: $(BUILD)/$(1)/5_route.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/5_route.odb flow/$(1)/eco.tcl constraints/$(1).sdc $(BACKEND_COMMON),$$(PNR_VERSION))
+
+# The ECO repairs the routed database on its extracted parasitics and writes the final one.
+# Its results are removed first, so that a stage that stops leaves none from an older run.
+# The violations left after its routing are kept in final_drc.rpt and counted here.
+$(BUILD)/$(1)/final.odb: $(LAYOUT_STAMPS)/eco-$(1).sum
+	rm -f $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_timing.rpt \
+	  $(BUILD)/$(1)/final_drc.rpt
+	$$(call layout_run,$(1),flow/$(1)/eco.tcl,eco)
+	@grep -h -E '^(routed|route) ' $(BUILD)/$(1)/eco.log | sed 's/^/$(1) /'
+	@echo "$(1) router violations after the ECO: $$$$(grep -c '^violation type' $(BUILD)/$(1)/final_drc.rpt)"
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 
@@ -54,9 +67,11 @@ $(BUILD)/$(1)/final.gds: $(LAYOUT_STAMPS)/finish-$(1).sum
 	done
 	sha256sum < $(BUILD)/$(1)/synth.v > $(BUILD)/$(1)/views/netlist.sha256
 
-.PHONY: cts-$(1) route-$(1) finish-$(1) backend-$(1)
+# Routing ends with its ECO, so that route-LEVEL leaves the database that sign-off reads.
+.PHONY: cts-$(1) route-$(1) eco-$(1) finish-$(1) backend-$(1)
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
 route-$(1): $(BUILD)/$(1)/final.odb
+eco-$(1): $(BUILD)/$(1)/final.odb
 finish-$(1): $(BUILD)/$(1)/final.gds
 backend-$(1): finish-$(1)
 endef

@@ -30,9 +30,10 @@ proc open_stage {db corners} {
 }
 
 # Puts a buffer between each switching port and its logic gates where none stands there
-# yet: after an input port that reaches a gate other than an inverter, and before an
-# output port that such a gate drives. Ports at registers, inverters or buffers keep
-# their nets, and so do the clock ports.
+# yet: after an input port whose net reaches a gate other than an inverter, and before an
+# output port whose net has such a gate on it, as driver or as a load beside the port (a
+# scan output taken from a register that also feeds logic). Ports whose nets hold only
+# registers, inverters or buffers keep them, and so do the clock ports.
 proc buffer_bare_ports {buffer} {
   set block [ord::get_db_block]
   set count 0
@@ -47,12 +48,8 @@ proc buffer_bare_ports {buffer} {
     set bare 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      set is_buffer [expr {[regexp {^(BUF|HB|INV)} [$master getName]] || [$master isSequential] \
-        || [$master isBlock]}]
-      if {[$bterm getIoType] eq "INPUT" && ![$iterm isOutputSignal] && !$is_buffer} {
-        set bare 1
-      }
-      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && !$is_buffer} {
+      if {![regexp {^(BUF|HB|INV)} [$master getName]] && ![$master isSequential] \
+          && ![$master isBlock]} {
         set bare 1
       }
     }
@@ -60,22 +57,39 @@ proc buffer_bare_ports {buffer} {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {
-      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
-        -buffer_name port_buffer -net_name port_net
+      set inst [insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_net]
     } else {
-      insert_buffer -buffer_cell $buffer -load_pins [get_ports [$bterm getName]] \
-        -buffer_name port_buffer -net_name port_net
+      set inst [insert_buffer -buffer_cell $buffer -load_pins [get_ports [$bterm getName]] \
+        -buffer_name port_buffer -net_name port_net]
     }
+
+    # Later repairs rebuilt the logic at some ports and took their buffers out with it, so
+    # the buffers are kept as they are.
+    set_dont_touch $inst
     incr count
   }
   puts "ports: $count buffers put between ports and logic"
 }
 
-# The constraints again, now with port budgets counted from the built tree.
+# The constraints again, now with port budgets counted from the built tree. The budgets
+# refer to the register nearest the mean clock arrival, which is picked from the delays at
+# hand, so the tree's parasitics must be set first. Read before them, the pick was 20 ps
+# off the mean, and repair and reports aimed at other port slacks than sign-off reads.
 proc reload_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+}
+
+# Parasitics of the routed wires, extracted with the kit's rules.
+proc extract_routed {} {
+  global kit_dir
+  if {![info exists ::process_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner_defined 1
+  }
+  extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 }
 
 # Hold repair with the kit's delay cells, which the general list bars because their

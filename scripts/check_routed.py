@@ -66,7 +66,7 @@ def main():
 
     try:
         slack = read_slack(arguments.build / "final_timing.rpt")
-        violations = count_violations(arguments.build / "5_route_drc.rpt")
+        violations = count_violations(arguments.build / "final_drc.rpt")
         unrouted = count_unrouted(arguments.build / "final_unrouted.rpt")
         keys = pending_keys(arguments.pending) if arguments.pending.exists() else {}
     except (OSError, ValueError, IndexError) as error:

@@ -22,13 +22,15 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -max_
 attach_sram_clocks $sram_clocks BUFx8_ASAP7_75t_L
 detailed_placement
 
+# The SDC's loads count only once the parasitics are set again after it.
+estimate_parasitics -placement
 reload_constraints
+estimate_parasitics -placement
 
 # Scan shift is timed on the same tree, so the chains get their hold repair here: with the
 # enable left free both the functional and the scan input of every flop are timed.
 unset_case_analysis [get_ports scan_en]
 
-estimate_parasitics -placement
 repair_design
 repair_timing -setup
 

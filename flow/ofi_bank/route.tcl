@@ -1,4 +1,4 @@
-# Bank routing: global route, repair on its wires, antennas, detailed route, fill
+# Bank routing: global route, repair on its wires, antennas, detailed route
 
 source $::env(FLOW_DIR)/backend.tcl
 source $::env(FLOW_DIR)/common/report.tcl
@@ -6,7 +6,11 @@ set build_dir $::env(BUILD_DIR)
 set_thread_count 4
 
 open_stage $build_dir/4_cts.odb {SS FF}
+
+# port budgets from the annotated tree
+estimate_parasitics -placement
 reload_constraints
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 
 # The placed estimate used M6 most (37%) and overflowed there at the mouth of the middle
@@ -41,22 +45,6 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
 
 check_antennas -report_file $build_dir/5_route_antenna.rpt
 
-# Fill cells have no metal of their own above the rails, so they cannot touch the routes.
-# Each threshold voltage needs its own, because the implant must continue along the row.
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
-report_stage route $build_dir/final_timing.rpt
+write_db $build_dir/5_route.odb
+extract_routed
+report_stage detailed_route $build_dir/5_route_timing.rpt

@@ -7,8 +7,10 @@ set_thread_count 4
 
 open_stage $build_dir/3_place.odb {SS FF}
 
-# a buffer at every port that switches
-buffer_bare_ports BUFx2_ASAP7_75t_R
+# A buffer at every port that switches. Repairs may not resize the port buffers, and the
+# LVT BUFx3 is 11 ps faster at SS than the RVT BUFx2 on the evN_advance and inN_valid
+# inputs, whose budgets leave the least time inside the front end.
+buffer_bare_ports BUFx3_ASAP7_75t_L
 
 # The lane gates already stand beside the clock pin, so the ungated trunk is a few
 # microns long. The skew bound keeps the port registers near the mean arrival that the
@@ -16,13 +18,15 @@ buffer_bare_ports BUFx2_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -max_skew 40
 
+# The SDC's loads count only once the parasitics are set again after it.
+estimate_parasitics -placement
 reload_constraints
+estimate_parasitics -placement
 
 # Scan shift is timed on the same tree, so the chains get their hold repair here: with the
 # enable left free both the functional and the scan input of every flop are timed.
 unset_case_analysis [get_ports scan_en]
 
-estimate_parasitics -placement
 repair_design
 
 # The gated branches end up to 60 ps apart, and the lane gates are clocked about 240 ps
