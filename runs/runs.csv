@@ -43,3 +43,13 @@ cts-1-frontend,2026-12-25,ofi_frontend,cts,63724,-32.3,-171.3,1.5,-,-,9034.0
 route-1-frontend,2026-12-25,ofi_frontend,route,64768,-22.4,-68.3,-0.7,1,0,9100.5
 cts-2-frontend,2026-12-25,ofi_frontend,cts,64252,-28.1,-144.2,-2.8,-,-,9154.3
 route-2-frontend,2026-12-25,ofi_frontend,route,64823,-22.8,-76.2,-1.9,1,0,9179.0
+cts-3-bank,2026-12-25,ofi_bank,cts,43818,1.4,0.0,10.0,-,-,5618.8
+route-3-bank,2026-12-25,ofi_bank,route,45755,3.7,0.0,6.6,57,2,5827.3
+eco-1-bank,2026-12-25,ofi_bank,eco,47096,3.4,0.0,13.6,57,2,5927.0
+trial-gap-bank,2026-12-25,ofi_bank,eco,48816,16.4,0.0,11.7,26,0,6016.2
+cts-3-frontend,2026-12-25,ofi_frontend,cts,64561,-36.9,-185.6,4.1,-,-,9167.2
+route-3-frontend,2026-12-25,ofi_frontend,route,65415,-14.6,-45.0,-3.3,0,0,9229.5
+eco-1-frontend,2026-12-25,ofi_frontend,eco,66191,-17.2,-41.8,0.4,0,0,9286.2
+trial-min40-frontend,2026-12-25,ofi_frontend,eco,65617,3.8,0.0,6.0,2,0,9231.4
+signoff-2-bank,2026-12-25,ofi_bank,signoff,45743,17.5,0.0,3.9,-,2,5838.0
+signoff-1-frontend,2026-12-25,ofi_frontend,signoff,64823,-4.4,-7.3,-17.1,-,0,9179.0

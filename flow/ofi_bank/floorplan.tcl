@@ -28,7 +28,11 @@ set finger 18.0
 set channel 10.0
 set strap_pitch 2.16
 lassign [design_areas] cell_area macro_area
-set column_height [expr {$decay_height + 2 * $stamp_height}]
+# The lowest pin of a stacked SRAM lies 0.048 um above its edge, and the SRAM below keeps
+# 0.072 um of spacing to its obstruction, so abutted SRAMs left two M4 spacing violations.
+# A gap of two M4 pitches between them routes clean.
+set stack_gap 0.096
+set column_height [expr {$decay_height + 2 * $stamp_height + 2 * $stack_gap}]
 set height [mirror_rows_height [expr {max(130.0, $column_height + 3.0)}]]
 lassign [core_inside 0 $height] core_x core_y - core_top
 set width [expr {($cell_area + $macro_area) / $utilization / ($core_top - $core_y) + 2 * $core_x}]
@@ -56,9 +60,10 @@ puts [format "outline: %.3f x %.3f um, cells %.0f um2, macros %.0f um2, utilizat
 set column_y [snap_up $core_y 0.048]
 place_macro -macro_name [$decay getName] -location [list $core_x $column_y] -orientation MY -exact
 place_macro -macro_name [$ts_even getName] \
-  -location [list $core_x [expr {$column_y + $decay_height}]] -orientation MY -exact
+  -location [list $core_x [expr {$column_y + $decay_height + $stack_gap}]] -orientation MY -exact
 place_macro -macro_name [$ts_odd getName] \
-  -location [list $core_x [expr {$column_y + $decay_height + $stamp_height}]] -orientation MY -exact
+  -location [list $core_x [expr {$column_y + $decay_height + $stamp_height + 2 * $stack_gap}]] \
+  -orientation MY -exact
 
 # North row: two back-to-back pairs, pins facing the gaps, which open south onto the logic.
 # The OFI pair faces the middle gap, so its even/odd read multiplexer sits between them.
