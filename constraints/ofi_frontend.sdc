@@ -64,7 +64,12 @@ if {$mode eq "func"} {
   set_output_delay {*}$core -max 500 [get_ports ev?_valid]
   set_output_delay {*}$core -min 0 [get_ports ev?_valid]
   set_input_delay {*}$core -max 683 [get_ports ev?_advance]
-  set_input_delay {*}$core -min 0 [get_ports ev?_advance]
+
+  # The earliest evN_advance leaves a crossbar register and passes the skid-count
+  # gates and the channel, so 40 ps is a safe minimum. With 0 ps the partition's
+  # hold repair put a delay buffer on the 150 ps that this path has left; the top
+  # holds the minimum instead, and flat timing checks hold across the boundary.
+  set_input_delay {*}$core -min 40 [get_ports ev?_advance]
   set_output_delay {*}$core -max 450 [get_ports {ev?_data* ev?_level_error}]
   set_output_delay {*}$core -min 0 [get_ports {ev?_data* ev?_level_error}]
 

@@ -380,7 +380,10 @@ its own registers (the arbiter and the pop), and ``evN_valid`` only enters
 the last gates of the skid count. ``evN_valid`` therefore gets 500 ps outside
 the front end, like a registered port, and ``evN_advance`` arrives 683 ps into
 the cycle, which leaves 150 ps for the pin buffer and the setup of the
-advance register.
+advance register. Its minimum input delay is 40 ps rather than 0, because it
+always leaves a crossbar register and passes the skid count and the channel.
+The top holds that minimum, so the front end needs no hold delay on a path
+that has no room for one, and flat timing checks hold across the boundary.
 
 ofi_frontend
 ------------
@@ -454,7 +457,7 @@ ofi_frontend
      - 1
      - ``clk``
      - east
-     - 683 ps, registered at the pin
+     - 683 ps (minimum 40 ps), registered at the pin
    * - ``cfg_req``, ``cfg_write``
      - in
      - 1

@@ -40,7 +40,7 @@ load_ff = 10
 [[timing.port]]
 name = "ev*_advance"
 modes = ["func"]
-input_ns = [0.0, 0.683]
+input_ns = [0.04, 0.683]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
