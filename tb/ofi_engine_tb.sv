@@ -1591,7 +1591,6 @@ module ofi_engine_tb;
         logic [15:0] span;
         logic [15:0] low;
         logic [16:0] share;
-        longint spread;
         d = random_event(pool_instrument(random_below(BANKS), 6), next_ts(j % LANES, 1 + random_below(64)), 1'b0);
         span = 16'd1 << (random_below(2) ? 0 : random_below(11));
         target = 16'h8000 - span + 16'(random_below(2 * int'(span)));
@@ -1607,17 +1606,53 @@ module ofi_engine_tb;
             share = bid_share(d.bid_size, d.ask_size);
           end while (!share[0]);
           low = target * odd_inverse(share[15:0]);
-          spread = longint'(low) + (longint'(random_below(65536)) - 32768) * 65536;
-          if (spread >= 0)
-            d.bid = 32'(random64() % ((longint'(1) << 32) - spread));
-          else
-            d.bid = 32'(-spread + longint'(random64() % ((longint'(1) << 32) + spread)));
-          d.ask = 32'(longint'(d.bid) + spread);
+          place_spread(d, low);
         end
         send_one(j % LANES, d);
       end
       drain();
+      overlapping_carries();
       write_weights();
+    endtask
+
+    // a book whose spread has the given low 16 bits and random upper bits, with bid and ask in range
+    function automatic void place_spread(ref delta_t d, input logic [15:0] low);
+      longint spread;
+      spread = longint'(low) + (longint'(random_below(65536)) - 32768) * 65536;
+      if (spread >= 0)
+        d.bid = 32'(random64() % ((longint'(1) << 32) - spread));
+      else
+        d.bid = 32'(-spread + longint'(random64() % ((longint'(1) << 32) + spread)));
+      d.ask = 32'(longint'(d.bid) + spread);
+    endfunction
+
+    // The share ends in 111111, so rows 0 to 5 of the front end's partial products are the spread
+    // shifted by one bit each, and bits 15 to 4 of the spread repeat 011 in one of its three phases.
+    // In those columns the two full adders of the first carry-save layer that take these rows then
+    // have exactly two of their three inputs at 1, each pair in a third of the columns. The fraction
+    // of spread * q + 2^15 is below 2^9, so one lost carry at bit 8 or above lowers the microprice by
+    // one. The sizes add up to 2^16, which makes q equal to the bid size.
+    task automatic overlapping_carries();
+      for (int j = 0; j < 6 * LANES; j++) begin
+        delta_t d;
+        logic [16:0] share;
+        logic [15:0] pattern;
+        logic [15:0] low;
+        logic [15:0] fraction;
+        for (int b = 0; b < 16; b++)
+          pattern[b] = (b + j / LANES) % 3 != 0;
+        d = random_event(pool_instrument(random_below(BANKS), 6), next_ts(j % LANES, 1 + random_below(64)), 1'b0);
+        do begin
+          share = 17'(64 * random_below(1024) + 63);
+          low = {pattern[15:4], 4'(random_below(16))};
+          fraction = low * share[15:0] + 16'h8000;
+        end while (fraction >= 16'd512);
+        d.bid_size = 24'(share);
+        d.ask_size = 24'(17'h10000 - share);
+        place_spread(d, low);
+        send_one(j % LANES, d);
+      end
+      drain();
     endtask
 
     task automatic run_reorder();
