@@ -100,4 +100,7 @@ if {$mode eq "func"} {
   set_input_delay {*}$core -min 0 $inputs
   set_output_delay {*}$core -max 4400 [all_outputs]
   set_output_delay {*}$core -min 0 [all_outputs]
+
+  # evN_advance comes from the crossbar's registers in this mode too.
+  set_input_delay {*}$core -min 40 [get_ports ev?_advance]
 }

@@ -53,3 +53,5 @@ eco-1-frontend,2026-12-25,ofi_frontend,eco,66191,-17.2,-41.8,0.4,0,0,9286.2
 trial-min40-frontend,2026-12-25,ofi_frontend,eco,65617,3.8,0.0,6.0,2,0,9231.4
 signoff-2-bank,2026-12-25,ofi_bank,signoff,45743,17.5,0.0,3.9,-,2,5838.0
 signoff-1-frontend,2026-12-25,ofi_frontend,signoff,64823,-4.4,-7.3,-17.1,-,0,9179.0
+signoff-3-bank,2026-12-25,ofi_bank,signoff,48816,24.6,0.0,11.6,-,0,6016.2
+signoff-2-frontend,2026-12-25,ofi_frontend,signoff,65617,10.7,0.0,-23.2,-,0,9231.4

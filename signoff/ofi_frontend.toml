@@ -84,6 +84,14 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# evN_advance comes from the crossbar's registers in shift too
+[[timing.port]]
+name = "ev*_advance"
+modes = ["shift"]
+input_ns = [0.04, 4.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # scan shift from the tester, through the top
 [[timing.port]]
 name = "*"
