@@ -859,9 +859,9 @@ The macro sizes come from the kit's LEF: fakeram7_256x256 is 33.25 x 84.0 um
    * - front end
      - 7,700
      -
-     - 36 x 312 (trial)
-     - 11,232
-     - 68%
+     - 29.4 x 409.3
+     - 12,024
+     - 67%
    * - top
      - about 3,900
      -
@@ -876,70 +876,79 @@ state SRAMs of 33.25 um, two routing channels and a logic column. Its height
 is that of the west column, the 84 um decay SRAM and two 42 um timestamp
 SRAMs. The bank therefore sits at 58%, where the starting
 utilization of 63% would need only about 30,500 um\ :sup:`2`, and the spare
-area holds the macro keep-outs. The front end was placed at the
-four-horizon height of 312 um. It spans the die's height, and at 394 um the
-same cells need about 29 um at 68%. The die below keeps the trial's 36 um, so
-its width has a few um in hand. The top's cells fill about 14% of its area,
+area holds the macro keep-outs. The front end spans the die's height of
+409.32 um, where its cells need 29.4 um at 68%. The top's cells fill about 14% of its area,
 and the rest is left for the buffers of the 832-bit ingress fan-out and the
 1,772-bit return and for routing.
 
 Regions
 -------
 
-The front end takes the west edge at full height. A band 50 um high crosses
-the middle of the die from the front end's channel to the east edge and holds
-the top's logic. The banks sit in two columns, two north of the band in R0 and
-two south of it in MX, so the south edge of each bank faces the band. Plain
-channels of 12 um separate the front end from the west banks and the west
-banks from the east banks. Coordinates are in um from the die's lower left
-corner and snap to the placement grid.
+The front end takes the west edge at full height. A band crosses the middle of
+the die from the front end's channel to the east edge and holds the top's
+logic. The banks sit in two columns, two north of the band in R0 and two south
+of it in MX, so the south edge of each bank faces the band. Plain channels of
+11.664 um (27 placement sites, under the 12 um limit) separate the front end
+from the west banks and the west banks from the east banks. Coordinates are in
+um from the die's lower left corner, as the floorplan script places them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 16 40
+   :widths: 22 28 12 38
 
    * - Region
      - Lower left to upper right
      - Orientation
      - Content
    * - ``u_frontend``
-     - (0, 0) to (36, 394)
+     - (0.864, 0) to (30.240, 409.320)
      - R0
      - lanes 0 to 3 from north to south
    * - west channel
-     - (36, 0) to (48, 394)
+     - (30.240, 0) to (41.904, 409.320)
      -
      - front-end outputs beside the band
    * - ``u_bank2`` (SW)
-     - (48, 0) to (240, 172)
+     - (41.904, 0) to (234.144, 171.720)
      - MX
      -
    * - ``u_bank3`` (SE)
-     - (252, 0) to (444, 172)
+     - (245.808, 0) to (438.048, 171.720)
      - MX
      -
    * - band
-     - (48, 172) to (444, 222)
+     - (41.904, 171.720) to (438.912, 237.600)
      -
      - crossbar, queues, dispatchers, band stages, ring node, counters
    * - ``u_bank1`` (NW)
-     - (48, 222) to (240, 394)
+     - (41.904, 237.600) to (234.144, 409.320)
      - R0
      -
    * - ``u_bank0`` (NE)
-     - (252, 222) to (444, 394)
+     - (245.808, 237.600) to (438.048, 409.320)
      - R0
      -
    * - middle channel
-     - (240, 0) to (252, 394), outside the band
+     - (234.144, 0) to (245.808, 409.320), outside the band
      -
      - records of banks 1 and 2 to the band
 
-The die is about 444 x 394 um (174,936 um\ :sup:`2`). The width is the front
-end's 36 um, two channels of 12 um and two bank columns of 192 um, and the
-height is two banks of 172 um and the band of 50 um. The aspect ratio is about
-1.13 against a limit of 1.25. Standard cells take about 19% of the die and
-macros 32%.
+Outlines
+--------
+
+The outlines follow from the cells and macros that each level holds. The bank
+is 192.240 x 171.720 um. Its height is that of the west column (the 84 um
+decay SRAM, two 42 um timestamp SRAMs and two gaps of 0.096 um between them)
+plus the rows above and below, and its width is that of the north row of
+SRAMs, its channels and the logic column. Its cells would fit a smaller
+outline, so it starts at 58% rather than 63%. The front end is 29.376 x
+409.320 um: it spans the die's height, and its width is what its placed cells
+need at 68%. The die is 438.912 x 409.320 um (179,655 um\ :sup:`2`), the
+front end, two channels and two bank columns across, and two banks and a band
+of 65.880 um high. The band is higher than the 50 um first planned because
+the records of banks 1 and 2 leave on the east edge beside it, 886 pins at the
+0.064 um pitch of M6 plus 8 um, which six horizons set. The aspect ratio is 1.072 against a limit of 1.25.
+Standard cells take about 21% of the die and macros 31%.
 
 Inside a bank the SRAMs sit along the north and west edges with their pin
 edges facing the logic, and the logic fills the corner next to the south and
