@@ -166,10 +166,15 @@ proc net_driver_location {net} {
   return {0 0}
 }
 
-# Gives each SRAM clock pin a buffer of its own beside the pin, fed from the tree net one
-# level above the registers whose driver stands nearest. A leaf net itself would carry the
-# pin's load and a long wire to the macro edge, and the SRAM would be clocked late; one
-# level up, the new buffer brings the SRAM near the registers' arrival.
+# Gives each SRAM clock pin a pair of buffers, fed from the tree net one level above the
+# registers whose driver stands nearest: one beside that driver, one beside the pin. A leaf
+# net itself would carry the pin's load and a long wire to the macro edge, and the SRAM
+# would be clocked late; one level up, the SRAM comes nearer the registers' arrival.
+#
+# The wire from the driver to the macro edge runs 70 to 160 um in the bank. Hung on the
+# tree net itself, it slowed that net's edges, and the registers on its other leaves (the
+# SRAM address registers among them) were clocked 50 to 60 ps after the mean. The buffer
+# beside the driver keeps the wire off the tree net.
 proc attach_sram_clocks {detached buffer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -204,13 +209,23 @@ proc attach_sram_clocks {detached buffer} {
       }
     }
 
+    # buffer beside the tree net's driver
+    set branch [odb::dbInst_create $block $master sram_clock_branch_$index]
+    $branch setLocation {*}[net_driver_location $best]
+    $branch setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block sram_clock_branch_$index]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $best
+    [$branch findITerm Y] connect $branch_net
+
+    # buffer beside the SRAM clock pin
     set name sram_clock_buffer_$index
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     $inst setPlacementStatus PLACED
     set sram_net [odb::dbNet_create $block sram_clock_$index]
     $sram_net setSigType CLOCK
-    [$inst findITerm A] connect $best
+    [$inst findITerm A] connect $branch_net
     [$inst findITerm Y] connect $sram_net
     $iterm connect $sram_net
     incr index
@@ -272,6 +287,62 @@ proc report_stage {stage file} {
     report_checks -corner [$corner name] -path_delay min -group_path_count 3 -digits 1 >> $file
   }
   return $figures
+}
+
+# Clock arrival at the registers on port paths, against the mean over all registers that
+# the port budgets count from. Sign-off holds each within 5% of the period at every corner.
+# Inputs that carry a constant (the test controls in the functional mode) and the clock
+# are left out, and so are clock gates.
+proc report_port_skew {stage} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set pin [sta::find_pin [get_name $port]]
+    if {![sta::is_clock_src $pin] && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    lappend registers [$pin instance]
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      lappend registers [$pin instance]
+    }
+  }
+  set clock_pins {}
+  foreach inst [lsort -unique $registers] {
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend clock_pins [get_pins -of_objects $inst -filter "is_clock==1"]
+    }
+  }
+
+  set clock [lindex [all_clocks] 0]
+  set bound [expr {0.05 * [get_property $clock period]}]
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    set mean [mean_clock_arrival [get_name $clock] $name]
+    set over 0
+    set worst ""
+    set worst_offset 0.0
+    foreach pin $clock_pins {
+      with_output_to_variable text [list report_arrival -scene $name -digits 3 $pin]
+      if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+      }
+      set offset [expr {($early + $late) / 2.0 - $mean}]
+      if {abs($offset) > $bound} {
+        incr over
+      }
+      if {abs($offset) >= abs($worst_offset)} {
+        set worst [get_full_name $pin]
+        set worst_offset $offset
+      }
+    }
+    puts [format "%s %s: %d of %d port registers beyond %.1f ps of the mean %.1f ps, worst %s at %+.1f ps" \
+      $stage $name $over [llength $clock_pins] $bound $mean $worst $worst_offset]
+  }
 }
 
 # Largest fanout on the scan enable after buffering; a tree shows as a small figure.

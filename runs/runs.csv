@@ -55,3 +55,9 @@ signoff-2-bank,2026-12-25,ofi_bank,signoff,45743,17.5,0.0,3.9,-,2,5838.0
 signoff-1-frontend,2026-12-25,ofi_frontend,signoff,64823,-4.4,-7.3,-17.1,-,0,9179.0
 signoff-3-bank,2026-12-25,ofi_bank,signoff,48816,24.6,0.0,11.6,-,0,6016.2
 signoff-2-frontend,2026-12-25,ofi_frontend,signoff,65617,10.7,0.0,-23.2,-,0,9231.4
+cts-4-bank,2026-12-25,ofi_bank,cts,44813,5.6,0.0,9.4,-,-,5701.5
+route-4-bank,2026-12-25,ofi_bank,route,46497,26.0,0.0,5.1,31,0,5842.1
+eco-2-bank,2026-12-25,ofi_bank,eco,47814,17.1,0.0,13.3,31,0,5939.3
+cts-4-frontend,2026-12-25,ofi_frontend,cts,63837,-35.4,-71.0,6.0,-,-,9122.8
+route-4-frontend,2026-12-25,ofi_frontend,route,64829,3.8,0.0,3.0,4,0,9173.9
+eco-2-frontend,2026-12-25,ofi_frontend,eco,65617,3.8,0.0,6.0,4,0,9231.4

@@ -26,6 +26,7 @@ detailed_placement
 estimate_parasitics -placement
 reload_constraints
 estimate_parasitics -placement
+report_port_skew cts
 
 # Scan shift is timed on the same tree, so the chains get their hold repair here: with the
 # enable left free both the functional and the scan input of every flop are timed.

@@ -11,6 +11,7 @@ open_stage $build_dir/5_route.odb {SS FF}
 extract_routed
 reload_constraints
 extract_routed
+report_port_skew routed
 unset_case_analysis [get_ports scan_en]
 report_stage routed $build_dir/6_eco_input_timing.rpt
 
