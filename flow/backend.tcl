@@ -210,7 +210,7 @@ proc attach_sram_clocks {detached buffer} {
     }
 
     # buffer beside the tree net's driver
-    set branch [odb::dbInst_create $block $master sram_clock_branch_$index]
+    set branch [odb::dbInst_create $block $master sram_clock_branch_buffer_$index]
     $branch setLocation {*}[net_driver_location $best]
     $branch setPlacementStatus PLACED
     set branch_net [odb::dbNet_create $block sram_clock_branch_$index]
