@@ -13,7 +13,7 @@ PLACED_DEF_ofi_frontend := $(BUILD)/ofi_frontend/3_place.def
 PLACED_DEF_ofi_engine := $(BUILD)/ofi_engine/3_place.def
 LAST_NETLIST_ofi_bank = $(firstword $(wildcard $(BUILD)/ofi_bank/final.v) $(BUILD)/ofi_bank/3_place.v)
 LAST_NETLIST_ofi_frontend = $(firstword $(wildcard $(BUILD)/ofi_frontend/final.v) $(BUILD)/ofi_frontend/3_place.v)
-LAST_NETLIST_ofi_engine := $(BUILD)/ofi_engine/3_place.v
+LAST_NETLIST_ofi_engine = $(firstword $(wildcard $(BUILD)/ofi_engine/final.v) $(BUILD)/ofi_engine/3_place.v)
 
 LAYOUT_COMMON := $(filter-out flow/common/abstract.tcl flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
 BANK_VIEWS := $(BUILD)/ofi_bank/views
@@ -136,10 +136,11 @@ $(PLACED_CHECKS): check-placed-%: $(BUILD)/%/3_place_timing.rpt
 FLOW_CI_STEPS := check-floorplan $(PLACED_CHECKS)
 
 include flow/backend.mk
+include flow/engine_backend.mk
 
-# Routed partitions: slack at SS and FF, the router's violations and unrouted nets. Any
+# Routed levels: slack at SS and FF, the router's violations and unrouted nets. Any
 # miss fails unless signoff/pending lists it as route.LEVEL.setup, hold, drc or unrouted.
-ROUTED_LEVELS := ofi_bank ofi_frontend
+ROUTED_LEVELS := ofi_bank ofi_frontend ofi_engine
 ROUTED_CHECKS := $(foreach level,$(ROUTED_LEVELS),check-routed-$(level))
 
 .PHONY: route $(ROUTED_CHECKS)
@@ -155,9 +156,10 @@ $(BUILD)/%/final_unrouted.rpt: $(LAYOUT_STAMPS)/unrouted-%.sum
 $(ROUTED_CHECKS): check-routed-%: $(BUILD)/%/final_unrouted.rpt
 	python3 scripts/check_routed.py --pending signoff/pending $* $(BUILD)/$*
 
-# CI routes the partitions before the equivalence check, so that it proves the routed netlists.
+# CI routes every level before the equivalence check, so that it proves the routed netlists.
 FLOW_BUILD_STEPS := route
 FLOW_CI_STEPS += $(ROUTED_CHECKS)
 
-# What make signoff builds after placement: routed partitions with their GDS and views.
-SIGNOFF_BUILD_TARGETS := $(foreach level,$(BACKEND_LEVELS),finish-$(level))
+# What make signoff builds after placement: routed partitions with their GDS and views,
+# then the routed top with the partitions' GDS merged.
+SIGNOFF_BUILD_TARGETS := $(foreach level,$(BACKEND_LEVELS),finish-$(level)) finish-ofi_engine

@@ -61,3 +61,5 @@ eco-2-bank,2026-12-25,ofi_bank,eco,47814,17.1,0.0,13.3,31,0,5939.3
 cts-4-frontend,2026-12-25,ofi_frontend,cts,63837,-35.4,-71.0,6.0,-,-,9122.8
 route-4-frontend,2026-12-25,ofi_frontend,route,64829,3.8,0.0,3.0,4,0,9173.9
 eco-2-frontend,2026-12-25,ofi_frontend,eco,65617,3.8,0.0,6.0,4,0,9231.4
+cts-1-engine,2026-12-25,ofi_engine,cts,29624,-22.2,-32.8,-9.8,-,-,4504.5
+route-1-engine,2026-12-25,ofi_engine,route,34503,-14.7,-14.7,-9.2,2,0,4871.3

@@ -1,0 +1,125 @@
+# Engine clock tree: clk from the south pin to the band, balanced against the partitions' own latency
+
+source $::env(FLOW_DIR)/ofi_engine/stage.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count 4
+
+open_engine_stage $build_dir/3_place.odb {SS FF}
+
+# a buffer at every port that switches
+buffer_bare_ports BUFx2_ASAP7_75t_R
+
+# Each round of repair at placement left its own pair of buffers on the records of banks 1
+# and 2 where they leave the channel, so a record passed ten buffers within 10 um of the
+# mouth, about 300 ps at SS. The chains are taken out, and each record gets one buffer at
+# the edge of the mouth's blockage. Its wire up the channel, where no row can take a
+# buffer, is then held as it is, because repair added a pair for its slew in every round
+# and could only put them beside the others.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set record_buffers {}
+set record_pins {}
+foreach bank {u_bank1 u_bank2} {
+  foreach pin [get_pins $bank/out_*] {
+    lappend record_pins $pin
+    set net [get_nets -of_objects $pin]
+    while {1} {
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $loads]
+      if {![string match BUF* [get_property $cell ref_name]]} {
+        break
+      }
+      lappend record_buffers $cell
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    }
+  }
+}
+if {[llength $record_buffers]} {
+  remove_buffers {*}$record_buffers
+}
+
+# The buffer stands a row clear of the blockage that touches the bank's band edge.
+foreach pin $record_pins {
+  set iterm [$block findITerm [get_full_name $pin]]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set bank [[$iterm getInst] getBBox]
+  set mouth_y ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $pin_x && $pin_x <= [$box xMax]} {
+      if {[$box yMax] == [$bank yMin]} {
+        set mouth_y [expr {[$box yMin] - 0.6 * $dbu}]
+      } elseif {[$box yMin] == [$bank yMax]} {
+        set mouth_y [expr {[$box yMax] + 0.6 * $dbu}]
+      }
+    }
+  }
+  if {$mouth_y eq ""} {
+    error "no mouth blockage below [get_full_name $pin]"
+  }
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets -of_objects $pin] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$mouth_y / double($dbu)}]] \
+    -buffer_name record_buffer -net_name record_net
+  set_dont_touch [get_nets -of_objects $pin]
+}
+puts "records: [llength $record_buffers] buffers taken off, [llength $record_pins] put at the mouths"
+detailed_placement
+
+# The tree builder reaches each partition's clock pin early by the latency in its view
+# (max_clock_tree_path), which is that of its latest sink. The skew bound keeps the port
+# registers near the mean arrival.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -max_skew 40
+detailed_placement
+
+# The port budgets count from the register nearest the mean clock arrival, which is picked
+# on the parasitics at hand, so these are set before and after the constraints.
+estimate_parasitics -placement
+reload_constraints
+estimate_parasitics -placement
+
+# Partition pins wired straight to ports (the west lanes of the front end, the east
+# records of banks 0 and 3) have no room for repair, so their timing rests on where each
+# partition's clock lands against the top's mean arrival. The tree left the banks 20 to
+# 40 ps early at FF, and the front end early or late by up to 25 ps from one run to the
+# next. Each partition's clock is therefore fed from the level of the tree and through
+# the delay cells that give its port paths the most slack. After routing, the front end's
+# ingress setup came out about 8 ps better against its hold than on placement parasitics,
+# and the banks' record setup about 10 ps worse, so the front end keeps 10 ps of hold in
+# hand and the banks 10 ps of setup.
+balance_partition_clock u_frontend BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L 10 5 10
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  balance_partition_clock $bank BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L 10 5 -10
+}
+detailed_placement
+estimate_parasitics -placement
+report_engine_port_skew cts
+
+# Scan shift is timed on the same tree, so the chains get their hold repair here: with the
+# enable left free both the functional and the scan input of every flop are timed.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# Hold into the partitions is read from their views, which flat timing reads a few
+# picoseconds worse, so the margin matches the partitions' own.
+repair_hold 10
+
+repair_design
+repair_hold 10
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+report_scan_enable
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
+estimate_parasitics -placement
+report_stage cts $build_dir/4_cts_timing.rpt
