@@ -46,6 +46,11 @@ if {![info exists block_views]} {
 }
 set_load 10 [all_outputs]
 
+# Banks 1 and 2 send each record bit down the middle channel on up to 165 um of M7
+# (0.147 fF/um, 24 fF) to a buffer in the band. With that buffer and the vias the load
+# comes near 30 fF, and the records are constrained at 40 fF to keep a margin.
+set_load 40 [get_ports out_*]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
