@@ -119,8 +119,8 @@ early: $(foreach level,$(LEVELS),early-$(level))
 early-%: $(BUILD)/%/synth.v
 	signoff run signoff/$*.toml --early $(call early_input,$*) --out $(BUILD)/signoff/$*-early
 
-# Checks of the sources at every level, mutants included now that the bench passes.
-CHECK_GROUPS ?= lock,design,bench,mutants
+# Checks of the sources at every level: mutants since the bench passed, coverage since RTL freeze.
+CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 
 check: $(foreach level,$(LEVELS),check-$(level))
 

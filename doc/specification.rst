@@ -1028,6 +1028,13 @@ reaches the partitions with M7 straps. The static IR-drop limit of 3% per rail
 is shared out as 2% at the top and 1% inside each partition, because the drops
 of the levels add. At the typical corner's 0.70 V these are 14 mV and 7 mV.
 
+The chip's power bumps feed the engine from above. We take them on a grid of
+43.2 um for each rail, VDD and VSS staggered by half a pitch in both
+directions, each bump landing on an M9 strap of its own rail. The integrator's
+bump map replaces this grid when it exists. The top's drop is judged with one
+source at each bump and the partitions' drop with their M6 pins fed, so the
+two figures add.
+
 For the drop each fakeram_256x128 counts 6 mW and each fakeram_256x64 4 mW, as
 the requirements give. They give no figure for fakeram7_256x256, so we count it
 at 12 mW, twice the fakeram_256x128 for twice the bits, until one is fixed. A
@@ -1173,3 +1180,18 @@ event (held to four by the dispatcher), the same key at start distances 4
 and 6 (``+test=same_key``), and two reordered events of one key back to
 back after a newer one (``+test=same_key``: stored time 200, then 100 and
 150, where the second must see 200 forwarded and keep it).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``163ec68``. Every level has since been routed,
+streamed and taken through the sign-off command from that RTL, and the bench
+covers all of its lines and branches. The last two changes before the freeze
+came from the project's own netlist checks: the ring node's delay line now
+clears in reset, and the partitions' scan chains reach the top's scan
+outputs. A later change to rtl/ needs a reason from a report, a review finding
+or a failing test, and is listed in this section with that reason.
+
+The outlines in the Regions and Outlines sections above are the frozen
+floorplan: a die of 438.912 x 409.320 um, banks of 192.240 x 171.720 um and a
+front end of 29.376 x 409.320 um.
