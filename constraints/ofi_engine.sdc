@@ -33,8 +33,10 @@ if {[llength $sram_cells]} {
 
 # test controls
 if {$mode eq "shift"} {
-  # Shift: every flop takes its scan input.
+  # Shift: every flop takes its scan input, and the tester holds test mode, so the
+  # reset pins drive the resets past their synchronizers.
   set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
 } else {
   # Functional: the scan muxes pass D.
   set_case_analysis 0 [get_ports scan_en]
@@ -119,14 +121,6 @@ set_input_delay {*}$ring -max $ring_budget $ring_scan_in
 set_input_delay {*}$ring -min 0 $ring_scan_in
 set_output_delay {*}$ring -max $ring_budget $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
-
-# test_mode is free in shift and reaches the reset synchronizers of both clocks
-if {$mode eq "shift"} {
-  set_input_delay {*}$core -max 4000 [get_ports test_mode]
-  set_input_delay {*}$core -min 0 [get_ports test_mode]
-  set_input_delay {*}$ring -max 4000 -add_delay [get_ports test_mode]
-  set_input_delay {*}$ring -min 0 -add_delay [get_ports test_mode]
-}
 
 # resets
 # rst_n and ring_rst_n are asynchronous: they clear the reset synchronizers at
