@@ -1,0 +1,43 @@
+name,figure,value
+ofi_bank,bench_cycles,94459
+ofi_bank,bench_idle_end_ns,79584
+ofi_bank,bench_idle_start_ns,74580
+ofi_bank,bench_latency_cycles,10
+ofi_bank,bench_latency_spread_cycles,0
+ofi_bank,bench_random_updates_per_kcycle,1347
+ofi_bank,bench_updates_per_kcycle,2000
+ofi_bank,bench_workload_window_end_ns,76707
+ofi_bank,bench_workload_window_start_ns,75039
+ofi_bank,cell_area_um2,6026.22
+ofi_bank,core_area_um2,29626.1
+ofi_bank,die_area_um2,33011.5
+ofi_bank,excepted_endpoints,0
+ofi_bank,exceptions,3
+ofi_bank,hold_slack_ns,0.012466
+ofi_bank,period_ns,0.833
+ofi_bank,power_mw,86.3493
+ofi_bank,setup_slack_ns,0.017884
+ofi_bank,synth_cells,38057
+ofi_bank,timed_endpoints,23154
+ofi_bank,wire_length_um,390534
+ofi_frontend,bench_cycles,94459
+ofi_frontend,bench_idle_end_ns,79584
+ofi_frontend,bench_idle_start_ns,74580
+ofi_frontend,bench_latency_cycles,10
+ofi_frontend,bench_latency_spread_cycles,0
+ofi_frontend,bench_random_updates_per_kcycle,1347
+ofi_frontend,bench_updates_per_kcycle,2000
+ofi_frontend,bench_workload_window_end_ns,76707
+ofi_frontend,bench_workload_window_start_ns,75039
+ofi_frontend,cell_area_um2,9231.36
+ofi_frontend,core_area_um2,11831.7
+ofi_frontend,die_area_um2,12024.2
+ofi_frontend,excepted_endpoints,0
+ofi_frontend,exceptions,3
+ofi_frontend,hold_slack_ns,0.005556
+ofi_frontend,period_ns,0.833
+ofi_frontend,power_mw,1.38353
+ofi_frontend,setup_slack_ns,0.010718
+ofi_frontend,synth_cells,48826
+ofi_frontend,timed_endpoints,54546
+ofi_frontend,wire_length_um,216559
