@@ -124,14 +124,32 @@ for master, gds in pairs:
             or layer_counts(own) != layer_counts(source_top) or own.bbox() != source_top.bbox():
         fail("%s read into the top differs from its own GDS" % gds)
 
+    # The DEF reader puts a partition at its DEF location without allowing for the
+    # mirror: an MX bank came out one bank height below its place, outside the die.
+    # Each instance keeps its orientation and is moved so that its lower left corner is
+    # the DEF location again.
     placed = 0
     for inst in list(top.each_inst()):
         if inst.cell_index == abstract.cell_index():
             inst.cell_index = own.cell_index()
+            location = inst.trans.disp
+            corner = own.bbox().transformed(pya.Trans(inst.trans.rot, inst.trans.is_mirror(), 0, 0)).p1
+            inst.trans = pya.Trans(inst.trans.rot, inst.trans.is_mirror(), location - corner)
             placed += 1
     layout.delete_cell(abstract.cell_index())
     print("merge_gds: %s from %s in %d places, %d instances, %d cells shared, %d renamed"
           % (master, gds, placed, own.child_instances(), shared, renamed))
+
+# every partition inside the die
+with open(def_file) as handle:
+    header = handle.read(1 << 16)
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", header).group(1))
+corners = [float(value) / units for value in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", header).groups()]
+die = pya.DBox(*corners).to_itype(layout.dbu)
+for inst in top.each_inst():
+    if layout.cell(inst.cell_index).name in masters and not inst.bbox().inside(die):
+        fail("%s at %s lies outside the die %s" % (layout.cell(inst.cell_index).name, inst.bbox(), die))
 
 missing = []
 for index in top.called_cells():
