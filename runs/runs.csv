@@ -66,8 +66,9 @@ route-1-engine,2026-12-25,ofi_engine,route,34503,-14.7,-14.7,-9.2,2,0,4871.3
 cts-2-engine,2026-12-25,ofi_engine,cts,29311,-16.6,-18.5,-13.3,-,-,4516.5
 route-2-engine,2026-12-25,ofi_engine,route,34846,-6.8,-6.8,-15.2,1,0,4909.5
 cts-3-engine,2026-12-25,ofi_engine,cts,29087,-8.7,-8.7,-13.9,-,-,4472.3
-route-3-engine,2026-12-25,ofi_engine,route,32626,-8.8,-8.8,-8.7,3,0,4727.8
+route-3-engine,2026-12-25,ofi_engine,route,32624,-9.6,-9.6,-8.4,3,0,4727.5
 signoff-4-bank,2026-12-25,ofi_bank,signoff,48816,-,-,-,-,0,6016.2
 signoff-3-frontend,2026-12-25,ofi_frontend,signoff,65617,10.7,0.0,5.6,-,0,9231.4
 signoff-5-bank,2026-12-25,ofi_bank,signoff,48718,17.9,0.0,12.5,-,0,6026.2
 signoff-4-frontend,2026-12-25,ofi_frontend,signoff,65617,10.7,0.0,5.6,-,0,9231.4
+signoff-1-engine,2026-12-25,ofi_engine,signoff,34846,-7.4,-7.4,-15.6,-,0,4909.5
