@@ -15,11 +15,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 
-# Across the whole die. M8 and M9 straps are 1.6 um.
+# Across the whole die. M8 and M9 straps are 1.6 um. At a 21.6 um pitch the first
+# sign-off read 7.1% of drop at the banks, fed from bumps 43.2 um apart, so the two
+# power-only layers carry a pair of straps every 10.8 um.
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_width \
   -pitch $m7_strap_pitch -offset $m7_strap_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
