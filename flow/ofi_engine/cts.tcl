@@ -69,11 +69,78 @@ foreach pin $record_pins {
 puts "records: [llength $record_buffers] buffers taken off, [llength $record_pins] put at the mouths"
 detailed_placement
 
-# The tree builder reaches each partition's clock pin early by the latency in its view
-# (max_clock_tree_path), which is that of its latest sink. The skew bound keeps the port
-# registers near the mean arrival.
+# Partition clock pins stay off the tree while it is built. Balanced against a bank's view
+# latency (that of its SRAMs, 323 ps at SS), the tree hung the banks on its fourth level
+# and delayed the top's registers to about 650 ps at SS, where they alone need about 450.
+# Every port budget counts from those registers, and a partition pin is timed against
+# them at 5% derate with no common-path credit, so that insertion narrowed the front
+# end's ingress window at both ends.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend partition_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# The skew bound keeps the port registers near the mean arrival.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -max_skew 40
+
+# A buffer below the root that drives one other buffer only adds delay that every sink
+# shares, and on the port paths into a partition it is derated on both sides. Such buffers
+# are taken out, and the root keeps the port's long channel wire apart from the tree.
+set trunk_buffers {}
+foreach clock {clk ring_clk} {
+  set net [[$block findBTerm $clock] getNet]
+  set root ""
+  set previous ""
+  while {1} {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {$previous ne ""} {
+      lappend trunk_buffers [get_cells [$previous getName]]
+    }
+    if {$root eq ""} {
+      set root $inst
+    } else {
+      set previous $inst
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {$root eq ""} {
+    error "no root buffer on $clock"
+  }
+  set roots($clock) $root
+}
+if {[llength $trunk_buffers]} {
+  remove_buffers {*}$trunk_buffers
+}
+puts "cts: [llength $trunk_buffers] trunk buffers below the roots taken out"
+
+# Each partition pin is fed from the root of clk by its own chain of buffers.
+set root_net [[$roots(clk) findITerm Y] getNet]
+set register_tree {}
+foreach term [$root_net getITerms] {
+  if {[$term isInputSignal]} {
+    lappend register_tree [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+  }
+}
+foreach iterm $partition_clocks {
+  chain_clock_pin [get_pins [[$iterm getInst] getName]/clk] $root_net BUFx12_ASAP7_75t_L partition_clock
+}
 detailed_placement
 
 # The port budgets count from the register nearest the mean clock arrival, which is picked
@@ -84,16 +151,23 @@ estimate_parasitics -placement
 
 # Partition pins wired straight to ports (the west lanes of the front end, the east
 # records of banks 0 and 3) have no room for repair, so their timing rests on where each
-# partition's clock lands against the top's mean arrival. The tree left the banks 20 to
-# 40 ps early at FF, and the front end early or late by up to 25 ps from one run to the
-# next. Each partition's clock is therefore fed from the level of the tree and through
-# the delay cells that give its port paths the most slack. After routing, the front end's
-# ingress setup came out about 8 ps better against its hold than on placement parasitics,
-# and the banks' record setup about 10 ps worse, so the front end keeps 10 ps of hold in
-# hand and the banks 10 ps of setup.
-balance_partition_clock u_frontend BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L 10 5 10
+# partition's clock lands against the top's mean arrival. The front end's pin cannot come
+# earlier than its chain from the root, so the register tree is delayed behind the root
+# until the front end's ingress paths have the most slack, and each partition pin then
+# gets the delay cells that give its own port paths the most. Routing has moved the
+# front end's ingress setup against its hold by up to 8 ps either way, and the banks'
+# record setup by up to 10 ps, so the front end keeps 10 ps of hold in hand and the
+# banks 10 ps of setup. Banks 1 and 2 have no port-wired pins and stay on their chains,
+# and their paths to and from the band are repaired with the rest.
+lassign [port_wired_pins u_frontend] ingress_inputs ingress_outputs
+set start [port_wired_slack $ingress_inputs $ingress_outputs 10]
+lassign [delay_clock_pins register_tree $register_tree BUFx4_ASAP7_75t_L 20 \
+  $ingress_inputs $ingress_outputs 10 $start] slack tree_delays
+puts [format "clock balance: register tree behind %d delay cells, front end port-wired slack %.1f ps, was %.1f ps" \
+  [llength $tree_delays] $slack $start]
+balance_partition_clock u_frontend BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L 10 0 10
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
-  balance_partition_clock $bank BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L 10 5 -10
+  balance_partition_clock $bank BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L 10 0 -10
 }
 detailed_placement
 estimate_parasitics -placement

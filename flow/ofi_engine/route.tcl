@@ -18,7 +18,13 @@ global_route -allow_congestion -verbose -congestion_report_file $build_dir/5_glo
 # repair on the global routes' parasitics
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# test_mode is held at 0 in functional mode and at 1 in shift, so no timing run sees the
+# nets that it drives switch, and their slew went unrepaired (one inverter's net reached
+# 499 ps at SS against 320). It is left free while slew and load are repaired.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

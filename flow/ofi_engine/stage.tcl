@@ -66,13 +66,43 @@ proc port_wired_slack {inputs outputs hold_margin} {
   return $worst
 }
 
-# Drives the clock pin PIN from a chain of BUFFER cells fed by the tree net LEVELS levels
-# above the pin's own net, one cell every 80 um or less along the way from that net's
-# driver. Returns {cells nets old_net} for lower_clock_pin, or nothing where the tree
-# has fewer buffer levels above the pin.
-proc lift_clock_pin {pin buffer levels} {
+# Drives the clock pin PIN from a chain of BUFFER cells fed by NET, one cell every 80 um
+# or less along the way from that net's driver, and names them from PREFIX. Returns
+# {cells nets}.
+proc chain_clock_pin {pin net buffer prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set iterm [$block findITerm [get_full_name $pin]]
+  lassign [net_driver_location $net] x0 y0
+  lassign [$iterm getAvgXY] - x1 y1
+  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / (80.0 * $dbu))))}]
+
+  set name [string map {/ _ . _ [ _ ] _} [get_full_name $pin]]
+  set master [[ord::get_db] findMaster $buffer]
+  set cells {}
+  set nets {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set inst [odb::dbInst_create $block $master ${prefix}_${name}_$index]
+    $inst setLocation [expr {round($x0 + ($x1 - $x0) * $index / double($count))}] \
+      [expr {round($y0 + ($y1 - $y0) * $index / double($count))}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_net_${name}_$index]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend cells $inst
+    lappend nets $net
+  }
+  $iterm disconnect
+  $iterm connect $net
+  return [list $cells $nets]
+}
+
+# Drives the clock pin PIN through chain_clock_pin from the tree net LEVELS levels above
+# the pin's own net. Returns {cells nets old_net} for lower_clock_pin, or nothing where
+# the tree has fewer buffer levels above the pin.
+proc lift_clock_pin {pin buffer levels} {
+  set block [ord::get_db_block]
   set iterm [$block findITerm [get_full_name $pin]]
   set old_net [$iterm getNet]
   set net $old_net
@@ -88,28 +118,7 @@ proc lift_clock_pin {pin buffer levels} {
     }
     set net [[$driver findITerm A] getNet]
   }
-  lassign [net_driver_location $net] x0 y0
-  lassign [$iterm getAvgXY] - x1 y1
-  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / (80.0 * $dbu))))}]
-
-  set name [string map {/ _ . _ [ _ ] _} [get_full_name $pin]]
-  set master [[ord::get_db] findMaster $buffer]
-  set cells {}
-  set nets {}
-  for {set index 1} {$index <= $count} {incr index} {
-    set inst [odb::dbInst_create $block $master lifted_clock_${name}_$index]
-    $inst setLocation [expr {round($x0 + ($x1 - $x0) * $index / double($count))}] \
-      [expr {round($y0 + ($y1 - $y0) * $index / double($count))}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block lifted_clock_net_${name}_$index]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-    lappend cells $inst
-    lappend nets $net
-  }
-  $iterm disconnect
-  $iterm connect $net
+  lassign [chain_clock_pin $pin $net $buffer lifted_clock] cells nets
   return [list $cells $nets $old_net]
 }
 
@@ -127,13 +136,13 @@ proc lower_clock_pin {pin lifted} {
   }
 }
 
-# Adds cells of BUFFER ahead of the clock pin PIN, up to LIMIT, while each raises the
-# port-wired slack above BEST (see port_wired_slack for HOLD_MARGIN). Returns {slack cells}.
-proc delay_clock_pin {pin buffer limit inputs outputs hold_margin best} {
+# Adds cells of BUFFER ahead of the clock pins PINS, which share a net, up to LIMIT, while
+# each raises the port-wired slack above BEST (see port_wired_slack for HOLD_MARGIN). The
+# cells are named from NAME. Returns {slack cells}.
+proc delay_clock_pins {name pins buffer limit inputs outputs hold_margin best} {
   set cells {}
-  set name [string map {/ _} [get_full_name $pin]]
   while {[llength $cells] < $limit} {
-    set inst [insert_buffer -buffer_cell $buffer -load_pins $pin \
+    set inst [insert_buffer -buffer_cell $buffer -load_pins $pins \
       -buffer_name clock_delay_$name -net_name clock_delay_net_$name]
     set slack [port_wired_slack $inputs $outputs $hold_margin]
     if {$slack <= $best} {
@@ -144,6 +153,12 @@ proc delay_clock_pin {pin buffer limit inputs outputs hold_margin best} {
     lappend cells $inst
   }
   return [list $best $cells]
+}
+
+# Adds cells of BUFFER ahead of the clock pin PIN as delay_clock_pins does.
+proc delay_clock_pin {pin buffer limit inputs outputs hold_margin best} {
+  set name [string map {/ _} [get_full_name $pin]]
+  return [delay_clock_pins $name $pin $buffer $limit $inputs $outputs $hold_margin $best]
 }
 
 # Moves the clock of PARTITION to where the paths between its port-wired pins and the
