@@ -716,9 +716,18 @@ south edge, so the four bank pins are about the same distance (130 um) from the
 band centre, and the front end's pin sits on its east edge beside the band,
 about 210 um away. Each partition places its stage clock gates next to its
 clock entry, so the ungated trunk is short and idle power stays low. The gates
-add insertion delay inside the partitions. The top's tree matches the latency
-that each partition's timing view reports, so that hold across partition edges
-is met at FF.
+add insertion delay inside the partitions, about 250 ps at SS.
+
+The top's tree is built in two parts. The top's own registers are balanced
+first, without the partition pins, which would otherwise pull the whole tree
+to the latency of the banks' SRAMs. Each partition pin is then fed from the
+root by its own chain of buffers, one about every 80 um, so that a
+partition's registers arrive with the top's. The routed top's registers
+arrive at about 545 ps at SS, most of it the port wire up the middle channel
+and the root. Each level's port budgets count from its own registers' mean
+arrival, and 5% derate on the insertion on either side of a partition edge
+narrows the front end's ingress window by tens of picoseconds, which is where
+the top's last misses lie.
 
 ``ring_clk`` enters at the south edge and has a small tree of its own in the band
 for the ring node (about 650 flops). The clocks cross only in the ring node's
