@@ -73,3 +73,4 @@ signoff-5-bank,2026-12-25,ofi_bank,signoff,48718,17.9,0.0,12.5,-,0,6026.2
 signoff-4-frontend,2026-12-25,ofi_frontend,signoff,65617,10.7,0.0,5.6,-,0,9231.4
 signoff-1-engine,2026-12-25,ofi_engine,signoff,34846,-7.4,-7.4,-15.6,-,0,4909.5
 route-4-engine,2026-12-25,ofi_engine,route,33645,-10.3,-10.3,-8.4,-,0,4785.2
+signoff-2-engine,2026-12-25,ofi_engine,signoff,33645,-6.6,-6.6,-12.9,-,0,4785.2

@@ -29,19 +29,19 @@ ofi_engine,bench_random_updates_per_kcycle,1347
 ofi_engine,bench_updates_per_kcycle,2000
 ofi_engine,bench_workload_window_end_ns,76707
 ofi_engine,bench_workload_window_start_ns,75039
-ofi_engine,cell_area_um2,4909.51
+ofi_engine,cell_area_um2,4785.23
 ofi_engine,core_area_um2,25971.8
 ofi_engine,die_area_um2,179655
 ofi_engine,excepted_endpoints,872
 ofi_engine,exceptions,14
-ofi_engine,hold_slack_ns,-0.015558
+ofi_engine,hold_slack_ns,-0.012874
 ofi_engine,max_delays_ns,0.833
 ofi_engine,period_ns,0.833
-ofi_engine,power_mw,348.77
-ofi_engine,setup_slack_ns,-0.007401
+ofi_engine,power_mw,348.53
+ofi_engine,setup_slack_ns,-0.006643
 ofi_engine,synth_cells,16514
 ofi_engine,timed_endpoints,37357
-ofi_engine,wire_length_um,722254
+ofi_engine,wire_length_um,720439
 ofi_frontend,bench_cycles,94459
 ofi_frontend,bench_idle_end_ns,79584
 ofi_frontend,bench_idle_start_ns,74580
