@@ -1044,9 +1044,8 @@ bump map replaces this grid when it exists. The top's drop is judged with one
 source at each bump and the partitions' drop with their M6 pins fed, so the
 two figures add.
 
-For the drop each fakeram_256x128 counts 6 mW and each fakeram_256x64 4 mW, as
-the requirements give. They give no figure for fakeram7_256x256, so we count it
-at 12 mW, twice the fakeram_256x128 for twice the bits, until one is fixed. A
+For the drop each fakeram_256x128 counts 6 mW, each fakeram_256x64 4 mW and
+each fakeram7_256x256 12 mW, as the bank's limits give. A
 bank's SRAMs then draw 62 mW and the engine's 248 mW. The SRAM Liberty is
 typical only, so the SRAM instances get a 10% timing derate, and all figures
 that rest on the SRAM models are estimates.

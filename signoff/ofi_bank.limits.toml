@@ -26,3 +26,10 @@ top_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram_256x64 = 4.0
+# six horizons: twice the bits of a 256x128, so twice its power
+macro_mw.fakeram7_256x256 = 12.0
+
+# outline at 63% starting utilization: cells and seven SRAMs over the core
+[[goal]]
+figure = "die_area_um2"
+max = 30800

@@ -114,8 +114,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's clock gates take scan_en as their test enable, and the reset synchronizers that test_mode bypasses stand at the top"
-
-# The requirements give no power for the state SRAMs; the specification counts each at
-# twice a fakeram_256x128 (Power section).
-[power]
-macro_mw.fakeram7_256x256 = 12.0

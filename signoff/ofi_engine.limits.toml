@@ -84,10 +84,17 @@ min = 1995
 
 # crossbar ingress register to east-edge output, without contention
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 15
 
 # the same latency from every bank
 [[goal]]
-figure = "bench_max_latency_spread_cycles"
+figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline: banks at 63% and the front end at 68% starting utilization, channels of at
+# most 12 um, the band that the east-edge record pins need, and a port-buffer column
+# on the west and east edges
+[[goal]]
+figure = "die_area_um2"
+max = 173000

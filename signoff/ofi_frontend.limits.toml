@@ -22,3 +22,8 @@ ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
+
+# outline at 68% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12200
