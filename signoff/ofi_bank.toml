@@ -15,6 +15,12 @@ sdc = ["constraints/ofi_bank.sdc"]
 name = "shift"
 sdc = ["constraints/ofi_bank.sdc"]
 
+# Power, and the IR drop that rests on it, over the workload run's throughput
+# window. Most of the run is the decay tables loading over the ring, with no events.
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
+
 
 # Port budgets of the partition, derived from the top's paths (see the SDC)
 
