@@ -20,8 +20,6 @@ module ofi_frontend_skid
   logic pop;
   logic load_head;
   logic load_tail;
-  logic head_clk;
-  logic tail_clk;
   logic [IN_W-1:0] tail_data;
 
   // The head entry always holds the oldest word, so the decode stage reads it
@@ -60,30 +58,44 @@ module ofi_frontend_skid
   assign load_head = (push & (~filled[0] | pop)) | (pop & filled[1]) | lane_rst;
   assign load_tail = (push & filled[0] & ~pop) | lane_rst;
 
-  ofi_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(load_head),
-    .test_enable(scan_en),
-    .gated_clk(head_clk)
-  );
+  // Each slice of an entry has its own clock gate, so that the tree reaches every gate
+  // late, close to its registers. With one gate for the whole entry the gate sat near the
+  // root, about 200 ps ahead of its registers, and the load enable, which follows in_valid
+  // from the engine's west pins, missed setup at the gate from the top.
+  localparam int SLICE_W = 16;
+  localparam int SLICES = (IN_W + SLICE_W - 1) / SLICE_W;
 
-  ofi_clock_gate u_tail_gate (
-    .clk(clk),
-    .enable(load_tail),
-    .test_enable(scan_en),
-    .gated_clk(tail_clk)
-  );
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    localparam int LSB = slice * SLICE_W;
+    localparam int WIDTH = (IN_W - LSB < SLICE_W) ? IN_W - LSB : SLICE_W;
+    logic head_clk;
+    logic tail_clk;
 
-  always_ff @(posedge head_clk) begin
-    if (filled[1]) begin
-      head_data <= tail_data;
-    end else begin
-      head_data <= in_data;
+    ofi_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(load_head),
+      .test_enable(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    ofi_clock_gate u_tail_gate (
+      .clk(clk),
+      .enable(load_tail),
+      .test_enable(scan_en),
+      .gated_clk(tail_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      if (filled[1]) begin
+        head_data[LSB +: WIDTH] <= tail_data[LSB +: WIDTH];
+      end else begin
+        head_data[LSB +: WIDTH] <= in_data[LSB +: WIDTH];
+      end
     end
-  end
 
-  always_ff @(posedge tail_clk) begin
-    tail_data <= in_data;
+    always_ff @(posedge tail_clk) begin
+      tail_data[LSB +: WIDTH] <= in_data[LSB +: WIDTH];
+    end
   end
 
 endmodule
