@@ -48,9 +48,12 @@ if {$mode eq "func"} {
   # Port budgets are the part of each top-level path that lies outside this
   # partition, counted from the mean clock arrival at the registers.
 
-  # Ingress lanes: the specification's 375 ps at the engine's west pins, plus
-  # 25 ps for the top's port buffer and the wire to the abutted front end.
-  set_input_delay {*}$core -max 400 [get_ports {in?_valid in?_data*}]
+  # Ingress lanes: the specification's 375 ps at the engine's west pins, plus 75 ps
+  # that the top adds before the front end's mean arrival at SS. That is its port buffer
+  # and wire (about 25 ps), and the 5% derate on the top's clock insertion on both sides
+  # of the partition edge, which sign-off of the top credits back nowhere. The top puts
+  # its hold delay in its own port buffers, so the early edge stays at the mean arrival.
+  set_input_delay {*}$core -max 450 [get_ports {in?_valid in?_data*}]
   set_input_delay {*}$core -min 0 [get_ports {in?_valid in?_data*}]
   set_output_delay {*}$core -max 440 [get_ports in?_ready]
   set_output_delay {*}$core -min 0 [get_ports in?_ready]

@@ -24,11 +24,11 @@ to_ns = "workload_window_end_ns"
 
 # Port budgets of the partition, derived from the top's paths (see the SDC)
 
-# ingress lanes from the engine's west pins
+# ingress lanes from the engine's west pins, as the top delivers them
 [[timing.port]]
 name = "in*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.44]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10

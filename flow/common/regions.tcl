@@ -19,10 +19,10 @@ proc keep_in_box {name insts x0 y0 x1 y1} {
     $x1 $y1]
 }
 
-# Puts every clock gate in a box of WIDTH x HEIGHT um centred on X, Y and moved inside the
-# core. The ungated clock then ends a few microns from where it enters, which keeps the
-# idle power low; the gated branches fan out from there.
-proc place_clock_gates_near {x y width height} {
+# Puts every clock gate, but those whose names match EXCLUDE, in a box of WIDTH x HEIGHT um
+# centred on X, Y and moved inside the core. The ungated clock then ends a few microns from
+# where it enters, which keeps the idle power low; the gated branches fan out from there.
+proc place_clock_gates_near {x y width height {exclude {}}} {
   set core [[ord::get_db_block] getCoreArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x0 [expr {min(max($x - $width / 2.0, [$core xMin] / double($dbu)), \
@@ -31,7 +31,8 @@ proc place_clock_gates_near {x y width height} {
     [$core yMax] / double($dbu) - $height)}]
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && \
+        ($exclude eq "" || ![string match $exclude [$inst getName]])} {
       lappend gates $inst
     }
   }

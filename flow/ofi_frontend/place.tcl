@@ -8,9 +8,11 @@ source $::env(FLOW_DIR)/common/regions.tcl
 
 set density 0.75
 
-# lane clock gates just inside the clock pin on the east edge
+# Lane clock gates just inside the clock pin on the east edge. The ingress skid's gates
+# stay beside their registers at the west edge instead, so that the tree reaches them late:
+# their enables follow inN_valid from the engine's west pins within the same cycle.
 lassign [port_location clk] clock_x clock_y
-place_clock_gates_near [expr {$clock_x - 6}] $clock_y 12 12
+place_clock_gates_near [expr {$clock_x - 6}] $clock_y 12 12 {*u_skid.*}
 
 global_placement -timing_driven -density $density
 
