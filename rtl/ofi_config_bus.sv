@@ -10,6 +10,7 @@ module ofi_config_bus
   input  logic clk,
   input  logic cfg_rst,
   input  logic core_rst,
+  input  logic scan_en,
   input  logic request,
   input  logic request_write,
   input  logic [15:0] request_address,
@@ -55,6 +56,9 @@ module ofi_config_bus
   logic [31:0] bank_part;
   logic [STAGING_W-1:0] staging;
   logic [DECAY_W-1:0] write_word;
+  logic request_clk;
+  logic response_load;
+  logic response_clk;
 
   // request from the ring clock
   ofi_sync u_request_sync (
@@ -78,9 +82,27 @@ module ofi_config_bus
   assign to_staging = is_decay && request_write && (int'(part) != LAST_PART);
   assign counter_index = request_address[3:0];
 
+  // The request, staging and response registers load only around a ring access, so
+  // they run on gated clocks. Each gate opens wherever the enables below load.
+  ofi_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(decide || cfg_rst),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  assign response_load = decide || (wait_frontend && cfg_ack) || bank_answer;
+
+  ofi_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(response_load || cfg_rst),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
   // decay word to write
   if (DECAY_PARTS > 1) begin : g_staging
-    always_ff @(posedge clk) begin
+    always_ff @(posedge request_clk) begin
       if (cfg_rst) begin
         staging <= '0;
       end else if (decide && !core_rst && to_staging) begin
@@ -124,7 +146,7 @@ module ofi_config_bus
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (decide) begin
       cfg_write <= request_write;
       cfg_addr <= {request_address[4], request_address[3:0]};
@@ -168,7 +190,7 @@ module ofi_config_bus
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge response_clk) begin
     if (decide) begin
       response_status <= core_rst ? STATUS_ERROR : STATUS_DONE;
       response_data <= (is_counter && !core_rst) ? counter_data : '0;

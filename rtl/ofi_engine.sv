@@ -332,6 +332,7 @@ module ofi_engine
     .clk(clk),
     .cfg_rst(cfg_rst),
     .core_rst(rst),
+    .scan_en(scan_en),
     .request(ring_request),
     .request_write(ring_request_write),
     .request_address(ring_request_address),
