@@ -20,6 +20,7 @@ endif
 
 # The project's own checks of what the sign-off command does not measure.
 include scripts/sim_checks.mk
+include tests/tests.mk
 include scripts/report_checks.mk
 
 # lists from a design's JSON, by key path: $(call design_list,LEVEL,bench files)
@@ -165,7 +166,7 @@ tools:
 
 # Each step is one check. A failed step whose key (ci.STEP) stands in
 # signoff/pending is counted as open; any other failure fails the run.
-CI_STEPS = tools $(foreach level,$(LEVELS),check-$(level)) synth place $(FLOW_BUILD_STEPS) \
+CI_STEPS = tools $(foreach level,$(LEVELS),check-$(level)) sim-gates synth place $(FLOW_BUILD_STEPS) \
            $(foreach level,$(LEVELS),early-$(level)) \
            $(foreach level,$(LEVELS),eqcheck-$(level)) $(FLOW_CI_STEPS)
 

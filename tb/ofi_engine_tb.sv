@@ -18,13 +18,14 @@ module ofi_engine_tb;
   localparam int MIN_ACCESS_GAP = 3;
   localparam int BUSY_WINDOW = 15;
   localparam realtime RING_START = 3.7ns;
-  localparam int WINDOW_CYCLES = 2000;
   localparam int REPORT_LIMIT = 12;
   localparam int BOUNDARY_EVENTS = 400;
   localparam realtime WATCHDOG_TIME = 1.5ms;
+  localparam realtime LONG_WATCHDOG_TIME = 60ms;
 
   // run options
   string test_name;
+  string cases_dir = "tests/cases";
   int seed;
   real period_ns;
   realtime clk_period;
@@ -847,70 +848,62 @@ module ofi_engine_tb;
     logic [SIZE_W-1:0] ask_size;
   } book_t;
 
-  book_t corner_books [12] = '{
-    '{32'd1000, 32'd1010, 24'd0, 24'd0},
-    '{32'd1000, 32'd1010, 24'd0, 24'd5},
-    '{32'd1000, 32'd1010, 24'd5, 24'd0},
-    '{32'd1010, 32'd1000, 24'd1, 24'd2},
-    '{32'd0, 32'hFFFF_FFFF, 24'd1, 24'd1},
-    '{32'hFFFF_FFFF, 32'd0, 24'hFF_FFFF, 24'hFF_FFFF},
-    '{32'hFFFF_FFFF, 32'd0, 24'd1, 24'hFF_FFFF},
-    '{32'd0, 32'hFFFF_FFFF, 24'hFF_FFFF, 24'd1},
-    '{32'd100, 32'd200, 24'd1, 24'd3},
-    '{32'd100, 32'd101, 24'd1, 24'd1},
-    '{32'd101, 32'd100, 24'd1, 24'd1},
-    '{32'd7, 32'd7, 24'd3, 24'd0}
-  };
-
-  // addresses outside the map
-  logic [15:0] unused_addresses [8] = '{16'h000A, 16'h001A, 16'h0020, 16'h00FF, 16'h010D, 16'h0FFF,
-                                        16'h1002, 16'h2000};
-
-  logic signed [31:0] rounding_deltas [8] = '{32'sd16384, 32'sd16383, -32'sd16384, -32'sd16385, 32'sd49152,
-                                              -32'sd49152, 32'sd1, -32'sd1};
-
+  book_t corner_books [12];
+  logic [15:0] unused_addresses [8];
+  logic signed [31:0] rounding_deltas [8];
   int check_indices [3] = '{1, 100, LAST_INDEX};
-
-  logic [WEIGHT_W-1:0] bid_weights [LEVELS] = '{16'h8000, 16'h7000, 16'h6000, 16'h5000, 16'h4000,
-                                                 16'h3000, 16'h2000, 16'h1000, 16'h0001, 16'hFFFF};
-  logic [WEIGHT_W-1:0] ask_weights [LEVELS] = '{16'hFFFF, 16'h8000, 16'h7800, 16'h6000, 16'h4800,
-                                                 16'h3000, 16'h1800, 16'h0800, 16'h0000, 16'h8001};
-
-  // Complement of the decay factor: index 1 holds 1 (d just below 1.0), index 187 holds 65535
-  // (d = 1/65536), and the entries between follow exp(-elapsed / tau) with tau growing by 2^5 a horizon.
-  // The bank number is added in the last part of the word only, which the banks do not share.
-  function automatic logic [FACTOR_W-1:0] table_complement(int bank, int index, int h);
-    real elapsed;
-    real tau;
-    real value;
-    int k;
-    if (index <= 1)
-      return 16'd1;
-    if (index >= LAST_INDEX)
-      return 16'hFFFF;
-    if (index < 4)
-      elapsed = index;
-    else begin
-      k = index / 4 + 1;
-      elapsed = (2.0 ** k) + (index % 4) * (2.0 ** (k - 2));
-    end
-    tau = 2.0 ** (4 + 5 * h);
-    value = 65536.0 * (1.0 - $exp(-elapsed / tau));
-    if (FACTOR_W * h >= 32 * (DECAY_PARTS - 1))
-      value += bank;
-    if (value < 1.0)
-      return 16'd1;
-    if (value > 65535.0)
-      return 16'hFFFF;
-    return FACTOR_W'($rtoi(value));
-  endfunction
+  logic [WEIGHT_W-1:0] bid_weights [LEVELS];
+  logic [WEIGHT_W-1:0] ask_weights [LEVELS];
+  logic [DECAY_W-1:0] decay_table [BANKS*DECAY_INDICES];
+  int traffic [string];
 
   function automatic logic [DECAY_W-1:0] table_word(int bank, int index);
-    logic [DECAY_W-1:0] word;
-    word = '0;
-    for (int h = 0; h < HORIZONS; h++)
-      word[FACTOR_W*h +: FACTOR_W] = table_complement(bank, index, h);
-    return word;
+    return decay_table[bank * DECAY_INDICES + index];
+  endfunction
+
+  function automatic int traffic_setting(string name);
+    if (!traffic.exists(name)) begin
+      fail($sformatf("%s/workloads.txt has no setting %s", cases_dir, name));
+      return 1;
+    end
+    return traffic[name];
+  endfunction
+
+  // Test inputs from tests/cases, or the folder that +cases= names
+  function automatic void load_cases();
+    logic [WEIGHT_W-1:0] weights [2*LEVELS];
+    int file;
+    string line;
+    string name;
+    int value;
+
+    $readmemh({cases_dir, "/microprice_books.hex"}, corner_books);
+    $readmemh({cases_dir, "/unused_addresses.hex"}, unused_addresses);
+    $readmemh({cases_dir, "/rounding_deltas.hex"}, rounding_deltas);
+    $readmemh({cases_dir, "/weights.hex"}, weights);
+    $readmemh({cases_dir, "/decay_table.hex"}, decay_table);
+    for (int l = 0; l < LEVELS; l++) begin
+      bid_weights[l] = weights[l];
+      ask_weights[l] = weights[LEVELS + l];
+    end
+
+    if ($isunknown(corner_books[11]) || $isunknown(unused_addresses[7]) || $isunknown(rounding_deltas[7])
+        || $isunknown(weights[2*LEVELS-1]))
+      fail($sformatf("a table in %s is missing or short", cases_dir));
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 1; i <= LAST_INDEX; i++)
+        if ($isunknown(table_word(b, i)) || table_word(b, i) >> (FACTOR_W * HORIZONS) != 0)
+          fail($sformatf("decay_table.hex has no word for bank %0d index %0d at %0d horizons", b, i, HORIZONS));
+
+    file = $fopen({cases_dir, "/workloads.txt"}, "r");
+    if (file == 0) begin
+      fail($sformatf("%s/workloads.txt can't be read", cases_dir));
+      return;
+    end
+    while ($fgets(line, file) > 0)
+      if ($sscanf(line, "%s %d", name, value) == 2 && name.substr(0, 0) != "#")
+        traffic[name] = value;
+    $fclose(file);
   endfunction
 
   function automatic void add_decay_writes(ref logic [RING_W-1:0] words[$], input int bank, input int index,
@@ -1271,24 +1264,22 @@ module ofi_engine_tb;
       longint window_start;
       longint window_end;
       longint records_start;
-      int rounds;
       int per_kcycle;
-      rounds = 140;
       for (int l = 0; l < LANES; l++)
-        for (int k = 0; k < rounds; k++) begin
+        for (int k = 0; k < traffic_setting("workload.rounds"); k++) begin
           logic [INST_W-1:0] instrument;
           logic [TS_W-1:0] ts;
-          instrument = pool_instrument((l + k) % BANKS, 64);
-          ts = next_ts(l, 1 + random_below(4));
-          for (int j = 0; j < 10; j++)
+          instrument = pool_instrument((l + k) % BANKS, traffic_setting("workload.instruments"));
+          ts = next_ts(l, 1 + random_below(traffic_setting("workload.ts_steps")));
+          for (int j = 0; j < traffic_setting("workload.message"); j++)
             push_event(l, random_event(instrument, ts, 1'b0), 0, 1'b0);
         end
-      wait_cycles(600);
+      wait_cycles(traffic_setting("workload.warmup_cycles"));
       window_start = cycle;
       records_start = records_total;
       $display("FIGURE workload_window_start_ns %0d", longint'($realtime / 1ns));
       fork
-        wait_cycles(WINDOW_CYCLES);
+        wait_cycles(traffic_setting("workload.window_cycles"));
         read_counters_in_traffic();
       join
       window_end = cycle;
@@ -1310,12 +1301,12 @@ module ofi_engine_tb;
       for (int l = 0; l < LANES; l++) begin
         int sent;
         sent = 0;
-        while (sent < 1500) begin
+        while (sent < traffic_setting("random.events")) begin
           logic [INST_W-1:0] instrument;
           logic [TS_W-1:0] ts;
           int length;
-          instrument = pool_instrument(random_below(BANKS), 24);
-          length = 1 + random_below(10);
+          instrument = pool_instrument(random_below(BANKS), traffic_setting("random.instruments"));
+          length = 1 + random_below(traffic_setting("random.longest"));
           case (random_below(16))
             0: ts = next_ts(l, longint'(1) << (10 + random_below(30)));
             1: ts = next_ts(l, 0) - TS_W'(random_below(4000)) * 4;
@@ -1329,10 +1320,10 @@ module ofi_engine_tb;
           sent += length;
         end
       end
-      wait_cycles(600);
+      wait_cycles(traffic_setting("random.warmup_cycles"));
       window_start = cycle;
       records_start = records_total;
-      wait_cycles(WINDOW_CYCLES);
+      wait_cycles(traffic_setting("random.window_cycles"));
       per_kcycle = int'((records_total - records_start) * 1000 / (cycle - window_start));
       for (int l = 0; l < LANES; l++)
         if (lane_queue[l].size() == 0)
@@ -2176,6 +2167,33 @@ module ofi_engine_tb;
       idle_ring_check = 1'b0;
     endtask
 
+    // Lane 0 sends only deltas above level 9, until bit 25 of its level-error counter is set, and
+    // the end of the run reads that counter exactly. The lane's queue is topped up as it drains,
+    // and the record times that only the same-key cases need are dropped on the way.
+    task automatic run_long();
+      int events;
+      int sent;
+      events = traffic_setting("long.events");
+      sent = 0;
+      while (sent < events) begin
+        while (lane_queue[0].size() < 64 && sent < events) begin
+          delta_t d;
+          d = random_event(pool_instrument(sent % BANKS, traffic_setting("long.instruments")), next_ts(0, 1), 1'b0);
+          d.level = 4'(10 + random_below(6));
+          push_event(0, d, 0, 1'b0);
+          sent++;
+          if (sent % (1 << 22) == 0)
+            $display("long: %0d events sent by cycle %0d", sent, cycle);
+        end
+        record_cycle.delete();
+        wait_cycles(32);
+      end
+      drain();
+      $display("FIGURE long_level_errors %0d", level_errors[0]);
+      if (level_errors[0] < 32'd1 << 25)
+        fail($sformatf("lane 0 sent %0d level errors, fewer than 2^25", level_errors[0]));
+    endtask
+
     task automatic run_xcheck();
       logic [31:0] value;
       for (int j = 0; j < 40; j++)
@@ -2233,7 +2251,10 @@ module ofi_engine_tb;
   initial begin : watchdog
     realtime limit;
     int limit_us;
+    string name;
     limit = WATCHDOG_TIME;
+    if ($value$plusargs("test=%s", name) && name == "long")
+      limit = LONG_WATCHDOG_TIME;
     if ($value$plusargs("watchdog_us=%d", limit_us))
       limit = limit_us * 1us;
     #(limit);
@@ -2248,6 +2269,8 @@ module ofi_engine_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
+    load_cases();
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     void'(random64());
     model = new();
@@ -2276,6 +2299,7 @@ module ofi_engine_tb;
       "ring_stream": tests.run_ring_stream();
       "idle": tests.run_idle();
       "xcheck": tests.run_xcheck();
+      "long": tests.run_long();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
