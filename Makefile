@@ -16,6 +16,7 @@ include tools/tools.mk
 FLOW_MK := $(wildcard flow/flow.mk)
 ifneq ($(FLOW_MK),)
 include $(FLOW_MK)
+include flow/handoff.mk
 endif
 
 # The project's own checks of what the sign-off command does not measure.

@@ -1,0 +1,175 @@
+=====================================
+Reticulum-OFI engine floorplan note
+=====================================
+
+The Reticulum-OFI engine (``ofi_engine``) is a hard block of our tick-to-trade
+ASIC in ASAP7, clocked at 1.2 GHz. It takes four lanes of depth deltas from
+the book builder on its west edge and sends one record per update on each of
+four lanes on its east edge. Inside it, a front-end partition
+(``ofi_frontend``) does the per-lane arithmetic and four copies of the bank
+partition (``ofi_bank``) keep the state of 2,048 instruments in 28 SRAMs. The
+top level holds the crossbar, the stages that carry records to the east edge,
+the register-ring node and the clock tree. The ports and their timing are
+specified in the *Reticulum-OFI engine interface*.
+
+This note is for the integrator who places the engine on the chip. The
+hand-off package holds GDS, abstracts, Liberty, netlists, parasitics and
+constraints for the engine and for each partition, so that the engine can be
+placed as one block and each partition can still be checked on its own. The
+tables under Figures are written by ``make handoff`` from the build that it
+packs, and name the sign-off runs behind them.
+
+Outline and regions
+-------------------
+
+The engine is a rectangle. The front end runs along the west edge at full
+height, so that the book builder can abut it. A band crosses the middle of the
+die from the front end's channel to the east edge and holds the top's logic.
+The banks sit in two columns, two north of the band in R0 and two south of it
+mirrored about the x axis (MX), so that the south edge of every bank, which
+carries its inputs and clock pin, faces the band. Plain channels without rows
+separate the front end from the west banks and the west banks from the east
+banks. The records of banks 1 and 2 run down the middle channel into the band.
+
+Routing inside the partitions uses M1 to M6 and the top adds M7. M7 runs
+north to south, so a top-level wire crosses a partition only in that
+direction. M8 and M9 carry power only. The chip may route over the engine on
+layers above M9 alone, since the abstract blocks every layer up to M9 over the
+whole outline.
+
+Pins
+----
+
+Every signal pin lies on the west, east or south edge, and the north edge has
+none.
+
+========= ============================================================================
+Edge      Ports
+========= ============================================================================
+west      The four ingress lanes in the book builder's order: lane 0 at the north
+          end, and within a lane ``inN_valid``, ``inN_ready``, then ``inN_data[0]``
+          to ``inN_data[207]`` going south. Each pin sits level with the front end's
+          own pin, so the wire from the book builder is straight. A buffer of the
+          engine stands between each pin and the front end, in a column of rows
+          3.024 um wide along the west edge.
+east      The four record lanes, lane 0 at the north end. Lanes 0 and 3 sit level
+          with the east pins of banks 0 and 3, which drive them through buffers in a
+          column of rows 3.024 um wide along the east edge. Lanes 1 and 2 leave
+          the band between them. Each lane has its valid bit at the end nearest the
+          band.
+south     Clocks, resets, the register ring, ``scan_en``, ``test_mode`` and the scan
+          chains, on M7.
+========= ============================================================================
+
+The pin order (``doc/handoff/pin_order.txt``) lists every pin of the engine
+and of both partitions with its edge, layer and position. It is written from
+the pin files that placed the pins, and ``make handoff`` stops if the routed
+layout has a pin off its edge or out of that order.
+
+SRAMs and keep-outs
+-------------------
+
+Each bank holds seven SRAMs along its north and west edges: the decay table
+and the two timestamp SRAMs in a column on the west edge, and the four state
+SRAMs in a row on the north edge, in pairs whose pins face the gaps that open
+onto the logic. The logic fills the corner next to the south and east pins.
+Rows and power straps keep 2 um away from every SRAM. The SRAMs are the kit's
+``fakeram`` abstracts, which have no layout, so their cells are empty in every
+GDS of the package.
+
+Power
+-----
+
+The partitions take their supply on M6 straps. The top carries VDD and VSS on
+M8 and M9 straps and reaches the partitions and the band through M7 straps.
+The M9 straps are the engine's supply pins, and the chip's bumps or grid land
+on them.
+
+We judged the static drop of the top with one source at each power bump, on a
+grid of the same pitch for each rail, VDD and VSS staggered by half a pitch in
+both directions and each bump landing on an M9 strap of its own rail. The
+chip's bump map replaces this grid. The limit of 3% per rail is shared out as
+2% at the top and 1% in each partition, because the drops of the levels add.
+For the drop each fakeram_256x128 counts 6 mW, each fakeram_256x64 4 mW and
+each fakeram7_256x256 12 mW.
+
+Clock
+-----
+
+``clk`` enters at the south edge below the middle channel, rises on M7 to the
+centre of the band and is balanced from there. The top's own registers are
+balanced first, and each partition's clock pin is then fed from the root by
+its own chain of buffers, so that the partition's registers arrive with the
+top's. Each partition places its stage clock gates next to its clock pin,
+which adds insertion delay inside it. ``ring_clk`` also enters at the south
+edge and has a small tree of its own in the band.
+
+The Liberty views carry the insertion delay from the ``clk`` pin to the
+registers as clock-tree-path arcs, so a chip tree can be balanced to them.
+Every port budget counts from the mean clock arrival at the registers of its
+own level, and the Clock insertion table gives that arrival for the engine and
+for each partition instance. The partition budgets
+(``doc/handoff/budgets.txt``) show each partition's budgets against the
+windows that the routed top gives them at SS and FF.
+
+What the integrator provides
+----------------------------
+
+* The layout of the three SRAM macros, and their timing at SS and FF.
+* The bump map, or the chip grid that lands on the M9 straps.
+* ``clk`` at 1.2 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other,
+  and the resets ``rst_n`` and ``ring_rst_n``.
+* The book builder abutted at the west edge in the pin order, and the trigger
+  logic across a channel on the east edge, within the budgets of the
+  interface.
+* ``scan_en``, ``test_mode`` and the 36 scan chains from the tester.
+* DRC and LVS of the chip with the SRAM layouts in place.
+
+Package
+-------
+
+Each level has its own folder in the package, with these files.
+
+==================================== ================================================================
+File                                 Content
+==================================== ================================================================
+``LEVEL.gds``                        routed layout; the engine's holds the partitions' own GDS
+``LEVEL.lef``                        abstract of the routed level
+``LEVEL_SS.lib``, ``_TT``, ``_FF``   timing view, one corner a session, functional mode
+``LEVEL.v``                          routed netlist without fill and tap cells
+``LEVEL_SS.spef``, ``_TT``, ``_FF``  parasitics that sign-off extracted
+``sdc/LEVEL_MODE_CORNER.sdc``        constraints of each mode as sign-off read them, in ns and fF
+``sdc/source/LEVEL.sdc``             committed constraints, in ps and fF
+==================================== ================================================================
+
+The partitions' views are the ones that the top was built and signed off
+with. The engine's are written from its routed layout in the same way, from
+constraints without the driving cells, because the chip's own cells drive its
+pins. ASAP7 has one set of extraction rules, so the three corners' parasitics
+are the same. The committed constraints select their mode through the
+``SIGNOFF_MODE`` variable and take the mean clock arrival from a Tcl file of the
+sign-off command, so the constraints under ``sdc/`` are the ones to use
+outside this project.
+
+The manifest (``doc/handoff/manifest.txt``) names the commit and the sign-off
+runs that the package came from, and gives every file's size and SHA-256.
+``make handoff`` then reads the package in fresh sessions as an integrator
+would: the abstracts with each corner's Liberty, each netlist with its
+parasitics and constraints, and the GDS against the abstracts.
+
+Known limits
+------------
+
+* The SRAMs have typical Liberty only. They are derated by 10% at every
+  corner, and every figure whose paths pass through them is an estimate.
+* The SRAM power for the drop is an estimate, as given under Power.
+* The engine's Liberty views leave out the path exceptions that the
+  synchronizers of the ring crossing take inside the engine, so they can be
+  tighter than the layout. No port path passes through them.
+* A level whose sign-off verdict under Figures is not PASS is not signed off,
+  and ``signoff/pending`` lists its misses with their figures.
+
+Figures
+-------
+
+.. include:: handoff/figures.rst
