@@ -51,10 +51,12 @@ if {$mode eq "func"} {
   # Ingress lanes: the specification's 375 ps at the engine's west pins, plus 75 ps
   # that the top adds before the front end's mean arrival at SS. That is its port buffer
   # and wire (about 25 ps), and the 5% derate on the top's clock insertion on both sides
-  # of the partition edge, which sign-off of the top credits back nowhere. The top puts
-  # its hold delay in its own port buffers, so the early edge stays at the mean arrival.
+  # of the partition edge, which sign-off of the top credits back nowhere. The top holds
+  # every lane input for 40 ps after the mean arrival with delay cells beside its port
+  # buffers, so that the front end needs no hold delay of its own there, which would
+  # lengthen the path from inN_valid to the skid's gates (route-9-engine).
   set_input_delay {*}$core -max 450 [get_ports {in?_valid in?_data*}]
-  set_input_delay {*}$core -min 0 [get_ports {in?_valid in?_data*}]
+  set_input_delay {*}$core -min 40 [get_ports {in?_valid in?_data*}]
   set_output_delay {*}$core -max 440 [get_ports in?_ready]
   set_output_delay {*}$core -min 0 [get_ports in?_ready]
 
@@ -104,6 +106,7 @@ if {$mode eq "func"} {
   set_output_delay {*}$core -max 4400 [all_outputs]
   set_output_delay {*}$core -min 0 [all_outputs]
 
-  # evN_advance comes from the crossbar's registers in this mode too.
-  set_input_delay {*}$core -min 40 [get_ports ev?_advance]
+  # evN_advance comes from the crossbar's registers in this mode too, and the lanes pass
+  # the top's port buffers and their delay cells, as in func mode.
+  set_input_delay {*}$core -min 40 [get_ports {ev?_advance in?_valid in?_data*}]
 }

@@ -28,7 +28,7 @@ to_ns = "workload_window_end_ns"
 [[timing.port]]
 name = "in*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.04, 0.45]
 output_ns = [0.0, 0.44]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -93,6 +93,21 @@ load_ff = 10
 # evN_advance comes from the crossbar's registers in shift too
 [[timing.port]]
 name = "ev*_advance"
+modes = ["shift"]
+input_ns = [0.04, 4.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# the lanes pass the top's port buffers and delay cells in shift too
+[[timing.port]]
+name = "in?_valid"
+modes = ["shift"]
+input_ns = [0.04, 4.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in?_data*"
 modes = ["shift"]
 input_ns = [0.04, 4.4]
 driver = "BUFx2_ASAP7_75t_R"
