@@ -189,7 +189,8 @@ ci:
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Full rebuild of every level from the sources to GDS, then sign-off one level at a time,
-# then the project's own checks. Every step runs, and any failure fails the target.
+# each run's figures written to runs/signoff.csv, then the project's own checks. Every step
+# runs, and any failure fails the target.
 OWN_CHECKS := scan-shift xprop-netlist report-checks
 
 signoff:
@@ -199,7 +200,7 @@ signoff:
 	$(MAKE) $(SIGNOFF_BUILD_TARGETS)
 	$(MAKE) eqcheck
 	status=0; for level in $(PARTITIONS) ofi_engine; do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml --record --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \

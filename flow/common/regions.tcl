@@ -47,3 +47,46 @@ proc port_location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+
+# Moves the cells that repair put between a port buffer and its partition pin beside that
+# buffer, and adds them to the port columns' fence, so that legalizing keeps them in the
+# column there. Placed anywhere else first, the legalizer carried them up to 120 um along
+# the column. The port buffers are the fence's first members.
+proc join_port_columns {} {
+  set group [[ord::get_db_block] findGroup port_columns]
+  set joined 0
+  foreach buffer [$group getInsts] {
+    if {![string match port_buffer* [$buffer getName]]} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    if {[[[$buffer findITerm A] getNet] getBTerms] ne ""} {
+      set net [[$buffer findITerm Y] getNet]
+      set pin_side input
+    } else {
+      set net [[$buffer findITerm A] getNet]
+      set pin_side output
+    }
+    while {1} {
+      set next ""
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {($pin_side eq "input" && [$iterm isInputSignal]) ||
+            ($pin_side eq "output" && [$iterm isOutputSignal])} {
+          set next [$iterm getInst]
+          incr count
+        }
+      }
+      if {$count != 1 || ![regexp {^(BUF|HB)} [[$next getMaster] getName]]} {
+        break
+      }
+      if {[$next getGroup] eq "NULL"} {
+        $group addInst $next
+        $next setLocation $x $y
+        incr joined
+      }
+      set net [[$next findITerm [expr {$pin_side eq "input" ? "Y" : "A"}]] getNet]
+    }
+  }
+  puts "port columns: $joined repair cells joined beside their port buffers"
+}

@@ -67,6 +67,7 @@ foreach pin $record_pins {
   set_dont_touch [get_nets -of_objects $pin]
 }
 puts "records: [llength $record_buffers] buffers taken off, [llength $record_pins] put at the mouths"
+join_port_columns
 detailed_placement
 
 # Partition clock pins stay off the tree while it is built. Balanced against a bank's view
@@ -141,6 +142,7 @@ foreach term [$root_net getITerms] {
 foreach iterm $partition_clocks {
   chain_clock_pin [get_pins [[$iterm getInst] getName]/clk] $root_net BUFx12_ASAP7_75t_L partition_clock
 }
+join_port_columns
 detailed_placement
 
 # The port budgets count from the register nearest the mean clock arrival, which is picked
@@ -149,26 +151,30 @@ estimate_parasitics -placement
 reload_constraints
 estimate_parasitics -placement
 
-# Partition pins wired straight to ports (the west lanes of the front end, the east
-# records of banks 0 and 3) have no room for repair, so their timing rests on where each
-# partition's clock lands against the top's mean arrival. The front end's pin cannot come
-# earlier than its chain from the root, so the register tree is delayed behind the root
-# until the front end's ingress paths have the most slack, and each partition pin then
-# gets the delay cells that give its own port paths the most. Routing has moved the
-# front end's ingress setup against its hold by up to 8 ps either way, and the banks'
-# record setup by up to 10 ps, so the front end keeps 10 ps of hold in hand and the
-# banks 10 ps of setup. Banks 1 and 2 have no port-wired pins and stay on their chains,
-# and their paths to and from the band are repaired with the rest.
+# Partition pins wired to ports through their port buffers (the west lanes of the front
+# end, the east records of banks 0 and 3) have no logic of the top between, so their timing
+# rests on where each partition's clock lands against the top's mean arrival. The front
+# end's pin cannot come earlier than its chain from the root, so the register tree is
+# delayed behind the root until the front end's ingress paths have the most slack, and each
+# partition pin then gets the delay cells that give its own port paths the most. Hold on
+# the ingress is mended afterwards by delay cells in the port column (repair_port_hold),
+# so the front end's balance is judged on setup alone: judged on hold as well, it delayed
+# the register tree by seven cells, which the paths from the band into banks 1 and 2 then
+# lacked (route-7-engine). The banks keep 10 ps of setup in hand, which routing has moved
+# by up to 10 ps. Banks 1 and 2 have no port-wired pins and stay on their chains, and
+# their paths to and from the band are repaired with the rest.
+set ingress_hold_margin -1000
 lassign [port_wired_pins u_frontend] ingress_inputs ingress_outputs
-set start [port_wired_slack $ingress_inputs $ingress_outputs 10]
+set start [port_wired_slack $ingress_inputs $ingress_outputs $ingress_hold_margin]
 lassign [delay_clock_pins register_tree $register_tree BUFx4_ASAP7_75t_L 20 \
-  $ingress_inputs $ingress_outputs 10 $start] slack tree_delays
+  $ingress_inputs $ingress_outputs $ingress_hold_margin $start] slack tree_delays
 puts [format "clock balance: register tree behind %d delay cells, front end port-wired slack %.1f ps, was %.1f ps" \
   [llength $tree_delays] $slack $start]
-balance_partition_clock u_frontend BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L 10 0 10
+balance_partition_clock u_frontend BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L 10 0 $ingress_hold_margin
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
   balance_partition_clock $bank BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L 10 0 -10
 }
+join_port_columns
 detailed_placement
 estimate_parasitics -placement
 report_engine_port_skew cts
@@ -182,12 +188,15 @@ repair_design
 repair_timing -setup
 
 # Hold into the partitions is read from their views, which flat timing reads a few
-# picoseconds worse, so the margin matches the partitions' own.
+# picoseconds worse, so the margin matches the partitions' own. The general repair cannot
+# place its cells in the fenced port columns, so the ingress gets its own.
 repair_hold 10
 
 repair_design
 repair_hold 10
+repair_port_hold $ingress_inputs 10 HB1xp67_ASAP7_75t_R 6
 
+join_port_columns
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,14 +17,14 @@ if {abs($height - (2 * $bank_height + $band_height)) > 0.001} {
   error "front end height $height is not two banks and the band"
 }
 
-# Outline. A strip of 0.864 um on the west and east edges leaves the top room to join its
-# pins to the partitions'. Channels are 11.664 um, the largest multiple of 0.432 um (sites
-# and M5 tracks) within the specification's 12 um.
-set edge_strip 0.864
+# Outline. A column of rows on the west and east edges holds the top's buffers at the ports
+# that meet partition pins there. Channels are 11.664 um, the largest multiple of 0.432 um
+# (sites and M5 tracks) within the specification's 12 um.
+set port_column 3.024
 set channel 11.664
-set west_column [expr {$edge_strip + $frontend_width + $channel}]
+set west_column [expr {$port_column + $frontend_width + $channel}]
 set east_column [expr {$west_column + $bank_width + $channel}]
-set width [expr {$east_column + $bank_width + $edge_strip}]
+set width [expr {$east_column + $bank_width + $port_column}]
 set aspect [expr {max($width, $height) / min($width, $height)}]
 if {$aspect > 1.25} {
   error [format "die of %.1f x %.1f um has an aspect of %.2f, over 1.25" $width $height $aspect]
@@ -41,7 +41,7 @@ puts [format "outline: %.3f x %.3f um, aspect %.3f" $width $height $aspect]
 set band_bottom $bank_height
 set band_top [expr {$bank_height + $band_height}]
 foreach {inst x y orientation} [list \
-    $frontend $edge_strip 0 R0 \
+    $frontend $port_column 0 R0 \
     $banks(1) $west_column $band_top R0 \
     $banks(0) $east_column $band_top R0 \
     $banks(2) $west_column 0 MX \
@@ -56,6 +56,51 @@ foreach inst [list $frontend $banks(0) $banks(1) $banks(2) $banks(3)] {
 # so they are dropped, and the channels carry wires alone.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 14
+
+# Port columns. Their rows are shorter than the 14 um that tapcell keeps, so they are made
+# here, wherever no row of the band already runs, each with a tap at the die edge. They end
+# 1.08 um short of the partitions, the halo that the power grid keeps around them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set column_sites [expr {round(($port_column - 1.08) * $dbu) / $site_width}]
+set die_width [expr {round($width * $dbu)}]
+set row_count [expr {round($height * $dbu) / $row_height}]
+set taken(west) {}
+set taken(east) {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $column_sites * $site_width} {
+    lappend taken(west) [$box yMin]
+  }
+  if {[$box xMax] > $die_width - $column_sites * $site_width} {
+    lappend taken(east) [$box yMin]
+  }
+}
+set column_rows 0
+for {set index 0} {$index < $row_count} {incr index} {
+  set y [expr {$index * $row_height}]
+  set orientation [expr {$index % 2 ? "MX" : "R0"}]
+  foreach {side x tap_x tap_orientation} [list \
+      west 0 0 $orientation \
+      east [expr {$die_width - $column_sites * $site_width}] [expr {$die_width - [$tap_master getWidth]}] \
+      [expr {$index % 2 ? "R180" : "MY"}]] {
+    if {$y in $taken($side)} {
+      continue
+    }
+    odb::dbRow_create $block PORT_ROW_${side}_$index $site $x $y $orientation HORIZONTAL \
+      $column_sites $site_width
+    set tap [odb::dbInst_create $block $tap_master PORT_TAP_${side}_$index]
+    $tap setOrient $tap_orientation
+    $tap setLocation $tap_x $y
+    $tap setPlacementStatus LOCKED
+    incr column_rows
+  }
+}
+puts "port columns: $column_rows rows of [format %.3f $port_column] um"
 
 # The records of banks 1 and 2 turn into the band at the ends of the channel between the
 # bank columns. The band's rows within 18 um of each mouth hold no cells, so that the turn

@@ -8,11 +8,15 @@ source $::env(FLOW_DIR)/common/regions.tcl
 
 set density 0.60
 
-# Ports that meet a partition pin across the edge strip keep their plain wire: the band holds
-# the only rows, so a repair buffer there would turn a 1 um wire into a detour through it.
-# Ports farther from their partition pin, such as the scan inputs, are buffered as usual.
-set direct 0
-foreach bterm [[ord::get_db_block] getBTerms] {
+# Ports that meet a partition pin across the port column get a buffer of the top in the
+# column, level with the pin. The wire from the port to the buffer is held as it is, and
+# the buffer too, so that repair adds hold delay between the buffer and the partition.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set port_cell BUFx2_ASAP7_75t_R
+set port_buffers {}
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
@@ -25,17 +29,60 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set partition_pin [[lindex $iterms 0] getBBox]
   set distance [expr {abs([$pin xCenter] - [$partition_pin xCenter]) \
     + abs([$pin yCenter] - [$partition_pin yCenter])}]
-  if {$distance <= 5 * [[ord::get_db_block] getDbUnitsPerMicron]} {
-    set_dont_touch [get_nets [$net getName]]
-    incr direct
+  if {$distance > 5 * $dbu} {
+    continue
+  }
+  set x [expr {([$pin xCenter] < [$die xCenter] ? 1.0 : [$die xMax] / double($dbu) - 2.0)}]
+  set y [expr {[$pin yCenter] / double($dbu)}]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set cell [insert_buffer -buffer_cell $port_cell -net [get_nets [$net getName]] \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+  } else {
+    set cell [insert_buffer -buffer_cell $port_cell -load_pins [get_ports [$bterm getName]] \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+  }
+  set_dont_touch $cell
+  set_dont_touch [get_nets [[$bterm getNet] getName]]
+  lappend port_buffers [$block findInst [get_name $cell]]
+}
+puts "place: [llength $port_buffers] port buffers in the port columns"
+
+# The port columns are a fence that holds the port buffers and the cells on their nets
+# alone. Without it the placer spread some 800 cells of the band into the west column,
+# and later repairs their buffers, whose wires then had to cross the front end, where M6
+# is the partition's and no other horizontal layer is free. The general hold repair
+# inserts nothing where the fence leaves it no room, so the port nets get their hold
+# cells from repair_port_hold, and join_port_columns takes in whatever other repairs put
+# on them.
+set region [odb::dbRegion_create $block port_columns]
+$region setRegionType EXCLUSIVE
+set column_boxes {}
+foreach row [$block getRows] {
+  if {[string match PORT_ROW_* [$row getName]]} {
+    set box [$row getBBox]
+    lappend column_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-puts "place: $direct port wires to partitions kept plain"
+set run {}
+foreach box [lsort -integer -index 0 [lsort -integer -index 1 $column_boxes]] {
+  lassign $box x0 y0 x1 y1
+  if {[llength $run] && [lindex $run 0] == $x0 && [lindex $run 3] == $y0} {
+    lset run 3 $y1
+    continue
+  }
+  if {[llength $run]} {
+    odb::dbBox_create $region {*}$run
+  }
+  set run [list $x0 $y0 $x1 $y1]
+}
+odb::dbBox_create $region {*}$run
+set group [odb::dbGroup_create $region port_columns]
+foreach inst $port_buffers {
+  $group addInst $inst
+}
 
 # The clock rises in the channel between the bank columns to the middle of the band, where
 # the top's clock gates sit.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set band_bottom [expr {[[[$block findInst u_bank3] getBBox] yMax] / double($dbu)}]
 set band_top [expr {[[[$block findInst u_bank0] getBBox] yMin] / double($dbu)}]
 lassign [port_location clk] clock_x -
@@ -53,6 +100,7 @@ repair_design
 
 # setup repair under the constraints' derates, then legal places again
 repair_timing -setup
+join_port_columns
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Engine back-end stages: kit and partition views at several corners, then a stage database
 
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(FLOW_DIR)/common/regions.tcl
 
 # Opens DB with the views of every corner in CORNERS, the partitions' included, and the
 # top's constraints. The top routes signals up to M7; M8 and M9 carry power only.
@@ -26,13 +27,30 @@ proc open_engine_stage {db corners} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
 
-# Pins of PARTITION whose nets run straight to a port, as {inputs outputs}.
+# Pins of PARTITION whose nets run to a port, straight or through its port buffer, as
+# {inputs outputs}.
 proc port_wired_pins {partition} {
   set inputs {}
   set outputs {}
   foreach pin [get_pins $partition/*] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [llength [get_ports -quiet -of_objects $net]] == 0} {
+    if {$net eq ""} {
+      continue
+    }
+    set wired [llength [get_ports -quiet -of_objects $net]]
+    foreach other [get_pins -quiet -of_objects $net] {
+      set cell [get_cells -of_objects $other]
+      if {![string match port_buffer* [get_name $cell]]} {
+        continue
+      }
+      foreach buffer_pin [get_pins -of_objects $cell] {
+        set buffer_net [get_nets -quiet -of_objects $buffer_pin]
+        if {$buffer_net ne "" && [llength [get_ports -quiet -of_objects $buffer_net]]} {
+          set wired 1
+        }
+      }
+    }
+    if {!$wired} {
       continue
     }
     if {[get_property $pin direction] eq "input"} {
@@ -42,6 +60,51 @@ proc port_wired_pins {partition} {
     }
   }
   return [list $inputs $outputs]
+}
+
+# Hold repair on the port nets in the port columns, where the fence keeps out the general
+# repair: a delay cell of CELL at each partition pin of PINS whose hold slack is under
+# MARGIN (ps), in the fence beside its driver, for up to ROUNDS rounds.
+proc repair_port_hold {pins margin cell rounds} {
+  set block [ord::get_db_block]
+  set group [$block findGroup port_columns]
+  set master [get_lib_cells */$cell]
+  unset_dont_use $master
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set short {}
+    foreach path [find_timing_paths -path_delay min -to $pins -group_path_count [llength $pins] \
+        -endpoint_path_count 1] {
+      if {[get_property $path slack] < $margin} {
+        lappend short [get_property $path endpoint]
+      }
+    }
+    if {![llength $short]} {
+      break
+    }
+    foreach pin $short {
+      set net [$block findNet [get_name [get_nets -of_objects $pin]]]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set inst [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name port_hold \
+        -net_name port_hold_net]
+      set inst [$block findInst [get_name $inst]]
+      $group addInst $inst
+      if {$driver ne ""} {
+        $inst setLocation {*}[$driver getLocation]
+      }
+      incr added
+    }
+    detailed_placement
+  }
+  set_dont_use $master
+  estimate_parasitics -placement
+  puts "port hold: $added cells of $cell in $round rounds"
 }
 
 # Worst setup or hold slack, over the corners, of the paths from ports into INPUTS and
