@@ -145,9 +145,9 @@ place_edge_pins $middle east {M4 M6} [expr {$band_top - 4}] [expr {$band_bottom 
 # 0.7 um, a global routing cell and more, clear of a strap pair, so that its cell keeps its
 # M7 track; over a bank no other layer can take a jog.
 set straps {}
-for {set x $m7_strap_offset} {$x < $width} {set x [expr {$x + $m7_strap_pitch}]} {
-  lappend straps [list [expr {$x - $m7_strap_width / 2 - 0.7}] \
-    [expr {$x + 2.5 * $m7_strap_width + 0.7}]]
+foreach pair [m7_strap_pairs] {
+  lassign $pair west east
+  lappend straps [list [expr {$west - 0.7}] [expr {$east + 0.7}]]
 }
 set clock_x [expr {$east_column - $channel / 2}]
 place_edge_pins_free [read_pin_order $::env(FLOW_DIR)/ofi_engine/pins_south.txt] south M7 \

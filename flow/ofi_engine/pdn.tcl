@@ -14,14 +14,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-
-# Across the whole die. M8 and M9 straps are 1.6 um. At a 21.6 um pitch the first
-# sign-off read 7.1% of drop at the banks, fed from bumps 43.2 um apart, so the two
-# power-only layers carry a pair of straps every 10.8 um.
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_width \
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset $m7_strap_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
+
+# Across the whole die. Over a partition the current runs sideways on M8 to the pair over
+# its middle, so the M8 and M9 straps are 1.98 um wide, just under the kit's 2 um, and at
+# least 1.02 um apart, the spacing of wide metal. M9 straps stand every 7.2 um, so that a
+# strap of its own rail lies under every bump of the 43.2 um grid: VSS from 4.32 um, VDD
+# from 7.52 um.
+add_pdn_stripe -grid core -layer M8 -width 1.98 -spacing 1.02 -pitch 6.0 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 1.98 -spacing 1.22 -pitch 7.2 -offset 4.32
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -32,10 +34,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M6 supply straps meet the M7 straps.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ofi_bank ofi_frontend} \
-  -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Partitions: M7 pairs laid out from each one's own outline, down to its M6 supply straps
+# and up to M8
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach master {ofi_bank ofi_frontend} {
+  set width [expr {[[[ord::get_db] findMaster $master] getWidth] / double($dbu)}]
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master \
+    -halo {1.08 1.08 1.08 1.08}
+  add_pdn_stripe -grid $master -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+    -pitch $m7_partition_pitch -offset [m7_partition_offset $width]
+  add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $master -layers {M7 M8}
+}
 
 # The channels beside the banks hold no rows, so they get no M5 or M6 straps and are left to
 # the wires that run in them. Obstructions keep pdngen out and are removed after it.

@@ -36,11 +36,68 @@ if {[info exists stage_db]} {
   set_layer_ranges
 }
 
-# M7 supply straps: VDD and VSS, each 0.544 um wide, a strap width apart, every 10.8 um.
-# The power grid draws them and the south pins, also on M7, keep off them.
+# M7 supply straps: pairs of a VSS and a VDD strap, each 0.544 um wide and 0.096 um apart.
+# Over the band and the channels a pair stands every 10.8 um from 2.16 um. Over a partition
+# a pair stands every 5.4 um, laid out from the partition's own outline so that one pair lies
+# over its middle, because the sign-off's IR solver draws a partition's whole current where
+# its supply pins meet, at their middles. The power grid draws the pairs, and the south pins,
+# also on M7, keep off them.
 set m7_strap_width 0.544
+set m7_strap_spacing 0.096
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.16
+set m7_partition_pitch 5.4
+
+# Centre of the first strap of the pairs over a partition WIDTH um wide, from its west edge
+proc m7_partition_offset {width} {
+  global m7_strap_width m7_strap_spacing m7_partition_pitch
+  set first [expr {($width - $m7_strap_width - $m7_strap_spacing) / 2}]
+  return [expr {fmod($first, $m7_partition_pitch)}]
+}
+
+# West and east edges of every M7 supply pair, in um, once the partitions are placed
+proc m7_strap_pairs {} {
+  global m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset m7_partition_pitch
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      set box [$inst getBBox]
+      lappend partitions [list [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}]]
+    }
+  }
+
+  set firsts {}
+  set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  for {set x $m7_strap_offset} {$x < $die_width} {set x [expr {$x + $m7_strap_pitch}]} {
+    set over 0
+    foreach span $partitions {
+      lassign $span west east
+      if {$x > $west && $x < $east} {
+        set over 1
+      }
+    }
+    if {!$over} {
+      lappend firsts $x
+    }
+  }
+  foreach span $partitions {
+    lassign $span west east
+    set x [expr {$west + [m7_partition_offset [expr {$east - $west}]]}]
+    for {} {$x < $east} {set x [expr {$x + $m7_partition_pitch}]} {
+      lappend firsts $x
+    }
+  }
+
+  set pairs {}
+  foreach x [lsort -real $firsts] {
+    lappend pairs [list [expr {$x - $m7_strap_width / 2}] \
+      [expr {$x + 1.5 * $m7_strap_width + $m7_strap_spacing}]]
+  }
+  return $pairs
+}
 
 # cells the repairs may not insert
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
