@@ -367,10 +367,14 @@ The partitions meet each other only through the top, and most of their ports
 are registered at the pin on both sides. Such a port gets 500 ps of the
 833 ps period outside the partition, which leaves 333 ps inside for the clock
 to output or the setup of the register at the pin. Ports that reach a top
-port directly get the top port's budget plus 40 ps for the top's port buffer
-and wire, which is 415 ps for the front end's lane inputs and 455 ps for
-``inN_ready`` and the bank's record. Scan ports get 4 ns in shift, like the
-top's. The exception is the lane handshake. ``evN_valid`` is the AND of two
+port pass the top's port buffer in its port column. The front end's lane
+inputs get 450 ps: the top port's 375 ps, about 25 ps for the port buffer and
+wire, and about 50 ps for the 5% derate on the top's clock insertion on both
+sides of the partition edge. Their early edge is 40 ps after the front end's
+mean arrival, which the top holds by delay cells beside its port buffers, so
+the front end adds no hold delay on the path from ``inN_valid`` to its skid's
+clock gates. ``inN_ready`` gets 440 ps and the bank's records 450 ps. Scan
+ports get 4 ns in shift, like the top's. The exception is the lane handshake. ``evN_valid`` is the AND of two
 registers at the front end's east edge, and the crossbar computes
 ``evN_advance`` from its skid count, that cycle's ``evN_valid`` and that
 cycle's pop, so the round trip from the front end's registers through the
@@ -427,13 +431,13 @@ ofi_frontend
      - 1, 208
      - ``clk``
      - west
-     - 415 ps
+     - 450 ps, early edge 40 ps
    * - ``inN_ready``
      - out
      - 1
      - ``clk``
      - west
-     - 455 ps, from a register
+     - 440 ps, from a register
    * - ``evN_valid``
      - out
      - 1

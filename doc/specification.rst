@@ -909,38 +909,46 @@ um from the die's lower left corner, as the floorplan script places them.
      - Lower left to upper right
      - Orientation
      - Content
+   * - west port column
+     - (0, 0) to (3.024, 409.320)
+     -
+     - a buffer of the top at each lane port, with its hold cells
    * - ``u_frontend``
-     - (0.864, 0) to (30.240, 409.320)
+     - (3.024, 0) to (32.400, 409.320)
      - R0
      - lanes 0 to 3 from north to south
    * - west channel
-     - (30.240, 0) to (41.904, 409.320)
+     - (32.400, 0) to (44.064, 409.320)
      -
      - front-end outputs beside the band
    * - ``u_bank2`` (SW)
-     - (41.904, 0) to (234.144, 171.720)
+     - (44.064, 0) to (236.304, 171.720)
      - MX
      -
    * - ``u_bank3`` (SE)
-     - (245.808, 0) to (438.048, 171.720)
+     - (247.968, 0) to (440.208, 171.720)
      - MX
      -
    * - band
-     - (41.904, 171.720) to (438.912, 237.600)
+     - (44.064, 171.720) to (443.232, 237.600)
      -
      - crossbar, queues, dispatchers, band stages, ring node, counters
    * - ``u_bank1`` (NW)
-     - (41.904, 237.600) to (234.144, 409.320)
+     - (44.064, 237.600) to (236.304, 409.320)
      - R0
      -
    * - ``u_bank0`` (NE)
-     - (245.808, 237.600) to (438.048, 409.320)
+     - (247.968, 237.600) to (440.208, 409.320)
      - R0
      -
    * - middle channel
-     - (234.144, 0) to (245.808, 409.320), outside the band
+     - (236.304, 0) to (247.968, 409.320), outside the band
      -
      - records of banks 1 and 2 to the band
+   * - east port column
+     - (440.208, 0) to (443.232, 409.320), beside banks 0 and 3
+     -
+     - a buffer of the top at each record port of banks 0 and 3
 
 Outlines
 --------
@@ -952,11 +960,18 @@ plus the rows above and below, and its width is that of the north row of
 SRAMs, its channels and the logic column. Its cells would fit a smaller
 outline, so it starts at 58% rather than 63%. The front end is 29.376 x
 409.320 um: it spans the die's height, and its width is what its placed cells
-need at 68%. The die is 438.912 x 409.320 um (179,655 um\ :sup:`2`), the
-front end, two channels and two bank columns across, and two banks and a band
+need at 68%. The die is 443.232 x 409.320 um (181,424 um\ :sup:`2`), a port
+column, the front end, two channels, two bank columns and a port column across,
+and two banks and a band
 of 65.880 um high. The band is higher than the 50 um first planned because
 the records of banks 1 and 2 leave on the east edge beside it, 886 pins at the
-0.064 um pitch of M6 plus 8 um, which six horizons set. The aspect ratio is 1.072 against a limit of 1.25.
+0.064 um pitch of M6 plus 8 um, which six horizons set. The aspect ratio is 1.083 against a limit of 1.25.
+The port columns are 3.024 um wide. Their rows end 1.08 um short of the
+partitions, the halo of the power grid, and each holds a tap at the die edge,
+since rows this short get none from the tap pass. Every port that meets a
+partition pin there gets a buffer of the top level with its pin, as the
+sign-off command asks of every switching port, and the lanes' hold cells
+stand beside it.
 Standard cells take about 21% of the die and macros 31%.
 
 Inside a bank the SRAMs sit along the north and west edges with their pin
@@ -1200,6 +1215,24 @@ clears in reset, and the partitions' scan chains reach the top's scan
 outputs. A later change to rtl/ needs a reason from a report, a review finding
 or a failing test, and is listed in this section with that reason.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``cef2eda``
+     - each 16-bit slice of a front-end skid entry has its own clock gate
+     - the top's sign-off (``signoff-2-engine``) missed setup by 6.6 ps at SS from
+       ``in0_valid`` to the gate of a whole entry, clocked 200 ps ahead of its
+       registers
+   * - ``f4bfbfa``
+     - the configuration bus's request and response registers run on gated
+       clocks
+     - the idle-power check read the top's own cells at 16.0% of full load,
+       45% of it in those registers
+
 The outlines in the Regions and Outlines sections above are the frozen
-floorplan: a die of 438.912 x 409.320 um, banks of 192.240 x 171.720 um and a
+floorplan: a die of 443.232 x 409.320 um, banks of 192.240 x 171.720 um and a
 front end of 29.376 x 409.320 um.

@@ -194,7 +194,7 @@ repair_hold 10
 
 repair_design
 repair_hold 10
-repair_port_hold $ingress_inputs 10 HB1xp67_ASAP7_75t_R 6
+repair_port_hold $ingress_inputs 10 BUFx2_ASAP7_75t_R 8
 
 join_port_columns
 detailed_placement

@@ -14,7 +14,10 @@ set density 0.60
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set port_cell BUFx2_ASAP7_75t_R
+# The records of banks 0 and 3 leave through an LVT BUFx4, which drives the east port's
+# 10 fF about 35 ps faster at SS than the RVT BUFx2 of the lanes (route-10-engine: -17.0 ps
+# on bank 0's records behind a BUFx2).
+set port_cells {INPUT BUFx2_ASAP7_75t_R OUTPUT BUFx4_ASAP7_75t_L}
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -34,6 +37,7 @@ foreach bterm [$block getBTerms] {
   }
   set x [expr {([$pin xCenter] < [$die xCenter] ? 1.0 : [$die xMax] / double($dbu) - 2.0)}]
   set y [expr {[$pin yCenter] / double($dbu)}]
+  set port_cell [dict get $port_cells [$bterm getIoType]]
   if {[$bterm getIoType] eq "INPUT"} {
     set cell [insert_buffer -buffer_cell $port_cell -net [get_nets [$net getName]] \
       -location [list $x $y] -buffer_name port_buffer -net_name port_net]

@@ -27,7 +27,7 @@ repair_design -slew_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 repair_timing -hold -hold_margin 10
-repair_port_hold [get_pins {u_frontend/in?_valid u_frontend/in?_data*}] 10 HB1xp67_ASAP7_75t_R 4
+repair_port_hold [get_pins {u_frontend/in?_valid u_frontend/in?_data*}] 10 BUFx2_ASAP7_75t_R 2
 join_port_columns
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_global_route_congestion.rpt
