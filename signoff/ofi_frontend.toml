@@ -100,14 +100,14 @@ load_ff = 10
 
 # the lanes pass the top's port buffers and delay cells in shift too
 [[timing.port]]
-name = "in?_valid"
+name = "in*_valid"
 modes = ["shift"]
 input_ns = [0.04, 4.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "in?_data*"
+name = "in*_data*"
 modes = ["shift"]
 input_ns = [0.04, 4.4]
 driver = "BUFx2_ASAP7_75t_R"
