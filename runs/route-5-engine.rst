@@ -71,6 +71,14 @@ route-5-engine  slice gates, port columns, bank floorplan-1e     -47.5          
 route-6-engine  present banks, fence taken down after placement  -36.2     +8.5      41         2
 route-7-engine  fence kept, port hold repair, min budget 40 ps   -74.5     +9.1      0          2
 route-8-engine  front end's balance judged on setup alone        -29.4     +7.7      0          2
+route-9-engine  front end's early edge at its mean arrival       -73.2     -31.1     0          2
+trial           as route-9, balance judged on hold as well       -108.8    +8.8      0          2
+trial           as route-8, unbuffered ingress pins buffered     -122.5    +8.8      0          2
+                in the front end, hold judged at twice its cost
+trial           as route-8, M7 pairs and wider M8/M9 (ir-1)      -97.9     -14.7     0          6
+route-10-engine as the trial above, BUFx2 delay cells            -17.0     -20.0     0          6
+route-11-engine as route-10, LVT BUFx4 at the east records,      -37.8     +8.5      0          6
+                two more rounds of lane hold after global route
 =============== ================================================ ========= ========= ========== =========
 
 Slack in ps from the router's extraction after detailed routing. Overflow is
@@ -84,3 +92,31 @@ tree has five cells, but ``in3_valid`` missed setup by 29.4 ps: the front end's
 budget then held the lanes 40 ps after its mean arrival, and five delay cells
 that give about 50 ps at FF cost about 105 ps at SS. The records of bank 0 missed
 by 19.7 ps behind an RVT BUFx2 port buffer that takes 59 ps at SS.
+
+The later runs trade the same window back and forth. Every lane needs about
+50 ps of hold delay at FF, in the top or in the front end, and the cells cost
+about twice that at SS on the same path. With the front end's early edge at
+its mean arrival (``route-9-engine``), the front end put the delay on
+``inN_valid`` itself and the top missed its setup by 73 ps. Buffering the 16
+ingress pins that drive an inverter and a register straight from the port
+(the front end's electrical check) and judging each pin's setup less twice its
+hold shortfall made no window either. The weak HB1 delay cells, legalized up to
+60 um from their pins in the west column, drove slews of 170 to 300 ps into the
+front end and cost 96 to 158 ps each; BUFx2 cells ended that. The M7 pairs
+of ``ir-1-engine`` cost the records of bank 0 a few picoseconds.
+
+``route-11-engine`` is the build that ``make signoff`` reproduces from commit
+``7dcf5ee``: no router violation, hold met at FF, and setup 37.8 ps short on
+``in3_valid``, 27.0 ps on ``in1_valid`` and 16.1 ps on bank 0's record bit 376,
+from the router's extraction. A run differs from the last by up to 20 ps on
+these paths, because the clock balance moves the register tree by a cell.
+
+What is left
+------------
+
+The lanes' window at the top is short because hold and setup are both mended
+with cells on one path at corners that scale differently. A front end that
+clocks its ingress registers a little later than its mean arrival, within the
+41.7 ps that sign-off allows for port registers, would give hold at FF without
+delay cells; that needs useful skew on the skid's slice gates, which a trial
+of this session could not place without breaking the port-register bound.

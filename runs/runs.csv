@@ -74,3 +74,11 @@ signoff-4-frontend,2026-12-25,ofi_frontend,signoff,65617,10.7,0.0,5.6,-,0,9231.4
 signoff-1-engine,2026-12-25,ofi_engine,signoff,34846,-7.4,-7.4,-15.6,-,0,4909.5
 route-4-engine,2026-12-25,ofi_engine,route,33645,-10.3,-10.3,-8.4,-,0,4785.2
 signoff-2-engine,2026-12-25,ofi_engine,signoff,33645,-6.6,-6.6,-12.9,-,0,4785.2
+floorplan-1e,2026-12-25,ofi_bank,route,-,7.3,0.0,13.4,0,0,30564
+route-5-engine,2026-12-25,ofi_engine,route,-,-47.5,-,-,4,2060,169752
+route-6-engine,2026-12-25,ofi_engine,route,-,-36.2,-,8.5,2,41,181424
+route-7-engine,2026-12-25,ofi_engine,route,-,-74.5,-2548.2,9.1,2,0,181424
+route-8-engine,2026-12-25,ofi_engine,route,-,-29.4,-174.3,7.7,2,0,181424
+route-9-engine,2026-12-25,ofi_engine,route,-,-73.2,-1271.0,-31.1,2,0,181424
+route-10-engine,2026-12-25,ofi_engine,route,-,-17.0,-35.3,-20.0,6,0,181424
+route-11-engine,2026-12-25,ofi_engine,route,-,-37.8,-296.7,8.5,6,0,181424
