@@ -15,7 +15,7 @@ ofi_bank,excepted_endpoints,0
 ofi_bank,exceptions,3
 ofi_bank,hold_slack_ns,0.012466
 ofi_bank,period_ns,0.833
-ofi_bank,power_mw,86.3493
+ofi_bank,power_mw,95.8264
 ofi_bank,setup_slack_ns,0.017884
 ofi_bank,synth_cells,38057
 ofi_bank,timed_endpoints,23154
@@ -29,19 +29,19 @@ ofi_engine,bench_random_updates_per_kcycle,1347
 ofi_engine,bench_updates_per_kcycle,2000
 ofi_engine,bench_workload_window_end_ns,76707
 ofi_engine,bench_workload_window_start_ns,75039
-ofi_engine,cell_area_um2,4785.23
-ofi_engine,core_area_um2,25971.8
-ofi_engine,die_area_um2,179655
+ofi_engine,cell_area_um2,5151.04
+ofi_engine,core_area_um2,181424
+ofi_engine,die_area_um2,181424
 ofi_engine,excepted_endpoints,872
 ofi_engine,exceptions,14
-ofi_engine,hold_slack_ns,-0.012874
+ofi_engine,hold_slack_ns,0.00747
 ofi_engine,max_delays_ns,0.833
 ofi_engine,period_ns,0.833
-ofi_engine,power_mw,348.53
-ofi_engine,setup_slack_ns,-0.006643
-ofi_engine,synth_cells,16514
-ofi_engine,timed_endpoints,37357
-ofi_engine,wire_length_um,720439
+ofi_engine,power_mw,415.346
+ofi_engine,setup_slack_ns,-0.039596
+ofi_engine,synth_cells,16244
+ofi_engine,timed_endpoints,37361
+ofi_engine,wire_length_um,747903
 ofi_frontend,bench_cycles,94459
 ofi_frontend,bench_idle_end_ns,79584
 ofi_frontend,bench_idle_start_ns,74580
@@ -51,15 +51,15 @@ ofi_frontend,bench_random_updates_per_kcycle,1347
 ofi_frontend,bench_updates_per_kcycle,2000
 ofi_frontend,bench_workload_window_end_ns,76707
 ofi_frontend,bench_workload_window_start_ns,75039
-ofi_frontend,cell_area_um2,9231.36
+ofi_frontend,cell_area_um2,9128.77
 ofi_frontend,core_area_um2,11831.7
 ofi_frontend,die_area_um2,12024.2
 ofi_frontend,excepted_endpoints,0
 ofi_frontend,exceptions,3
-ofi_frontend,hold_slack_ns,0.005556
+ofi_frontend,hold_slack_ns,0.004563
 ofi_frontend,period_ns,0.833
-ofi_frontend,power_mw,1.38353
-ofi_frontend,setup_slack_ns,0.010718
-ofi_frontend,synth_cells,48826
-ofi_frontend,timed_endpoints,54546
-ofi_frontend,wire_length_um,216559
+ofi_frontend,power_mw,23.1084
+ofi_frontend,setup_slack_ns,0.013037
+ofi_frontend,synth_cells,49131
+ofi_frontend,timed_endpoints,54738
+ofi_frontend,wire_length_um,218680
