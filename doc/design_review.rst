@@ -6,9 +6,15 @@ Before design work the plan was reviewed by working concrete cases through it:
 area and pin counts, timing budgets, clocks, power and the design's own
 hazards. Each row gives a fault that a case showed, its severity, the fix that
 the design now carries and the testbench run, model or run record that covers
-it. Rows R1 to R8 come from the review of the plan, and rows S1 to S4 from a
-second review of the timestamp rule, the ring node and the reset scheme. The
-Murphi models are run by ``make model``.
+it. Rows R1 to R8 come from the review of the plan, rows S1 to S4 from a
+second review of the timestamp rule, the ring node and the reset scheme, and
+rows P1 and P2 from a review of the port columns, the front end's lane budget
+and the skid's slice gates. That review also worked the columns' area, power
+and hold in ``route-11-engine`` and found no fault there. The west column's
+rows are 56% full and the east column's 15%, every lane's cells stand within
+20 um of its pin, each column's rails reach an M5 strap and an M7 pair of
+their own rail, and hold is met at FF. The Murphi models are run by
+``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +98,18 @@ Murphi models are run by ``make model``.
      - The configuration bus, its return path and the banks' pending decay access are reset only by the core-clock copy of the ring reset, so an issued access completes during ``rst_n``.
      - +test=reset_in_access, +test=core_reset
      - passes
+   * - P1
+     - The front end's lane budget of 450 ps is the top port's 375 ps, 25 ps of port buffer and wire and 50 ps of derate, so it leaves nothing for the delay cells that its 40 ps early edge makes the top put on the same path. With the top's minimum input delay of 0, every lane needs about 50 ps of cells at FF, and they cost about twice that at SS. In ``route-11-engine`` ``in3_valid`` passed its port buffer (28.0 ps) and six delay cells (125.1 ps) and missed setup at SS by 37.8 ps. In ``signoff-6-engine`` ``in2_valid`` missed by 39.6 ps, and by 11.4 ps in flat timing.
+     - high
+     - None yet. The two figures must be set as one window at the front end's pins. Either the late budget counts the delay cells (about 550 ps, which leaves the front end about 260 ps from ``inN_valid`` to its slice gates), or the front end clocks its ingress registers late enough to hold the lanes at FF without cells, within the sign-off bound on port-register skew.
+     - ``signoff-6-engine`` (slack), flat timing of ``signoff-6``, ``route-11-engine``
+     - open
+   * - P2
+     - ``out0_valid`` and ``out3_valid`` also feed the top's status counters, so their nets hold a second load, and the port buffer pass, which takes only nets with a single partition pin, skips them. In ``route-11-engine`` ``out0_valid`` is driven straight from ``u_bank0/out_valid`` over 43 um of wire that also runs into the band, and ``out3_valid`` leaves through a general hold cell in the band's rows, 17 um from its pin. The specification gives a buffer of the top at every record port of banks 0 and 3, which are 888 ports, and the columns hold 886.
+     - low
+     - None yet. The output port buffer is to be put on the port's side of any net that reaches a partition pin, with the counters' branch left on the bank's side.
+     - ``route-11-engine`` (nets ``out0_valid`` and ``out3_valid``). No check covers it, since the electrical check of ``signoff-6-engine`` passes.
+     - open
 
 A row passes when every bench run that covers it ends with BENCH PASS in
 the simulator that sign-off uses and in the four-state simulator, and the

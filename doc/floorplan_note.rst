@@ -23,7 +23,8 @@ Outline and regions
 -------------------
 
 The engine is a rectangle. The front end runs along the west edge at full
-height, so that the book builder can abut it. A band crosses the middle of the
+height, behind a column of the engine's port buffers 3.024 um wide, so that
+the lanes from the book builder run straight to it. A band crosses the middle of the
 die from the front end's channel to the east edge and holds the top's logic.
 The banks sit in two columns, two north of the band in R0 and two south of it
 mirrored about the x axis (MX), so that the south edge of every bank, which
