@@ -964,7 +964,7 @@ need at 68%. The die is 443.232 x 409.320 um (181,424 um\ :sup:`2`), a port
 column, the front end, two channels, two bank columns and a port column across,
 and two banks and a band
 of 65.880 um high. The band is higher than the 50 um first planned because
-the records of banks 1 and 2 leave on the east edge beside it, 886 pins at the
+the records of banks 1 and 2 leave on the east edge beside it, 888 pins at the
 0.064 um pitch of M6 plus 8 um, which six horizons set. The aspect ratio is 1.083 against a limit of 1.25.
 The port columns are 3.024 um wide. Their rows end 1.08 um short of the
 partitions, the halo of the power grid, and each holds a tap at the die edge,
@@ -1011,7 +1011,7 @@ pins on the south edge M5 (0.048 um) in the partitions and M5 or M7 at the top.
      - east
      - 1,776
      - 394
-     - four lanes of 444, lane 0 on bank 0's edge, lanes 1 and 2 in the band's 50 um, lane 3 on bank 3's edge
+     - four lanes of 444, lane 0 on bank 0's edge, lanes 1 and 2 in the band's 65.880 um, lane 3 on bank 3's edge
    * - top
      - south
      - 208
@@ -1038,8 +1038,8 @@ pins on the south edge M5 (0.048 um) in the partitions and M5 or M7 at the top.
      - 172
      - record
 
-The densest edge is the east edge of the band, with 888 pins in 50 um. The
-band's height offers 1,041 M4 and 781 M6 tracks, so the pins take about half
+The densest edge is the east edge of the band, with 888 pins in 65.880 um. The
+band's height offers 1,372 M4 and 1,029 M6 tracks, so the pins take about 37%
 of them. The front end's 573 east pins take about a third of the same tracks.
 Each half of the middle channel carries one bank's 444 record wires on about
 770 vertical tracks (M3, M5, M7), about 58% of them.
