@@ -82,3 +82,6 @@ route-8-engine,2026-12-25,ofi_engine,route,-,-29.4,-174.3,7.7,2,0,181424
 route-9-engine,2026-12-25,ofi_engine,route,-,-73.2,-1271.0,-31.1,2,0,181424
 route-10-engine,2026-12-25,ofi_engine,route,-,-17.0,-35.3,-20.0,6,0,181424
 route-11-engine,2026-12-25,ofi_engine,route,-,-37.8,-296.7,8.5,6,0,181424
+signoff-6-bank,2026-12-25,ofi_bank,signoff,48718,17.9,0.0,12.5,12,0,6026.2
+signoff-6-frontend,2026-12-25,ofi_frontend,signoff,64597,13.0,0.0,4.6,0,0,9128.8
+signoff-6-engine,2026-12-25,ofi_engine,signoff,38037,-39.6,-91.9,7.5,4,0,5151.0

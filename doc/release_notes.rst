@@ -1,0 +1,53 @@
+Release notes
+=============
+
+1.0
+---
+
+Release 1.0 is the first hand-off of the Reticulum-OFI engine to the chip
+integrator. It is not signed off. The layouts and figures come from
+``make signoff`` on a clean checkout of commit ``7dcf5ee`` (``runs/signoff-6.rst``),
+and the hand-off texts in ``doc/handoff`` from ``make handoff`` on that build.
+The release is tagged ``v1.0`` at the commit that records these notes.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` at each level, on the ``signoff-6`` build:
+
+============== ============ ==================================================
+Level          Verdict      Fails on
+============== ============ ==================================================
+ofi_bank       SIGNOFF FAIL the die-area goal (33,011 against 30,800 um2)
+ofi_frontend   SIGNOFF FAIL the port-buffer item of electrical (16 ingress ports)
+ofi_engine     SIGNOFF FAIL slack, ir, goals, and levels (the front end's first report)
+============== ============ ==================================================
+
+No level passes, because every level has a listed miss (``signoff/pending``).
+
+What it holds
+~~~~~~~~~~~~~
+
+* The engine at full size: four ingress lanes, the front end, a 4x4 crossbar
+  and four banks of 512 instruments at six horizons, 28 SRAMs, 297,506 routed
+  cells, 443.2 x 409.3 um.
+* Throughput 2,000 updates per 1,000 cycles on the rotating workload, latency
+  10 cycles from every bank with no spread, idle power 5.1% of full load.
+* Setup and hold met inside both partitions; hold met at the top at every
+  corner; DRC and LVS of the merged top clean.
+* The hand-off package (``make handoff``): GDS, abstracts, Liberty at SS, TT
+  and FF, netlists, SPEF and SDC of every level, the partition budgets, the
+  pin order, the floorplan note and a manifest.
+
+Known limits
+~~~~~~~~~~~~
+
+* Setup at SS on the lanes' valid inputs into the front end: -39.6 ps at the
+  top (4 endpoints), -11.4 ps in flat timing.
+* Static drop on VSS at the top, 2.005% against 2%, on an assumed bump grid of
+  43.2 um per rail, which the integrator's bump map replaces.
+* The bank's outline, and with it the engine's, exceeds the die-area goals
+  (33,011 against 30,800 um2; 181,424 against 173,000 um2).
+* 16 of the front end's ingress ports drive logic with no buffer between.
+* The SRAMs have typical-only timing views and estimated power, so every figure
+  through them is an estimate.
