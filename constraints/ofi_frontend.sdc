@@ -52,11 +52,15 @@ if {$mode eq "func"} {
   # that the top adds before the front end's mean arrival at SS. That is its port buffer
   # and wire (about 25 ps), and the 5% derate on the top's clock insertion on both sides
   # of the partition edge, which sign-off of the top credits back nowhere. The top holds
-  # every lane input for 40 ps after the mean arrival with delay cells beside its port
-  # buffers, so that the front end needs no hold delay of its own there, which would
-  # lengthen the path from inN_valid to the skid's gates (route-9-engine).
+  # every data input for 40 ps after the mean arrival with delay cells beside its port
+  # buffers.
+  # The valid inputs get no delay cells at the top, because they also reach the skid's
+  # clock gates, whose setup leaves no room for them (signoff-6-engine). Without them the
+  # top's derate brings a valid up to about 20 ps before the mean arrival at FF, and the
+  # front end puts the hold delay on the branches to its registers alone.
   set_input_delay {*}$core -max 450 [get_ports {in?_valid in?_data*}]
-  set_input_delay {*}$core -min 40 [get_ports {in?_valid in?_data*}]
+  set_input_delay {*}$core -min 40 [get_ports in?_data*]
+  set_input_delay {*}$core -min -30 [get_ports in?_valid]
   set_output_delay {*}$core -max 440 [get_ports in?_ready]
   set_output_delay {*}$core -min 0 [get_ports in?_ready]
 
@@ -107,6 +111,7 @@ if {$mode eq "func"} {
   set_output_delay {*}$core -min 0 [all_outputs]
 
   # evN_advance comes from the crossbar's registers in this mode too, and the lanes pass
-  # the top's port buffers and their delay cells, as in func mode.
-  set_input_delay {*}$core -min 40 [get_ports {ev?_advance in?_valid in?_data*}]
+  # the top's port buffers, the data inputs also their delay cells, as in func mode.
+  set_input_delay {*}$core -min 40 [get_ports {ev?_advance in?_data*}]
+  set_input_delay {*}$core -min -30 [get_ports in?_valid]
 }

@@ -30,10 +30,10 @@ proc open_stage {db corners} {
 }
 
 # Puts a buffer between each switching port and its logic gates where none stands there
-# yet: after an input port whose net reaches a gate other than an inverter, and before an
-# output port whose net has such a gate on it, as driver or as a load beside the port (a
-# scan output taken from a register that also feeds logic). Ports whose nets hold only
-# registers, inverters or buffers keep them, and so do the clock ports.
+# yet: after an input port whose net reaches a gate other than an inverter or a buffer, a
+# register among them, and before an output port whose net has such a gate on it, as
+# driver or as a load beside the port (a scan output taken from a register that also feeds
+# logic). Output ports driven by a register alone keep it, and so do the clock ports.
 proc buffer_bare_ports {buffer} {
   set block [ord::get_db_block]
   set count 0
@@ -45,18 +45,21 @@ proc buffer_bare_ports {buffer} {
     if {[sta::is_clock_src [sta::find_pin [$bterm getName]]]} {
       continue
     }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
     set bare 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![regexp {^(BUF|HB|INV)} [$master getName]] && ![$master isSequential] \
-          && ![$master isBlock]} {
+      if {[regexp {^(BUF|HB|INV)} [$master getName]] || [$master isBlock]} {
+        continue
+      }
+      if {$input || ![$master isSequential]} {
         set bare 1
       }
     }
     if {!$bare} {
       continue
     }
-    if {[$bterm getIoType] eq "INPUT"} {
+    if {$input} {
       set inst [insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
         -buffer_name port_buffer -net_name port_net]
     } else {
@@ -99,6 +102,39 @@ proc repair_hold {margin {buffer_percent 20}} {
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
   set_dont_use $delay_cells
+}
+
+# Nets on the paths from PORTS to the enables of clock gates. Hold repair is kept off them
+# with set_dont_touch, so that the delay for the ports' short paths into registers goes on
+# the registers' own branches, and the enables, which have the least setup time of any
+# input path, get none of it.
+proc gate_enable_nets {ports} {
+  set enables {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend enables [sta::find_pin [$inst getName]/ENA]
+    }
+  }
+  foreach pin [get_fanin -to $enables -flat] {
+    set back([get_full_name $pin]) 1
+  }
+  set nets [dict create]
+  foreach pin [get_fanout -from $ports -flat] {
+    if {[info exists back([get_full_name $pin])] && ![$pin is_top_level_port]} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  puts "hold: [dict size $nets] nets between [llength $ports] ports and the clock gates kept free of hold cells"
+  return [dict values $nets]
+}
+
+# Runs SCRIPT, a hold repair, with the nets between PORTS and the clock gates held.
+proc keep_gate_enables {ports script} {
+  set nets [gate_enable_nets $ports]
+  set_dont_touch $nets
+  uplevel 1 $script
+  unset_dont_touch $nets
 }
 
 # Takes the clock pins of the SRAMs off their nets and returns {iterm net} pairs. The tree

@@ -39,13 +39,16 @@ repair_timing -setup
 # Every scan link of the strip's 12,600 flops misses hold at FF by a few picoseconds, and
 # the 840 ingress inputs at SS by up to 70 ps, so the hold cells may pass a fifth of the
 # cells; the margin stays at 6 ps, or they would fill the rows.
-repair_hold 6 35
+# Each inN_valid reaches the skid's 26 slice gates and three registers. The registers get
+# all of its hold delay, on their own branches (see the budget in the SDC).
+set valid_ports [get_ports in?_valid]
+keep_gate_enables $valid_ports {repair_hold 6 35}
 
 # Hold cells at scan and ingress inputs can stand far from their drivers, and the wires to
 # them then break the slew limit at SS. The buffers that mend the slew change the hold
 # slack, so hold is repaired once more behind them.
 repair_design
-repair_hold 6 35
+keep_gate_enables $valid_ports {repair_hold 6 35}
 
 detailed_placement
 optimize_mirroring

@@ -22,7 +22,9 @@ repair_design -slew_margin 10
 repair_timing -setup
 
 # Flat timing reads hold inside a partition up to 6 ps worse than the partition alone.
-repair_timing -hold -hold_margin 6 -max_buffer_percent 35
+keep_gate_enables [get_ports in?_valid] {
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 35
+}
 detailed_placement
 global_route -end_incremental
 

@@ -32,7 +32,9 @@ repair_timing -setup
 
 # Hold cells here go on wires of routed length, where the weak drive of the HB delay
 # cells broke the slew limit after extraction, so this repair uses plain buffers.
-repair_timing -hold -hold_margin 6 -max_buffer_percent 35
+keep_gate_enables [get_ports in?_valid] {
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 35
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
