@@ -190,11 +190,18 @@ repair_timing -setup
 # Hold into the partitions is read from their views, which flat timing reads a few
 # picoseconds worse, so the margin matches the partitions' own. The general repair cannot
 # place its cells in the fenced port columns, so the ingress gets its own.
-repair_hold 10
+set held [ingress_nets $ingress_inputs]
+set_dont_touch $held
+repair_hold 10 30
 
 repair_design
-repair_hold 10
-repair_port_hold $ingress_inputs 10 BUFx2_ASAP7_75t_R 8
+repair_hold 10 30
+unset_dont_touch $held
+
+# Each lane input needs about 50 ps of delay at FF, which costs setup at SS. The SLVT BUFx3
+# gives 11 ps at FF for 18 ps at SS, the least setup for its hold of the kit's buffers
+# (the RVT BUFx2 takes 32 ps at SS for 17 ps), and its small step leaves less surplus.
+repair_port_hold $ingress_inputs 10 BUFx3_ASAP7_75t_SL 10
 
 join_port_columns
 detailed_placement

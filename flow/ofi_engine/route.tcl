@@ -26,8 +26,12 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
+set ingress_inputs [get_pins {u_frontend/in?_valid u_frontend/in?_data*}]
+set held [ingress_nets $ingress_inputs]
+set_dont_touch $held
 repair_timing -hold -hold_margin 10
-repair_port_hold [get_pins {u_frontend/in?_valid u_frontend/in?_data*}] 10 BUFx2_ASAP7_75t_R 2
+unset_dont_touch $held
+repair_port_hold $ingress_inputs 10 BUFx3_ASAP7_75t_SL 2
 join_port_columns
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_global_route_congestion.rpt

@@ -62,6 +62,33 @@ proc port_wired_pins {partition} {
   return [list $inputs $outputs]
 }
 
+# Nets from the ingress ports to the partition pins PINS, through the port buffers and the
+# delay cells in the port column. The general hold repair is kept off them with
+# set_dont_touch: its HB delay cells cost up to 100 ps at SS on these nets, and
+# repair_port_hold mends their hold with plain buffers.
+proc ingress_nets {pins} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin $pins {
+    while {1} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+      set driver ""
+      foreach iterm [[$block findNet [get_full_name $net]] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set pin [sta::find_pin [$driver getName]/A]
+    }
+  }
+  puts "hold: [dict size $nets] ingress nets kept from the general hold repair"
+  return [dict values $nets]
+}
+
 # Hold repair on the port nets in the port columns, where the fence keeps out the general
 # repair: a delay cell of CELL at each partition pin of PINS whose hold slack is under
 # MARGIN (ps), in the fence beside its driver, for up to ROUNDS rounds.
