@@ -68,13 +68,19 @@ def engine_pins(sizes):
         if lane >= sizes["LANES"] // 2:
             pins.reverse()
         east += [f"# output lane {lane}"] + pins
+    # The scan outputs of the top's and the front end's chains lie at the west end with the
+    # inputs, near the front end's scan pins. At the east end they were 600 um of wire from
+    # those pins, which setup in the functional mode could not afford.
     chains = sizes["SCAN_CHAINS"]
+    west_chains = sizes["TOP_CHAINS"] + sizes["FRONTEND_CHAINS"]
+    scan_out = bus("scan_out", chains)
     south = ["# scan inputs"] + bus("scan_in", chains)
+    south += ["# scan outputs of the top and the front end"] + scan_out[:west_chains]
     south += ["# test, resets and ring clock", "scan_en", "test_mode", "rst_n", "ring_rst_n", "ring_clk"]
     south += ["# ring input", "ring_in_valid"] + bus("ring_in_data", sizes["RING_W"])
     south += ["# core clock", "clk"]
     south += ["# ring output", "ring_out_valid"] + bus("ring_out_data", sizes["RING_W"])
-    south += ["# scan outputs"] + bus("scan_out", chains)
+    south += ["# scan outputs of the banks"] + scan_out[west_chains:]
     return {"west": ingress_lanes(sizes), "east": east, "south": south}
 
 
