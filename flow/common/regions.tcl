@@ -70,14 +70,20 @@ proc join_port_columns {} {
     while {1} {
       set next ""
       set count 0
+      set loads 0
       foreach iterm [$net getITerms] {
         if {($pin_side eq "input" && [$iterm isInputSignal]) ||
             ($pin_side eq "output" && [$iterm isOutputSignal])} {
           set next [$iterm getInst]
           incr count
         }
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
       }
-      if {$count != 1 || ![regexp {^(BUF|HB)} [[$next getMaster] getName]]} {
+
+      # A driver that also feeds the top's own logic stays where it is.
+      if {$count != 1 || $loads != 1 || ![regexp {^(BUF|HB)} [[$next getMaster] getName]]} {
         break
       }
       if {[$next getGroup] eq "NULL"} {

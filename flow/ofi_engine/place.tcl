@@ -24,12 +24,28 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
+
+  # An output port's net may also feed the top's own logic (the status counters count
+  # out0_valid and out3_valid). Its buffer then drives the port alone, and the other
+  # loads stay on the partition's side.
   set iterms [$net getITerms]
-  if {[llength $iterms] != 1 || ![[[lindex $iterms 0] getInst] isBlock]} {
+  set partition_term ""
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] isBlock]} {
+      set partition_term [lindex $iterms 0]
+    }
+  } else {
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] isBlock]} {
+        set partition_term $iterm
+      }
+    }
+  }
+  if {$partition_term eq ""} {
     continue
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set partition_pin [[lindex $iterms 0] getBBox]
+  set partition_pin [$partition_term getBBox]
   set distance [expr {abs([$pin xCenter] - [$partition_pin xCenter]) \
     + abs([$pin yCenter] - [$partition_pin yCenter])}]
   if {$distance > 5 * $dbu} {
