@@ -117,3 +117,27 @@ above which a via needs two cuts, which every array has. Only the IR and grid
 steps of the sign-off were run. The bump points in the sign-off configuration
 are those of the wider outline, and one VSS column (x = 414.72 um) now lies on
 the die's edge, so they must be generated again from the routed DEF.
+
+The bank's pin straps
+---------------------
+
+``signoff-6-engine`` read 2.005% on VSS (14.0 mV at ``u_bank2``) and 1.76% on
+VDD. In ``ir-2-engine`` the bank's M6 supply straps are 0.544 um wide instead
+of 0.288 um, at the same 4.32 um pitch, and the bank, the front end and the top
+were built again with them. The bank routed with no violation, and its own
+sign-off passed every check but the area goal. Sign-off's power and drop steps
+on the top, with the partitions' power from their own full runs:
+
+================================== ============= =============
+Figure                             signoff-6     ir-2-engine
+================================== ============= =============
+Power, engine                      415.3 mW      415.5 mW
+Static drop, VDD                   1.76%         1.57%
+Static drop, VSS                   2.005%        1.77%
+Worst point, VSS                   bank 2        bank 2
+Overflow at the bank's placement   12            39
+================================== ============= =============
+
+The overflow lies on M6 over the same SRAM edges as before, and the routed bank
+has none. The top of ``ir-2-engine`` was an experimental build, so only its
+power and drop figures are taken from it.

@@ -85,3 +85,10 @@ route-11-engine,2026-12-25,ofi_engine,route,-,-37.8,-296.7,8.5,6,0,181424
 signoff-6-bank,2026-12-25,ofi_bank,signoff,48718,17.9,0.0,12.5,12,0,6026.2
 signoff-6-frontend,2026-12-25,ofi_frontend,signoff,64597,13.0,0.0,4.6,0,0,9128.8
 signoff-6-engine,2026-12-25,ofi_engine,signoff,38037,-39.6,-91.9,7.5,4,0,5151.0
+route-12-frontend,2026-12-26,ofi_frontend,route,-,0.7,0.0,6.0,0,0,-
+route-12-engine,2026-12-26,ofi_engine,route,-,-163.8,-779.3,3.8,-,0,181424
+route-13-engine,2026-12-26,ofi_engine,route,-,-3.0,-41.8,8.6,7,0,181424
+route-14-engine,2026-12-26,ofi_engine,route,-,-6.1,-6.1,9.8,7,0,181424
+route-15-engine,2026-12-26,ofi_engine,route,-,-5.7,-220.2,10.0,29,0,181424
+route-16-engine,2026-12-26,ofi_engine,route,-,-0.9,-0.9,9.8,29,0,181424
+ir-2-engine,2026-12-26,ofi_bank,place,41263,31.6,0.0,-6.3,39,-,-
