@@ -370,10 +370,12 @@ to output or the setup of the register at the pin. Ports that reach a top
 port pass the top's port buffer in its port column. The front end's lane
 inputs get 450 ps: the top port's 375 ps, about 25 ps for the port buffer and
 wire, and about 50 ps for the 5% derate on the top's clock insertion on both
-sides of the partition edge. Their early edge is 40 ps after the front end's
-mean arrival, which the top holds by delay cells beside its port buffers, so
-the front end adds no hold delay on the path from ``inN_valid`` to its skid's
-clock gates. ``inN_ready`` gets 440 ps and the bank's records 450 ps. Scan
+sides of the partition edge. The data inputs' early edge is 40 ps after the
+front end's mean arrival, which the top holds by delay cells beside its port
+buffers. ``inN_valid`` also reaches the skid's clock gates, whose setup leaves
+no room for such cells, so the top adds none there and its early edge is 30 ps
+before the mean arrival. The front end holds it on the branches to the three
+registers that it feeds. ``inN_ready`` gets 440 ps and the bank's records 450 ps. Scan
 ports get 4 ns in shift, like the top's. The exception is the lane handshake. ``evN_valid`` is the AND of two
 registers at the front end's east edge, and the crossbar computes
 ``evN_advance`` from its skid count, that cycle's ``evN_valid`` and that

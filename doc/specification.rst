@@ -723,11 +723,13 @@ first, without the partition pins, which would otherwise pull the whole tree
 to the latency of the banks' SRAMs. Each partition pin is then fed from the
 root by its own chain of buffers, one about every 80 um, so that a
 partition's registers arrive with the top's. The routed top's registers
-arrive at about 545 ps at SS, most of it the port wire up the middle channel
+arrive at about 540 ps at SS, most of it the port wire up the middle channel
 and the root. Each level's port budgets count from its own registers' mean
 arrival, and 5% derate on the insertion on either side of a partition edge
-narrows the front end's ingress window by tens of picoseconds, which is where
-the top's last misses lie.
+takes tens of picoseconds from the front end's ingress window. The lanes' data
+inputs get their hold delay from cells in the top's port column. The valid
+inputs also reach the skid's clock gates, whose setup leaves no room for those
+cells, so the front end holds them itself, on the branches to its registers.
 
 ``ring_clk`` enters at the south edge and has a small tree of its own in the band
 for the ring node (about 650 flops). The clocks cross only in the ring node's
@@ -1016,7 +1018,7 @@ pins on the south edge M5 (0.048 um) in the partitions and M5 or M7 at the top.
      - south
      - 208
      - 444
-     - clocks and resets 4, ring 130, ``scan_en`` and ``test_mode`` 2, scan 72
+     - clocks and resets 4, ring 130, ``scan_en`` and ``test_mode`` 2, scan 72 (the outputs of the top's and the front end's chains at the west end with the inputs)
    * - front end
      - west
      - 840
