@@ -168,7 +168,7 @@ idle-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/index.tsv) $(CHECK_S
 	  $(foreach level,$(LEVELS),$(if $(call top_placed,$(level)),--estimate $(level))) \
 	  --idle idle --full workload --out $(CHECK_DIR)/idle_power.txt
 
-# utilization, clock insertion delay and skew of each level at the slow corner
+# placement density, clock insertion delay and skew of each level at the slow corner
 
 FIGURES_DIR := $(CHECK_DIR)/figures
 CHECK_CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -193,6 +193,6 @@ layout-figures: $(CHECK_SPEFS)
 	@mkdir -p $(FIGURES_DIR)
 	$(foreach level,$(LEVELS),$(call figures_session,$(level)))
 	$(call need_files,layout-figures,$(foreach level,$(LEVELS),$(FIGURES_DIR)/$(level).tsv))
-	@{ printf 'level\tdatabase\tutilization_pct\tcell_area_um2\tplaceable_um2\tclock\tregisters\tarrival_min_ps\tarrival_max_ps\tarrival_mean_ps\tskew_ps\n'; \
+	@{ printf 'level\tdatabase\tdensity_pct\tcell_area_um2\tplaceable_um2\tclock\tregisters\tarrival_min_ps\tarrival_max_ps\tarrival_mean_ps\tskew_ps\n'; \
 	  cat $(foreach level,$(LEVELS),$(FIGURES_DIR)/$(level).tsv); } > $(CHECK_DIR)/layout_figures.tsv
 	@column -t -s "$$(printf '\t')" $(CHECK_DIR)/layout_figures.tsv | tee $(CHECK_DIR)/layout_figures.txt

@@ -68,7 +68,9 @@ if {$placeable <= 0} {
 }
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 set placeable [expr {$placeable / $dbu / $dbu}]
-set utilization [expr {100.0 * $cell_area / $placeable}]
+# Density: cells over the placeable rows. Utilization, as the specification and sign-off
+# count it, is cells, taps and macros over the core; the placement reports give that one.
+set density [expr {100.0 * $cell_area / $placeable}]
 
 # Clock arrival at the registers without the OCV derates. A placed level has no tree
 # yet, and its figures show the bare clock nets under estimated parasitics.
@@ -112,7 +114,7 @@ foreach clock [all_clocks] {
   set low [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set line [format "%s\t%s\t%.1f\t%.0f\t%.0f\t%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f" $level $stage $utilization \
+  set line [format "%s\t%s\t%.1f\t%.0f\t%.0f\t%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f" $level $stage $density \
     $cell_area $placeable [get_name $clock] [llength $arrivals] $low $high $mean [expr {$high - $low}]]
   puts $line
   puts $out $line
