@@ -92,3 +92,5 @@ route-14-engine,2026-12-26,ofi_engine,route,-,-6.1,-6.1,9.8,7,0,181424
 route-15-engine,2026-12-26,ofi_engine,route,-,-5.7,-220.2,10.0,29,0,181424
 route-16-engine,2026-12-26,ofi_engine,route,-,-0.9,-0.9,9.8,29,0,181424
 ir-2-engine,2026-12-26,ofi_bank,place,41263,31.6,0.0,-6.3,39,-,-
+place-7a-bank,2026-12-26,ofi_bank,placement,41255,28.3,0.0,-6.4,57,-,-
+place-7b-bank,2026-12-26,ofi_bank,placement,41219,24.6,0.0,-4.1,66,-,-
