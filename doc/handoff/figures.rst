@@ -1,6 +1,6 @@
 .. written by scripts/handoff_figures.py
 
-The figures below come from commit ``60e5ccf148ba`` (tree modified) and the sign-off runs ``ofi_bank`` (OPEN), ``ofi_frontend`` (FAIL), ``ofi_engine`` (FAIL), whose folders and reports the manifest names.
+The figures below come from commit ``2dc871225037`` (tree modified) and the sign-off runs ``ofi_bank`` (OPEN), ``ofi_frontend`` (PASS), ``ofi_engine`` (OPEN), whose folders and reports the manifest names.
 
 Outline and regions
 ~~~~~~~~~~~~~~~~~~~
@@ -61,8 +61,8 @@ The drop of the top is judged with 90 VSS bumps on a 43.2 um grid.
 Level         Static drop (%)  Static drop (mV)  Run
 ============  ===============  ================  ================
 ofi_bank      0.37             2.6               ``ofi_bank``
-ofi_frontend  0.22             1.5               ``ofi_frontend``
-ofi_engine    2.00             14.0              ``ofi_engine``
+ofi_frontend  0.29             2.0               ``ofi_frontend``
+ofi_engine    1.77             12.4              ``ofi_engine``
 ============  ===============  ================  ================
 
 Clock insertion
@@ -71,13 +71,13 @@ Clock insertion
 ===================================  ===========  =================  ===========  =================
 Sinks                                SS pin (ps)  SS registers (ps)  FF pin (ps)  FF registers (ps)
 ===================================  ===========  =================  ===========  =================
-``u_bank0``                          307.9        556.0              171.8        314.7
-``u_bank1``                          278.1        526.2              152.8        295.7
-``u_bank2``                          274.0        522.1              149.7        292.6
-``u_bank3``                          312.2        560.3              174.7        317.6
-``u_frontend``                       318.6        587.8              179.5        335.6
-ofi_engine registers (``clk``)                    578.5                           321.4
-ofi_engine registers (``ring_clk``)               348.2                           196.9
+``u_bank0``                          314.9        564.0              176.1        320.2
+``u_bank1``                          282.2        531.3              154.8        298.8
+``u_bank2``                          281.2        530.2              154.2        298.3
+``u_bank3``                          290.8        539.9              161.6        305.6
+``u_frontend``                       328.0        593.2              185.4        340.2
+ofi_engine registers (``clk``)                    547.0                           304.1
+ofi_engine registers (``ring_clk``)               342.9                           190.1
 ===================================  ===========  =================  ===========  =================
 
 Timing
@@ -86,7 +86,7 @@ Timing
 ============  ====================  ============  ============  ================
 Level         SS setup / hold (ps)  TT            FF            Run
 ============  ====================  ============  ============  ================
-ofi_bank      17.9 / 32.2           134.6 / 20.3  188.5 / 12.5  ``ofi_bank``
-ofi_frontend  13.0 / 10.0           47.5 / 8.5    60.5 / 4.6    ``ofi_frontend``
-ofi_engine    -39.6 / 28.1          107.7 / 15.2  186.6 / 7.5   ``ofi_engine``
+ofi_bank      28.3 / 37.2           142.3 / 21.4  192.1 / 13.0  ``ofi_bank``
+ofi_frontend  3.3 / 13.0            39.8 / 8.3    57.2 / 5.7    ``ofi_frontend``
+ofi_engine    6.6 / 17.2            146.7 / 10.4  210.3 / 8.1   ``ofi_engine``
 ============  ====================  ============  ============  ================
