@@ -94,3 +94,6 @@ route-16-engine,2026-12-26,ofi_engine,route,-,-0.9,-0.9,9.8,29,0,181424
 ir-2-engine,2026-12-26,ofi_bank,place,41263,31.6,0.0,-6.3,39,-,-
 place-7a-bank,2026-12-26,ofi_bank,placement,41255,28.3,0.0,-6.4,57,-,-
 place-7b-bank,2026-12-26,ofi_bank,placement,41219,24.6,0.0,-4.1,66,-,-
+signoff-7-bank,2026-12-26,ofi_bank,signoff,48339,28.3,0.0,13.0,39,0,5973.1
+signoff-7-frontend,2026-12-26,ofi_frontend,signoff,64982,3.3,0.0,5.7,0,0,9192.1
+signoff-7-engine,2026-12-26,ofi_engine,signoff,41818,6.6,0.0,8.1,10,0,5495.6
