@@ -26,13 +26,13 @@ data leaves the middle channel eastward over the odd SRAM on M6.
 Two changes at the mouth
 ------------------------
 
-============= ============================================== ================================== ======
-Run           Mouth of the middle channel                    Overflow (tracks)                  Placed
-============= ============================================== ================================== ======
-signoff-7     blockage 10 um below the row to 12 um into it  39 (M6 30, M3 4, M2 3, M4 1, M5 1) +31.6
-place-7a-bank blockage from 3 um below the row               57 (M6 44, M3 9, M4 2, M5 2)       +28.3
-place-7b-bank the same area at a density of at most 40%      66 (M6 39, M4 11, M2 8, M3 5, M5 3) +24.6
-============= ============================================== ================================== ======
+============= ============================================== ==================================== ======
+Run           Mouth of the middle channel                    Overflow (tracks)                    Placed
+============= ============================================== ==================================== ======
+signoff-7     blockage 10 um below the row to 12 um into it  39 (M6 30, M3 4, M2 3, M4 1, M5 1)   +31.6
+place-7a-bank blockage from 3 um below the row               57 (M6 44, M3 9, M4 2, M5 2)         +28.3
+place-7b-bank the same area at a density of at most 40%      66 (M6 39, M4 11, M2 8, M3 5, M5 3)  +24.6
+============= ============================================== ==================================== ======
 
 Placed is the worst setup at SS in ps; TNS is 0.0 in every run. Letting cells
 into the mouth, in full or at a capped density, made it worse: the multiplexer

@@ -74,29 +74,26 @@ meets setup at SS and hold at SS and FF.
 Before and after
 ----------------
 
-================================ ==================== ====================
-Figure                           signoff-6 (7dcf5ee)  signoff-7 (2dc8712)
-================================ ==================== ====================
-Front end verdict                FAIL (sdc; electrical PASS
-                                 open)
-Bank verdict                     OPEN (goals)         OPEN (goals)
-Engine verdict                   FAIL (levels; ir,    OPEN (levels, goals)
-                                 slack, goals open)
-Bank setup / hold                +17.9 / +12.5 ps     +28.3 / +13.0 ps
-Front end setup / hold           +13.0 / +4.6 ps      +3.3 / +5.7 ps
-Engine setup / hold              -39.6 / +7.5 ps      +6.6 / +8.1 ps
-Flat setup SS / hold FF          -11.4 / +5.3 ps      +1.9 / +6.0 ps
-Engine static drop VDD / VSS     1.76 / 2.005%        1.57 / 1.77%
-Front end ports with no buffer   16                   0
-Top port buffers                 1,726                1,728
-Power, throughput window         415.3 mW             415.4 mW
-Bank / front end / engine cells  48,718 / 64,597 /    48,339 / 64,982 /
-                                 38,037               41,818
-All cells                        297,506              300,156
-SLVT share                       7.5%                 8.2%
-Idle power, engine / top's own   5.1% / 10.1%         5.1% / 9.8%
-Placement overflow bank / top    12 / 4 tracks        39 / 10 tracks
-================================ ==================== ====================
+============================== ==================================== ========================
+Figure                         signoff-6 (7dcf5ee)                  signoff-7 (2dc8712)
+============================== ==================================== ========================
+Front end verdict              FAIL (sdc); electrical open          PASS
+Bank verdict                   OPEN (goals)                         OPEN (goals)
+Engine verdict                 FAIL (levels); ir, slack, goals open OPEN (levels, goals)
+Bank setup / hold              +17.9 / +12.5 ps                     +28.3 / +13.0 ps
+Front end setup / hold         +13.0 / +4.6 ps                      +3.3 / +5.7 ps
+Engine setup / hold            -39.6 / +7.5 ps                      +6.6 / +8.1 ps
+Flat setup SS / hold FF        -11.4 / +5.3 ps                      +1.9 / +6.0 ps
+Engine static drop VDD / VSS   1.76 / 2.005%                        1.57 / 1.77%
+Front end ports with no buffer 16                                   0
+Top port buffers               1,726                                1,728
+Power, throughput window       415.3 mW                             415.4 mW
+Cells: bank / front end / top  48,718 / 64,597 / 38,037             48,339 / 64,982 / 41,818
+All cells                      297,506                              300,156
+SLVT share                     7.5%                                 8.2%
+Idle power, engine / top's own 5.1% / 10.1%                         5.1% / 9.8%
+Placement overflow bank / top  12 / 4 tracks                        39 / 10 tracks
+============================== ==================================== ========================
 
 Setup and hold are the sign-off command's worst slack at SS and at the worst
 corner. What changed between the runs: the lanes' valid inputs get their hold
