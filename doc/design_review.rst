@@ -102,13 +102,13 @@ their own rail, and hold is met at FF. The Murphi models are run by
      - The front end's lane budget of 450 ps is the top port's 375 ps, 25 ps of port buffer and wire and 50 ps of derate, so it leaves nothing for the delay cells that its 40 ps early edge makes the top put on the same path. With the top's minimum input delay of 0, every lane needs about 50 ps of cells at FF, and they cost about twice that at SS. In ``route-11-engine`` ``in3_valid`` passed its port buffer (28.0 ps) and six delay cells (125.1 ps) and missed setup at SS by 37.8 ps. In ``signoff-6-engine`` ``in2_valid`` missed by 39.6 ps, and by 11.4 ps in flat timing.
      - high
      - The valid inputs, which reach the slice gates, get no delay cells at the top. Their early budget at the front end is 30 ps before its mean arrival, and the front end's hold repair puts their delay on the branches to the three registers that they feed, with the nets into the gate enables held from it. The data inputs keep the top's delay cells, now SLVT BUFx3 (11 ps at FF for 18 ps at SS).
-     - ``route-12-engine`` to ``route-16-engine`` (setup +15.0 ps at SS, hold +9.4 ps at FF in sign-off's slack check), and the full sign-off recorded in the README
+     - ``signoff-7-engine`` (setup +6.6 ps at SS, hold +8.1 ps at FF), flat timing of ``signoff-7`` (setup +1.9 ps at SS), and ``route-12-engine`` to ``route-16-engine``
      - passes
    * - P2
      - ``out0_valid`` and ``out3_valid`` also feed the top's status counters, so their nets hold a second load, and the port buffer pass, which takes only nets with a single partition pin, skips them. In ``route-11-engine`` ``out0_valid`` is driven straight from ``u_bank0/out_valid`` over 43 um of wire that also runs into the band, and ``out3_valid`` leaves through a general hold cell in the band's rows, 17 um from its pin. The specification gives a buffer of the top at every record port of banks 0 and 3, which are 888 ports, and the columns hold 886.
      - low
      - The output port buffer stands on the port's side of any net that a partition pin drives, with the counters' branch left on the bank's side, and the port column takes in no driver that also feeds other logic. The columns hold 1,728 buffers.
-     - ``route-16-engine`` (the placement log counts the buffers). No check covers it, since the electrical check passed without them.
+     - ``route-16-engine`` and ``signoff-7`` (the placement log counts 1,728 buffers). No check covers it, since the electrical check passed without them.
      - passes
 
 A row passes when every bench run that covers it ends with BENCH PASS in
