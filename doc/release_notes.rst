@@ -1,6 +1,63 @@
 Release notes
 =============
 
+1.1
+---
+
+Release 1.1 is the second hand-off of the Reticulum-OFI engine to the chip
+integrator. The front end is signed off; the bank and the engine are open on
+their die-area goals alone. The layouts and figures come from ``make signoff``
+on a clean checkout of commit ``2dc8712`` (``runs/signoff-7.rst``), and the
+hand-off texts in ``doc/handoff`` from ``make handoff`` on that build. The
+release is tagged ``v1.1`` at the commit that records these notes.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` at each level, on the ``signoff-7`` build:
+
+============== ============ ==================================================
+Level          Verdict      Fails on
+============== ============ ==================================================
+ofi_frontend   SIGNOFF PASS nothing (27 passed)
+ofi_bank       SIGNOFF FAIL the die-area goal (33,011 against 30,800 um2)
+ofi_engine     SIGNOFF FAIL the die-area goal (181,424 against 173,000 um2), and
+                            levels, which reads the bank's OPEN
+============== ============ ==================================================
+
+Every other check passes at the bank and the engine (27 passed at each). The
+runs are ``release-2-frontend``, ``release-2-bank`` and ``release-2-engine``.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The lanes' valid inputs get their hold delay on the front end's branches to
+  its registers, and none at the top; their data inputs keep the top's delay
+  cells, now SLVT. The top meets setup at SS (+6.6 ps, -39.6 ps in 1.0) and
+  flat timing meets it too (+1.9 ps, -11.4 ps in 1.0).
+* Every front-end input that reaches a register has a buffer, and
+  ``out0_valid`` and ``out3_valid`` have port buffers of their own (1,728 in
+  the port columns).
+* The bank's M6 supply straps are 0.544 um wide: the top's static drop is
+  1.57% on VDD and 1.77% on VSS (2.005% in 1.0).
+* The scan outputs of the top's and the front end's chains lie at the west end
+  of the south edge, beside the scan inputs.
+* The outlines and every pin keep the names and positions of 1.0 except the
+  engine's south edge, where the scan outputs moved west and the 206 pins
+  there took new places (``doc/handoff/pin_order.txt``).
+
+Known limits
+~~~~~~~~~~~~
+
+* The bank's outline, and with it the engine's, exceeds the die-area goals
+  (33,011 against 30,800 um2; 181,424 against 173,000 um2).
+* Global-route overflow at placement (bank 39 tracks, top 10), though both
+  route with no violation.
+* The static drop rests on an assumed bump grid of 43.2 um per rail, which the
+  integrator's bump map replaces.
+* The SRAMs have typical-only timing views and estimated power, so every figure
+  through them is an estimate.
+
 1.0
 ---
 

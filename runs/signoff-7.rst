@@ -46,8 +46,10 @@ The engine's slack check::
 The minimum period at ``u_bank0/clk`` comes from the bank's SS timing view,
 which gives the clock pin a minimum period of 832.997 ps, although the bank's
 own worst setup path at SS leaves 28.3 ps; at TT and FF the top's check leaves
-191 and 267 ps. The cause of the SS figure is not yet found, and the pass
-shows no margin.
+191 and 267 ps. The routed bank alone, read at SS as its views are written
+(same libraries, constraints and extraction), gives ``clk period_min = 813.01``
+from the timer's minimum-period report, and 813.34 with port paths. Why the
+view's arc reads 832.997 ps is not yet found, and the pass shows no margin.
 
 The engine's static drop::
 
@@ -160,3 +162,19 @@ Each check of each level, with its items passed::
 The table is written by ``scripts/signoff_excerpt.py`` from each run's report
 file (``scripts/signoff_excerpt.py build/signoff ofi_frontend ofi_bank
 ofi_engine``); the verdict lines above are those that the runs printed.
+
+Release bars
+------------
+
+``signoff run --release`` ran at each level on the same build, three at a time
+with three jobs each (``release-2-frontend``, ``release-2-bank``,
+``release-2-engine``)::
+
+    SIGNOFF PASS ofi_frontend: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ofi_bank (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ofi_engine (not signed off): 27 passed; failed: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+An open item fails the release bars, so the bank and the engine fail on the
+die-area goals and the engine's levels check, and on nothing else. The front
+end's figures matched those that ``signoff-7`` recorded (its record check
+passed).
