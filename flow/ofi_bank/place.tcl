@@ -13,14 +13,47 @@ set density 0.70
 lassign [port_location clk] clock_x clock_y
 place_clock_gates_near $clock_x [expr {$clock_y + 4}] 12 8
 
-# The wires of both ofi SRAMs turn down into the logic at the mouth of the middle channel,
-# which overflowed while cells crowded it, so cells are kept out of the mouth.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set ofi_even_box [[find_macro *u_ofi_even*] getBBox]
-set ofi_odd_box [[find_macro *u_ofi_odd*] getBBox]
-set mouth_y [expr {[$ofi_odd_box yMin] / double($dbu)}]
-set mouth [create_blockage -region [list [expr {[$ofi_even_box xMax] / double($dbu) - 4}] [expr {$mouth_y - 10}] \
-  [expr {[$ofi_odd_box xMin] / double($dbu) + 4}] [expr {$mouth_y + 12}]]]
+# Record buffers. The record registers gather at the middle of the column height, between
+# the write-data pins of each column's two SRAMs, and their port wires bunched where they
+# entered the OFI column on M6, the only horizontal layer over it. A buffer at the end of
+# each port's own row, beside the column, makes every wire cross the column straight at its
+# pin's height, and leaves the fan-out to the logic's own layers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column_x [[[find_macro *u_ofi_even*] getBBox] xMin]
+set record_buffer BUFx4_ASAP7_75t_R
+set buffer_width [[[ord::get_db] findMaster $record_buffer] getWidth]
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] < $column_x && [$box xMax] > $column_x - 4 * $dbu} {
+    dict set row_ends [$box yMin] [list [$box xMax] [$row getOrient]]
+  }
+}
+set ends [lsort -integer [dict keys $row_ends]]
+set index 0
+foreach port [lsort -dictionary [get_ports out_data*]] {
+  set name [get_full_name $port]
+  set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set row_y [lindex $ends 0]
+  foreach y $ends {
+    if {abs($y + 135 - $pin_y) < abs($row_y + 135 - $pin_y)} {
+      set row_y $y
+    }
+  }
+  set inst [insert_buffer -buffer_cell $record_buffer -load_pins $port \
+    -buffer_name record_buffer_$index -net_name record_net_$index]
+  set site [[lindex [$block getRows] 0] getSite]
+  lassign [dict get $row_ends $row_y] row_x row_orient
+  set x [expr {$row_x - 2 * [$site getWidth] - $buffer_width}]
+  set db_inst [$block findInst [get_full_name $inst]]
+  $db_inst setOrient $row_orient
+  $db_inst setLocation $x $row_y
+  $db_inst setPlacementStatus FIRM
+  incr index
+}
+puts "record: $index buffers beside the OFI column"
 
 global_placement -timing_driven -density $density
 
@@ -35,9 +68,6 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 
-# The blockage has done its work once cells are legal, and the placement check would
-# count the taps under it as misplaced.
-odb::dbBlockage_destroy $mouth
 check_placement -verbose
 
 write_db $build_dir/3_place.odb
