@@ -42,6 +42,8 @@ TARGETS = {
     },
 }
 UTILIZATION_TOLERANCE = 5.0
+# four sites at the sides and one row at the top and bottom
+CORE_INSET = (0.216, 0.27)
 CHAIN_LENGTH = 1500
 PIN_GAP = 8.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -126,14 +128,6 @@ class Def:
             members = [(self.name(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", block)]
             self.nets[self.name(head.group(1))] = members
 
-        rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
-        if not rows:
-            raise Failure(f"{path}: no rows")
-        spans = [(int(x), int(y), int(x) + int(count) * int(step), int(y)) for x, y, count, _, step, _ in rows]
-        row_height = 0.27 * self.dbu
-        self.core = [min(span[0] for span in spans) / self.dbu, min(span[1] for span in spans) / self.dbu,
-                     max(span[2] for span in spans) / self.dbu, (max(span[3] for span in spans) + row_height) / self.dbu]
-
         self.special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d) \d+ \+ SHAPE STRIPE",
                                              self.section(text, "SPECIALNETS", required=False)))
 
@@ -180,12 +174,19 @@ class Check:
         self.report(level, name, ok, detail)
 
 
+def core_box(die):
+    """The core as the floorplans make it: the die less CORE_INSET, whatever rows it holds."""
+    x0, y0, x1, y1 = die
+    inset_x, inset_y = CORE_INSET
+    return [x0 + inset_x, y0 + inset_y, x1 - inset_x, y1 - inset_y]
+
+
 def utilization(level, layout, masters, target):
     used = 0.0
     for component in layout.components.values():
         master = masters[component["master"]]
         used += master["width"] * master["height"]
-    x0, y0, x1, y1 = layout.core
+    x0, y0, x1, y1 = core_box(layout.die)
     figure = 100.0 * used / ((x1 - x0) * (y1 - y0))
     ok = abs(figure - target) <= UTILIZATION_TOLERANCE
     return ok, f"{figure:.1f}% of the core (cells, taps and macros), target {target:.0f}% +-{UTILIZATION_TOLERANCE:.0f}"

@@ -144,8 +144,15 @@ place_edge_pins $middle east {M4 M6} [expr {$band_top - 4}] [expr {$band_bottom 
 # enters at the channel between the bank columns and rises in it to the band. A pin keeps
 # 0.7 um, a global routing cell and more, clear of a strap pair, so that its cell keeps its
 # M7 track; over a bank no other layer can take a jog.
+# The band's own pairs stand over the banks' columns too, and a pin under one of them
+# could only be reached by a jog over the bank, where no horizontal layer is free.
+set band_pairs {}
+for {set x $m7_strap_offset} {$x < $width} {set x [expr {$x + $m7_strap_pitch}]} {
+  lappend band_pairs [list [expr {$x - $m7_strap_width / 2}] \
+    [expr {$x + 1.5 * $m7_strap_width + $m7_strap_spacing}]]
+}
 set straps {}
-foreach pair [m7_strap_pairs] {
+foreach pair [concat [m7_strap_pairs] $band_pairs] {
   lassign $pair west east
   lappend straps [list [expr {$west - 0.7}] [expr {$east + 0.7}]]
 }
