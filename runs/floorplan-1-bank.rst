@@ -154,5 +154,7 @@ row at the west or east core edge, so it reads 106% utilization. The core is the
 die less 0.216 um at the sides and 0.27 um at the top and bottom, which gives
 64.0% for the placed cells, taps and macros. The placed check fails too, because
 ``signoff/pending`` still lists the bank's placement overflow. Sign-off was not
-run on this layout. The engine floorplan places with the new bank (414.720 x
-409.320 um, aspect 1.013), but the engine was not routed.
+run on this layout, at the bank or at the top. The engine on these banks
+(414.720 x 409.320 um, aspect 1.013) was placed, given its clock tree and routed
+once, globally and in detail, which left the 2,060 violations above; it had no
+ECO, GDS or sign-off.

@@ -43,6 +43,11 @@ set width [expr {($cell_area + $macro_area) / $utilization / ($core_top - $core_
 # column.
 set record_strip 1.296
 set width [expr {[snap_up $width 0.432] + $record_strip}]
+set die_goal 30800
+if {$width * $height > $die_goal} {
+  error [format "outline of %.3f x %.3f um is %.0f um2, over the goal of %d" $width $height \
+    [expr {$width * $height}] $die_goal]
+}
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [core_inside $width $height] \
   -site asap7sc7p5t
 source $kit_dir/openRoad/make_tracks.tcl
@@ -91,11 +96,18 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x 2 -halo_width_y 2
 
 # Inputs, clock, configuration and scan on the south edge between the columns; the record
-# on the east edge on M4.
+# on the east edge on M4. The top's port column ties its M5 supply pair to every rail with
+# a via stack, whose M4 pad blocks each track within 0.048 um of a row boundary, so the
+# record pins keep off those tracks. Rows meet rows at both orientations of the bank.
 set south [read_pin_order $::env(FLOW_DIR)/ofi_bank/pins_south.txt]
 place_edge_pins $south south M5 [expr {$logic_west + 2}] [expr {$east_x - 2}]
+set row_height 0.27
+set row_boundaries {}
+for {set y 0} {$y <= $height + 1e-6} {set y [expr {$y + $row_height}]} {
+  lappend row_boundaries [list $y $y]
+}
 set east [read_pin_order $::env(FLOW_DIR)/ofi_bank/pins_east.txt]
-place_edge_pins $east east M4 [expr {$height - 2}] 2
+place_edge_pins_free [lreverse $east] east M4 2 [expr {$height - 2}] $row_boundaries
 check_pins_placed
 
 scan_swap_flops

@@ -32,7 +32,7 @@ foreach row [$block getRows] {
 }
 set ends [lsort -integer [dict keys $row_ends]]
 set index 0
-foreach port [lsort -dictionary [get_ports out_data*]] {
+foreach port [concat [get_ports out_valid] [lsort -dictionary [get_ports out_data*]]] {
   set name [get_full_name $port]
   set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
