@@ -137,6 +137,73 @@ proc keep_gate_enables {ports script} {
   unset_dont_touch $nets
 }
 
+# Hold repair pads a path at the first net along it whose loads miss hold. Where a register
+# drives a port and also an SRAM input or a scan link, that is the register's own net, and
+# the port then carries the SRAM's hold delay too. This runs SCRIPT, a hold repair, with the
+# paths into PORTS held: the register and macro inputs on their nets are first moved behind
+# a BUFFER of their own, placed at the net's driver, and the nets and their drivers are then
+# kept from the repair with set_dont_touch. Marks that were set before stay.
+proc keep_port_paths {ports buffer script} {
+  if {![llength $ports]} {
+    error "keep_port_paths: no ports to hold"
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set path_pins [get_fanin -to $ports -flat]
+  set on_path {}
+  foreach pin $path_pins {
+    dict set on_path [get_full_name $pin] 1
+  }
+
+  set nets {}
+  set drivers {}
+  set moved 0
+  foreach pin $path_pins {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    lappend nets $net
+    lappend drivers [get_cells -of_objects $pin]
+
+    # register and macro inputs beside the path
+    set loads {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {[dict exists $on_path [get_full_name $load]]} {
+        continue
+      }
+      set master [[sta::sta_to_db_inst [$load instance]] getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads]} {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      insert_buffer -buffer_cell $buffer -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name branch_buffer -net_name branch_net
+      incr moved [llength $loads]
+    }
+  }
+
+  set held {}
+  foreach net $nets {
+    if {![[sta::sta_to_db_net $net] isDoNotTouch]} {
+      lappend held $net
+    }
+  }
+  foreach inst $drivers {
+    if {![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      lappend held $inst
+    }
+  }
+  puts "hold: [llength $nets] nets on the paths into [llength $ports] ports kept free of hold cells,\
+    $moved register and macro inputs moved to branches"
+  set_dont_touch $held
+  uplevel 1 $script
+  unset_dont_touch $held
+}
+
 # Takes the clock pins of the SRAMs off their nets and returns {iterm net} pairs. The tree
 # builder would otherwise put the SRAMs on a macro tree of their own, clocked well before
 # the registers that they talk to.

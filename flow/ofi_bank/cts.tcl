@@ -36,14 +36,17 @@ repair_design
 repair_timing -setup
 
 # The SRAM inputs need about 50 ps of hold at every corner, and flat timing reads hold
-# inside a partition a few picoseconds worse than the partition alone.
-repair_hold 10
+# inside a partition a few picoseconds worse than the partition alone. The record register
+# also writes the state SRAMs, which are clocked well after it, so their hold delay goes
+# on branches of their own and the record ports keep none of it.
+set record_ports [get_ports out_data*]
+keep_port_paths $record_ports BUFx2_ASAP7_75t_R {repair_hold 10}
 
 # Hold cells at SRAM and scan inputs can stand far from their drivers, and the wires to
 # them then break the slew limit at SS. The buffers that mend the slew change the hold
 # slack, so hold is repaired once more behind them.
 repair_design
-repair_hold 10
+keep_port_paths $record_ports BUFx2_ASAP7_75t_R {repair_hold 10}
 
 detailed_placement
 optimize_mirroring
@@ -54,3 +57,7 @@ write_db $build_dir/4_cts.odb
 write_def $build_dir/4_cts.def
 estimate_parasitics -placement
 report_stage cts $build_dir/4_cts_timing.rpt
+
+# worst record port path
+report_checks -corner SS -path_delay max -to $record_ports -fields {slew cap fanout} -digits 1 \
+  >> $build_dir/4_cts_timing.rpt

@@ -22,8 +22,12 @@ repair_design -slew_margin 10
 repair_timing -setup
 
 # The SRAM inputs need about 50 ps of hold at every corner, and flat timing reads hold
-# inside a partition a few picoseconds worse than the partition alone.
-repair_timing -hold -hold_margin 10
+# inside a partition a few picoseconds worse than the partition alone. The record ports
+# keep none of it, as in the clock tree stage.
+set record_ports [get_ports out_data*]
+keep_port_paths $record_ports BUFx2_ASAP7_75t_R {
+  repair_timing -hold -hold_margin 10
+}
 detailed_placement
 global_route -end_incremental
 
@@ -50,3 +54,7 @@ write_verilog $build_dir/final.v
 
 extract_routed
 report_stage route $build_dir/final_timing.rpt
+
+# worst record port path
+report_checks -corner SS -path_delay max -to $record_ports -fields {slew cap fanout} -digits 1 \
+  >> $build_dir/final_timing.rpt

@@ -31,7 +31,9 @@ repair_timing -setup
 
 # Hold cells here go on wires of routed length, where the weak drive of the HB delay
 # cells broke the slew limit after extraction, so this repair uses plain buffers.
-repair_timing -hold -hold_margin 10
+keep_port_paths [get_ports out_data*] BUFx2_ASAP7_75t_R {
+  repair_timing -hold -hold_margin 10
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
