@@ -101,3 +101,6 @@ lock-1,2026-12-26,all,lock,-,-,-,-,-,-,-
 release-2-frontend,2026-12-26,ofi_frontend,release,64982,3.3,0.0,5.7,0,0,9192.1
 release-2-bank,2026-12-26,ofi_bank,release,48339,28.3,0.0,13.0,39,0,5973.1
 release-2-engine,2026-12-26,ofi_engine,release,41818,6.6,0.0,8.1,10,0,5495.6
+hold-1-bank,2026-12-26,ofi_bank,cts,45404,-1.8,-1.8,10.2,-,-,5741.6
+hold-1-bank,2026-12-26,ofi_bank,route,47176,34.3,0.0,8.0,46,0,5933.4
+hold-1-bank,2026-12-26,ofi_bank,eco,48554,34.2,0.0,13.8,46,0,6036.9
