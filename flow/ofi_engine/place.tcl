@@ -108,6 +108,16 @@ set band_top [expr {[[[$block findInst u_bank0] getBBox] yMin] / double($dbu)}]
 lassign [port_location clk] clock_x -
 place_clock_gates_near $clock_x [expr {($band_bottom + $band_top) / 2}] 20 14
 
+# The clock is ideal until the tree is built, and an ideal clock reaches the partitions'
+# registers together with the top's. The top's registers are timed at the insertion that the
+# tree is built to at SS (540 ps), less and more the 5% derate of the constraints, because an
+# ideal latency is not derated. The port budgets then count from the late arrival, as they
+# do behind the tree. With no latency, the scan paths into banks 0 and 3 read 60 to 90 ps
+# better than on the same netlist behind the tree.
+set clock_insertion 540.0
+set_clock_latency -max [expr {1.05 * $clock_insertion}] [get_clocks clk]
+set_clock_latency -min [expr {0.95 * $clock_insertion}] [get_clocks clk]
+
 global_placement -timing_driven -density $density
 
 # Chains follow the placed flops, so their wires stay short and load no timing path.
