@@ -108,6 +108,54 @@ set band_top [expr {[[[$block findInst u_bank0] getBBox] yMin] / double($dbu)}]
 lassign [port_location clk] clock_x -
 place_clock_gates_near $clock_x [expr {($band_bottom + $band_top) / 2}] 20 14
 
+# The partitions' scan inputs enter on the south edge under bank 2, and each wire crosses
+# the bank on M7 before a cell can stand on it. Each gets a buffer in the first row above
+# the bank, straight over its port, and the wire up to it is held. Left to the placer, the
+# first buffer stood further along the band, and the longer port wire, driven from outside,
+# cost the paths into bank 3 up to 80 ps at SS in their first stage.
+set scan_entry_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] isBlock]} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set below ""
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isBlock] && [$box yMin] == [$die yMin] && [$box xMin] < [$pin xCenter] \
+        && [$pin xCenter] < [$box xMax]} {
+      set below $box
+    }
+  }
+  if {$below eq ""} {
+    continue
+  }
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] >= [$below yMax] && [$box xMin] <= [$pin xCenter] && [$pin xCenter] < [$box xMax] \
+        && ($row eq "" || [$box yMin] < [[$row getBBox] yMin])} {
+      set row $candidate
+    }
+  }
+  set site [[$row getSite] getWidth]
+  set row_x [[$row getBBox] xMin]
+  set cell [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name scan_entry -net_name scan_entry_net]
+  set inst [$block findInst [get_name $cell]]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$row_x + ([$pin xCenter] - $row_x) / $site * $site}] [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_nets [$net getName]]
+  lappend scan_entry_buffers $inst
+}
+puts "place: [llength $scan_entry_buffers] scan entry buffers above bank 2"
+
 # The clock is ideal until the tree is built, and an ideal clock reaches the partitions'
 # registers together with the top's. The top's registers are timed at the insertion that the
 # tree is built to at SS (540 ps), less and more the 5% derate of the constraints, because an
@@ -119,6 +167,12 @@ set_clock_latency -max [expr {1.05 * $clock_insertion}] [get_clocks clk]
 set_clock_latency -min [expr {0.95 * $clock_insertion}] [get_clocks clk]
 
 global_placement -timing_driven -density $density
+
+# The entry buffers were fixed for global placement, and legalizing may now move them onto
+# free sites.
+foreach inst $scan_entry_buffers {
+  $inst setPlacementStatus PLACED
+}
 
 # Chains follow the placed flops, so their wires stay short and load no timing path.
 # Chain 7 holds the ring_clk flops. No chain may end on a synchronizer first stage,
