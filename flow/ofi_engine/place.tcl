@@ -186,6 +186,14 @@ repair_design
 repair_timing -setup
 join_port_columns
 detailed_placement
+
+# A second setup repair on the legal places. The first one stops early while the reset
+# net's long paths still miss, and left the scan paths into banks 0 and 3 up to 60 ps short
+# in two of six placements.
+estimate_parasitics -placement
+repair_timing -setup
+join_port_columns
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
