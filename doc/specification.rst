@@ -730,6 +730,9 @@ takes tens of picoseconds from the front end's ingress window. The lanes' data
 inputs get their hold delay from cells in the top's port column. The valid
 inputs also reach the skid's clock gates, whose setup leaves no room for those
 cells, so the front end holds them itself, on the branches to its registers.
+Placement comes before the tree and times the top's registers at 540 ps,
+513 ps early and 567 ps late with the 5% derate, and the partitions' registers
+with them.
 
 ``ring_clk`` enters at the south edge and has a small tree of its own in the band
 for the ring node (about 650 flops). The clocks cross only in the ring node's
