@@ -29,12 +29,14 @@ design_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.a
 
 # Each stamp holds the SHA-256 sums of a stage's inputs and the versions it
 # depends on. It is rewritten only when that content changes, so a stage is
-# redone when its inputs change, not when their dates do.
+# redone when its inputs change, not when their dates do. The new sums go to a
+# file of their own first, because make calls that run side by side (make ci)
+# recompute the same stamps.
 # $(call stamp,FILES,VERSIONS)
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && { sha256sum $(1); echo '$(2)'; } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: all tools sim model synth place early check eqcheck ci signoff clean FORCE
