@@ -120,16 +120,23 @@ early_input = $(firstword $(wildcard $(PLACED_DEF_$(1))) $(BUILD)/$(1)/synth.v)
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
+# The sign-off command takes every core unless told otherwise.
+EARLY_JOBS := 4
+
 early-%: $(BUILD)/%/synth.v
-	signoff run signoff/$*.toml --early $(call early_input,$*) --out $(BUILD)/signoff/$*-early
+	signoff run signoff/$*.toml --early $(call early_input,$*) -j $(EARLY_JOBS) --out $(BUILD)/signoff/$*-early
 
 # Checks of the sources at every level: mutants since the bench passed, coverage since RTL freeze.
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 
+# The top's mutants take longest, so its run gets one core more.
+CHECK_JOBS := 4
+CHECK_JOBS_ofi_engine := 5
+
 check: $(foreach level,$(LEVELS),check-$(level))
 
 check-%:
-	signoff run signoff/$*.toml --only $(CHECK_GROUPS) -j 4 --out $(BUILD)/signoff/$*-check
+	signoff run signoff/$*.toml --only $(CHECK_GROUPS) -j $(or $(CHECK_JOBS_$*),$(CHECK_JOBS)) --out $(BUILD)/signoff/$*-check
 
 # equivalence of the last netlist of each level with the RTL
 
@@ -167,27 +174,105 @@ tools:
 	done
 	@[ -d "$(FLOW_HOME)/platforms/asap7" ] || { echo "missing: the ASAP7 platform under FLOW_HOME"; exit 1; }
 
-# Each step is one check. A failed step whose key (ci.STEP) stands in
-# signoff/pending is counted as open; any other failure fails the run.
-CI_STEPS = tools $(foreach level,$(LEVELS),check-$(level)) sim-gates synth place $(FLOW_BUILD_STEPS) \
-           $(foreach level,$(LEVELS),early-$(level)) \
-           $(foreach level,$(LEVELS),eqcheck-$(level)) $(FLOW_CI_STEPS)
+# Each step is one make call with its own log in build/ci. The steps run in four lanes
+# side by side, each lane in its own order, so that at most four run at once on four or
+# five cores each. A failed step whose key (ci.STEP) stands in signoff/pending is counted
+# as open; any other failure fails the run.
+CI_DIR := $(BUILD)/ci
+CI_TIMEOUT := 150m
 
+# The front end is placed against the bank's routed views, and the top against both
+# partitions' routed views, as make signoff leaves them. No later step then finds a
+# stage out of date, and none redoes one beside another lane.
+CI_LANE_1 := tools synth place-ofi_bank finish-ofi_bank place-ofi_frontend finish-ofi_frontend \
+             place-ofi_engine route-ofi_engine
+CI_LANE_2 := check-ofi_engine
+CI_LANE_3 := check-ofi_bank check-ofi_frontend sim-gates
+CI_LANE_4 := early-ofi_bank check-placed-ofi_bank eqcheck-ofi_bank check-routed-ofi_bank \
+             early-ofi_frontend check-placed-ofi_frontend eqcheck-ofi_frontend check-routed-ofi_frontend \
+             early-ofi_engine check-placed-ofi_engine check-floorplan check-routed-ofi_engine eqcheck-ofi_engine
+CI_LANES := 1 2 3 4
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+
+# make targets of the steps not named after one
+CI_TARGETS_place-ofi_bank := place-ofi_bank views-ofi_bank
+CI_TARGETS_place-ofi_frontend := place-ofi_frontend views-ofi_frontend
+
+# Steps whose results a step reads. A step runs only when these passed, because its
+# make call would otherwise redo their stages while other lanes read them.
+CI_NEEDS_place-ofi_bank := synth
+CI_NEEDS_finish-ofi_bank := place-ofi_bank
+CI_NEEDS_place-ofi_frontend := finish-ofi_bank
+CI_NEEDS_finish-ofi_frontend := place-ofi_frontend
+CI_NEEDS_place-ofi_engine := finish-ofi_frontend
+CI_NEEDS_route-ofi_engine := place-ofi_engine
+CI_NEEDS_early-ofi_bank := place-ofi_bank
+CI_NEEDS_check-placed-ofi_bank := place-ofi_bank
+CI_NEEDS_eqcheck-ofi_bank := finish-ofi_bank
+CI_NEEDS_check-routed-ofi_bank := finish-ofi_bank
+CI_NEEDS_early-ofi_frontend := place-ofi_frontend
+CI_NEEDS_check-placed-ofi_frontend := place-ofi_frontend
+CI_NEEDS_eqcheck-ofi_frontend := finish-ofi_frontend
+CI_NEEDS_check-routed-ofi_frontend := finish-ofi_frontend
+CI_NEEDS_early-ofi_engine := place-ofi_engine
+CI_NEEDS_check-placed-ofi_engine := place-ofi_engine
+CI_NEEDS_check-floorplan := place-ofi_engine
+CI_NEEDS_check-routed-ofi_engine := route-ofi_engine
+CI_NEEDS_eqcheck-ofi_engine := route-ofi_engine
+
+# each step after the one before it in its lane: $(call ci_lane,STEPS)
+ci_lane = $(if $(word 2,$(1)),$(eval ci-step-$(word 2,$(1)): ci-step-$(firstword $(1)))$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
+$(foreach lane,$(CI_LANES),$(call ci_lane,$(CI_LANE_$(lane))))
+$(foreach step,$(CI_STEPS),$(eval ci-step-$(step): $(addprefix ci-step-,$(CI_NEEDS_$(step)))))
+
+ci_listed = grep -q "^ci\.$(1)[[:space:]]" signoff/pending 2>/dev/null
+
+.PHONY: ci-steps $(addprefix ci-step-,$(CI_STEPS))
+ci-steps: $(addprefix ci-step-,$(CI_STEPS))
+
+# A step ends with a word in results/STEP (pass or fail) and a line on the console.
+$(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
+	@start=$$SECONDS; unmet=""; \
+	for step in $(CI_NEEDS_$*); do \
+	  grep -q '^pass' $(CI_DIR)/results/$$step 2> /dev/null || unmet="$$unmet $$step"; \
+	done; \
+	if [ -n "$$unmet" ]; then \
+	  echo "not run, because$$unmet did not pass" > $(CI_DIR)/$*.log; result=fail; \
+	elif $(MAKE) --no-print-directory $(or $(CI_TARGETS_$*),$*) > $(CI_DIR)/$*.log 2>&1; then \
+	  result=pass; \
+	else \
+	  result=fail; \
+	fi; \
+	seconds=$$((SECONDS - start)); \
+	echo "$$result $$seconds" > $(CI_DIR)/results/$*; \
+	if [ $$result = pass ]; then \
+	  echo "pass  $* ($$seconds s)"; \
+	elif $(call ci_listed,$*); then \
+	  echo "open  $*, listed in signoff/pending ($$seconds s)"; \
+	else \
+	  echo "FAIL  $* ($$seconds s)"; \
+	fi
+
+# A step that left no result, because the run was stopped at CI_TIMEOUT, fails too.
 ci:
-	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; open=0; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/results
+	@start=$$SECONDS; \
+	timeout $(CI_TIMEOUT) $(MAKE) --no-print-directory -j $(words $(CI_LANES)) ci-steps; \
+	passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
-	    echo "pass  $$step ($$((SECONDS - start)) s)"; passed=$$((passed + 1)); \
-	  elif grep -q "^ci\.$$step[[:space:]]" signoff/pending 2>/dev/null; then \
-	    echo "open  $$step, listed in signoff/pending ($$((SECONDS - start)) s)"; open=$$((open + 1)); \
+	  result=$$(cut -d' ' -f1 $(CI_DIR)/results/$$step 2> /dev/null); \
+	  if [ "$$result" = pass ]; then \
+	    passed=$$((passed + 1)); \
+	  elif $(call ci_listed,$$step); then \
+	    open=$$((open + 1)); \
 	  else \
-	    echo "FAIL  $$step ($$((SECONDS - start)) s), from $(BUILD)/ci/$$step.log:"; \
-	    tail -n 25 $(BUILD)/ci/$$step.log | sed 's/^/      /'; failed=$$((failed + 1)); \
+	    [ -n "$$result" ] && note="" || note=", unfinished after $(CI_TIMEOUT)"; \
+	    echo "FAIL  $$step$$note, from $(CI_DIR)/$$step.log:"; \
+	    tail -n 25 $(CI_DIR)/$$step.log 2> /dev/null | sed 's/^/      /'; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed, $$open skipped" > $(BUILD)/ci/summary.txt; \
+	echo "ci: $$((SECONDS - start)) s"; \
+	echo "$$passed passed, $$failed failed, $$open skipped" > $(CI_DIR)/summary.txt; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Full rebuild of every level from the sources to GDS, then sign-off one level at a time,

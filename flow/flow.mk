@@ -133,8 +133,6 @@ PLACED_CHECKS := $(foreach level,$(LAYOUT_LEVELS),check-placed-$(level))
 $(PLACED_CHECKS): check-placed-%: $(BUILD)/%/3_place_timing.rpt
 	python3 scripts/check_placed.py --pending signoff/pending $* $<
 
-FLOW_CI_STEPS := check-floorplan $(PLACED_CHECKS)
-
 include flow/backend.mk
 include flow/engine_backend.mk
 
@@ -155,10 +153,6 @@ $(BUILD)/%/final_unrouted.rpt: $(LAYOUT_STAMPS)/unrouted-%.sum
 
 $(ROUTED_CHECKS): check-routed-%: $(BUILD)/%/final_unrouted.rpt
 	python3 scripts/check_routed.py --pending signoff/pending $* $(BUILD)/$*
-
-# CI routes every level before the equivalence check, so that it proves the routed netlists.
-FLOW_BUILD_STEPS := route
-FLOW_CI_STEPS += $(ROUTED_CHECKS)
 
 # What make signoff builds after placement: routed partitions with their GDS and views,
 # then the routed top with the partitions' GDS merged.
