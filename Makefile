@@ -129,9 +129,9 @@ early-%: $(BUILD)/%/synth.v
 # Checks of the sources at every level: mutants since the bench passed, coverage since RTL freeze.
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 
-# The top's mutants take longest, so its run gets one core more.
-CHECK_JOBS := 4
-CHECK_JOBS_ofi_engine := 5
+# The top's mutants take longest, so its run gets twice the cores of a partition's.
+CHECK_JOBS := 3
+CHECK_JOBS_ofi_engine := 6
 
 check: $(foreach level,$(LEVELS),check-$(level))
 
@@ -175,8 +175,8 @@ tools:
 	@[ -d "$(FLOW_HOME)/platforms/asap7" ] || { echo "missing: the ASAP7 platform under FLOW_HOME"; exit 1; }
 
 # Each step is one make call with its own log in build/ci. The steps run in four lanes
-# side by side, each lane in its own order, so that at most four run at once on four or
-# five cores each. A failed step whose key (ci.STEP) stands in signoff/pending is counted
+# side by side, each lane in its own order, so that at most four run at once on three to
+# six cores each. A failed step whose key (ci.STEP) stands in signoff/pending is counted
 # as open; any other failure fails the run.
 CI_DIR := $(BUILD)/ci
 CI_TIMEOUT := 150m
