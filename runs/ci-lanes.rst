@@ -1,0 +1,111 @@
+CI in four lanes, with the top routed against the routed partitions
+===================================================================
+
+The serial CI ran its 21 steps one after the other, in 44 and 45 minutes of
+step time in its last two clean runs (commit ``61ae31b``). The top's source
+checks alone took 15 minutes, most of it in mutants. These runs split the
+layout into a step per level and stage, run the steps in four lanes side by
+side, and make the top that CI routes the same one that every later check
+reads.
+
+What the serial run built
+-------------------------
+
+The ``route`` step routed the bank and the front end, wrote their GDS and
+routed views, and then routed the top from the placement that ``place`` had
+made against the partitions' placed views. The routed views then put the top's
+synthesis and floorplan out of date, and each later step that reached them
+redid them:
+
+=========================== =======================================================
+Step                        What it read or rebuilt
+=========================== =======================================================
+``early-ofi_engine``        resynthesized the top, then judged the old placement
+``eqcheck-ofi_engine``      proved the first routed netlist of the top
+``check-floorplan``         placed the front end again (same result) and the top
+``check-placed-ofi_engine`` judged the second placement
+``check-routed-ofi_engine`` built the tree and routed the top again (173 s),
+                            and judged that second routed top
+=========================== =======================================================
+
+So the top was detail-routed in CI, twice, but the equivalence check and the
+routing check saw different netlists, and the early check saw a placement that
+was never routed. Run side by side, the same rebuilds would have raced: the
+stamps were written through one shared ``.new`` file, and eight make calls
+recomputing the same stamp failed four times (the stamp was then deleted).
+
+Changes
+-------
+
+* Each stamp is written through its own temporary file, so make calls side by
+  side can recompute one.
+* The layout steps follow the order of ``make signoff``: the bank is placed
+  and finished (clock tree, routing, ECO, GDS and routed views), then the front
+  end is placed against the bank's routed views and finished, then the top is
+  synthesized and placed against both partitions' routed views and routed.
+  Every stage then runs exactly once in a run.
+* The steps run in four lanes (``make -j 4``): the layout; the top's source
+  checks; the partitions' source checks and the testbench with the gate
+  checks; the checks of each level, each waiting for the step that builds its
+  input. A step whose input step did not pass is not run and fails, since its
+  make call would otherwise redo that stage while other lanes read it.
+* The early runs are held to four cores; the sign-off command took every core
+  for them before.
+
+Runs
+----
+
+Both runs started from a clean clone with an empty build folder and an empty
+HOME, under ``nice -n 5``. Other layout and sign-off runs shared the machine;
+the load is the one-minute load average and the count of runnable threads
+outside the trial, both sampled once a minute.
+
+============== ========= ============== ========== =========== ================ ============================
+Run            Commit    Source checks  Wall time  Steps       Other threads    Longest lane
+                         (top, part.)                          (load)
+============== ========= ============== ========== =========== ================ ============================
+serial         61ae31b   4, 4 cores     44 min     21 passed   not recorded     one lane (step time)
+``ci-lanes-1`` 3e66515   5, 4 cores     802 s      25 passed   3.8 (13.9)       top's source checks, 801 s
+``ci-lanes-2`` 681b16b   6, 3 cores     729 s      25 passed   2.9 (15.0)       top's source checks, 728 s
+============== ========= ============== ========== =========== ================ ============================
+
+In ``ci-lanes-1`` the layout lane with the top's last checks ended at about
+715 s and the partitions' lane at 535 s, so ``ci-lanes-2`` moved a core from
+the partitions' runs to the top's. Its lanes then ended within 20 s of each
+other:
+
+=========================================== ===========
+Lane                                        ci-lanes-2
+=========================================== ===========
+layout, then the top's routing checks       710 s
+top's source checks                         728 s
+partitions' source checks, testbench        622 s
+=========================================== ===========
+
+The layout steps of ``ci-lanes-2``::
+
+    pass  synth (14 s)
+    pass  place-ofi_bank (32 s)
+    pass  finish-ofi_bank (161 s)
+    pass  place-ofi_frontend (35 s)
+    pass  finish-ofi_frontend (166 s)
+    pass  place-ofi_engine (40 s)
+    pass  route-ofi_engine (184 s)
+    pass  check-routed-ofi_engine (3 s)
+    pass  eqcheck-ofi_engine (75 s)
+
+and the routed top that both checks read::
+
+    pass  route.ofi_engine.setup: SS setup 3.6 ps (TNS 0.0), hold 17.1 ps, FF setup 182.8 ps (TNS 0.0), hold 8.3 ps
+    pass  route.ofi_engine.drc: 0 router violations
+    pass  route.ofi_engine.unrouted: 0 unrouted nets
+
+In both runs every level's placed DEF, routed DEF and routed netlist are
+identical to those of the ``signoff-7`` build, so the layout does not depend on
+what runs beside it. Each log shows every layout stage run once.
+
+The order of the layout lane was tried on a copy of the Makefile whose steps
+only slept, with one failing step and one listed in ``signoff/pending``, and
+with a run stopped by its time limit: the steps that needed the failed one were
+reported as not run, the listed one as open, and every unfinished step as
+failed. The merged GDS of the top is left to ``make signoff``, as before.
