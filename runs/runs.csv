@@ -1,103 +1,103 @@
-run,date,level,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
-synth-1,2026-12-25,ofi_bank,synthesis,22566,7,-,-,-,-,10492.0
-synth-1,2026-12-25,ofi_frontend,synthesis,46697,3,-,-,-,-,6441.3
-synth-1,2026-12-25,ofi_engine,synthesis,14178,1,-,-,-,-,2501.7
-synth-2,2026-12-25,ofi_bank,synthesis,26535,1,-,-,-,-,10896.2
-synth-2,2026-12-25,ofi_frontend,synthesis,47992,5,-,-,-,-,6763.9
-synth-2,2026-12-25,ofi_engine,synthesis,15262,2,-,-,-,-,2703.7
-trial-h1,2026-12-25,ofi_bank,synthesis,8879,0,-,-,-,-,8722.4
-trial-h2,2026-12-25,ofi_bank,synthesis,14704,1,-,-,-,-,9441.4
-trial-h3,2026-12-25,ofi_bank,synthesis,20985,3,-,-,-,-,10184.0
-trial-h5,2026-12-25,ofi_bank,synthesis,32865,2,-,-,-,-,17879.2
-trial-h6,2026-12-25,ofi_bank,synthesis,39837,8,-,-,-,-,18657.6
-place-1,2026-12-25,ofi_bank,placement,28343,14.9,0.0,-7.8,4,-,11289.3
-place-1,2026-12-25,ofi_frontend,placement,49433,-25.3,-157.3,-7.6,2,-,7802.1
-place-1,2026-12-25,ofi_engine,placement,21568,-203.2,-538.4,-6.1,134,-,3791.0
-place-2,2026-12-25,ofi_bank,placement,28334,6.6,0.0,-8.2,1,-,11296.2
-place-2,2026-12-25,ofi_frontend,placement,49372,-22.8,-259.0,-7.5,1,-,7797.3
-place-2,2026-12-25,ofi_engine,placement,21701,0.4,0.0,-6.1,4,-,3809.2
-trial-h6-place,2026-12-25,ofi_bank,placement,43005,-17.2,-42.4,-11.5,75,-,19251.6
-synth-3,2026-12-25,ofi_bank,synthesis,37590,3,-,-,-,-,18417.7
-synth-3,2026-12-25,ofi_frontend,synthesis,48755,-10,-,-,-,-,6793.8
-synth-3,2026-12-25,ofi_engine,synthesis,16766,5,-,-,-,-,2881.1
-place-3,2026-12-25,ofi_bank,placement,40262,-58.2,-324.2,-6.7,49,-,18993.3
-place-3,2026-12-25,ofi_frontend,placement,50193,-95.4,-2778.2,-7.1,2,-,7854.7
-place-3,2026-12-25,ofi_engine,placement,26851,-57.0,-432.3,-6.1,779,-,4389.4
-place-4-bank,2026-12-25,ofi_bank,placement,40459,33.3,0.0,-7.0,78,-,19107.1
-place-5-bank,2026-12-25,ofi_bank,placement,40468,30.2,0.0,-7.0,70,-,19107.8
-place-6-bank,2026-12-25,ofi_bank,placement,40512,11.4,0.0,-6.6,27,-,19112.4
-synth-4-frontend,2026-12-25,ofi_frontend,synthesis,48826,10,-,-,-,-,6964.2
-place-4-frontend,2026-12-25,ofi_frontend,placement,51075,-33.9,-97.6,-7.6,1,-,8150.6
-place-5-frontend,2026-12-25,ofi_frontend,placement,51080,0.5,0.0,-6.9,1,-,8236.2
-place-6-frontend,2026-12-25,ofi_frontend,placement,50398,-10.3,-58.5,-7.5,1,-,8064.7
-place-7-frontend,2026-12-25,ofi_frontend,placement,50401,3.9,0.0,-7.5,0,-,8066.3
-place-4-engine,2026-12-25,ofi_engine,placement,26986,51.7,0.0,-6.1,525,-,4379.5
-place-5-engine,2026-12-25,ofi_engine,placement,25540,51.7,0.0,-6.1,22,-,4194.4
-place-6-engine,2026-12-25,ofi_engine,placement,25770,77.8,0.0,-6.1,8,-,4209.5
-cts-1-bank,2026-12-25,ofi_bank,cts,43317,0.2,0.0,10.2,-,-,5589.4
-route-1-bank,2026-12-25,ofi_bank,route,46032,-0.5,-0.5,9.4,48,2,5768.1
-signoff-1-bank,2026-12-25,ofi_bank,signoff,46032,16.3,0.0,4.1,48,2,5768.1
-cts-2-bank,2026-12-25,ofi_bank,cts,43824,-4.2,-4.2,10.1,-,-,5622.3
-route-2-bank,2026-12-25,ofi_bank,route,45743,1.0,0.0,9.6,58,2,5838.0
-cts-1-frontend,2026-12-25,ofi_frontend,cts,63724,-32.3,-171.3,1.5,-,-,9034.0
-route-1-frontend,2026-12-25,ofi_frontend,route,64768,-22.4,-68.3,-0.7,1,0,9100.5
-cts-2-frontend,2026-12-25,ofi_frontend,cts,64252,-28.1,-144.2,-2.8,-,-,9154.3
-route-2-frontend,2026-12-25,ofi_frontend,route,64823,-22.8,-76.2,-1.9,1,0,9179.0
-cts-3-bank,2026-12-25,ofi_bank,cts,43818,1.4,0.0,10.0,-,-,5618.8
-route-3-bank,2026-12-25,ofi_bank,route,45755,3.7,0.0,6.6,57,2,5827.3
-eco-1-bank,2026-12-25,ofi_bank,eco,47096,3.4,0.0,13.6,57,2,5927.0
-trial-gap-bank,2026-12-25,ofi_bank,eco,48816,16.4,0.0,11.7,26,0,6016.2
-cts-3-frontend,2026-12-25,ofi_frontend,cts,64561,-36.9,-185.6,4.1,-,-,9167.2
-route-3-frontend,2026-12-25,ofi_frontend,route,65415,-14.6,-45.0,-3.3,0,0,9229.5
-eco-1-frontend,2026-12-25,ofi_frontend,eco,66191,-17.2,-41.8,0.4,0,0,9286.2
-trial-min40-frontend,2026-12-25,ofi_frontend,eco,65617,3.8,0.0,6.0,2,0,9231.4
-signoff-2-bank,2026-12-25,ofi_bank,signoff,45743,17.5,0.0,3.9,-,2,5838.0
-signoff-1-frontend,2026-12-25,ofi_frontend,signoff,64823,-4.4,-7.3,-17.1,-,0,9179.0
-signoff-3-bank,2026-12-25,ofi_bank,signoff,48816,24.6,0.0,11.6,-,0,6016.2
-signoff-2-frontend,2026-12-25,ofi_frontend,signoff,65617,10.7,0.0,-23.2,-,0,9231.4
-cts-4-bank,2026-12-25,ofi_bank,cts,44813,5.6,0.0,9.4,-,-,5701.5
-route-4-bank,2026-12-25,ofi_bank,route,46497,26.0,0.0,5.1,31,0,5842.1
-eco-2-bank,2026-12-25,ofi_bank,eco,47814,17.1,0.0,13.3,31,0,5939.3
-cts-4-frontend,2026-12-25,ofi_frontend,cts,63837,-35.4,-71.0,6.0,-,-,9122.8
-route-4-frontend,2026-12-25,ofi_frontend,route,64829,3.8,0.0,3.0,4,0,9173.9
-eco-2-frontend,2026-12-25,ofi_frontend,eco,65617,3.8,0.0,6.0,4,0,9231.4
-cts-1-engine,2026-12-25,ofi_engine,cts,29624,-22.2,-32.8,-9.8,-,-,4504.5
-route-1-engine,2026-12-25,ofi_engine,route,34503,-14.7,-14.7,-9.2,2,0,4871.3
-cts-2-engine,2026-12-25,ofi_engine,cts,29311,-16.6,-18.5,-13.3,-,-,4516.5
-route-2-engine,2026-12-25,ofi_engine,route,34846,-6.8,-6.8,-15.2,1,0,4909.5
-cts-3-engine,2026-12-25,ofi_engine,cts,29087,-8.7,-8.7,-13.9,-,-,4472.3
-route-3-engine,2026-12-25,ofi_engine,route,32624,-9.6,-9.6,-8.4,3,0,4727.5
-signoff-4-bank,2026-12-25,ofi_bank,signoff,48816,-,-,-,-,0,6016.2
-signoff-3-frontend,2026-12-25,ofi_frontend,signoff,65617,10.7,0.0,5.6,-,0,9231.4
-signoff-5-bank,2026-12-25,ofi_bank,signoff,48718,17.9,0.0,12.5,-,0,6026.2
-signoff-4-frontend,2026-12-25,ofi_frontend,signoff,65617,10.7,0.0,5.6,-,0,9231.4
-signoff-1-engine,2026-12-25,ofi_engine,signoff,34846,-7.4,-7.4,-15.6,-,0,4909.5
-route-4-engine,2026-12-25,ofi_engine,route,33645,-10.3,-10.3,-8.4,-,0,4785.2
-signoff-2-engine,2026-12-25,ofi_engine,signoff,33645,-6.6,-6.6,-12.9,-,0,4785.2
-floorplan-1e,2026-12-25,ofi_bank,route,-,7.3,0.0,13.4,0,0,30564
-route-5-engine,2026-12-25,ofi_engine,route,-,-47.5,-,-,4,2060,169752
-route-6-engine,2026-12-25,ofi_engine,route,-,-36.2,-,8.5,2,41,181424
-route-7-engine,2026-12-25,ofi_engine,route,-,-74.5,-2548.2,9.1,2,0,181424
-route-8-engine,2026-12-25,ofi_engine,route,-,-29.4,-174.3,7.7,2,0,181424
-route-9-engine,2026-12-25,ofi_engine,route,-,-73.2,-1271.0,-31.1,2,0,181424
-route-10-engine,2026-12-25,ofi_engine,route,-,-17.0,-35.3,-20.0,6,0,181424
-route-11-engine,2026-12-25,ofi_engine,route,-,-37.8,-296.7,8.5,6,0,181424
-signoff-6-bank,2026-12-25,ofi_bank,signoff,48718,17.9,0.0,12.5,12,0,6026.2
-signoff-6-frontend,2026-12-25,ofi_frontend,signoff,64597,13.0,0.0,4.6,0,0,9128.8
-signoff-6-engine,2026-12-25,ofi_engine,signoff,38037,-39.6,-91.9,7.5,4,0,5151.0
-route-12-frontend,2026-12-26,ofi_frontend,route,-,0.7,0.0,6.0,0,0,-
-route-12-engine,2026-12-26,ofi_engine,route,-,-163.8,-779.3,3.8,-,0,181424
-route-13-engine,2026-12-26,ofi_engine,route,-,-3.0,-41.8,8.6,7,0,181424
-route-14-engine,2026-12-26,ofi_engine,route,-,-6.1,-6.1,9.8,7,0,181424
-route-15-engine,2026-12-26,ofi_engine,route,-,-5.7,-220.2,10.0,29,0,181424
-route-16-engine,2026-12-26,ofi_engine,route,-,-0.9,-0.9,9.8,29,0,181424
-ir-2-engine,2026-12-26,ofi_bank,place,41263,31.6,0.0,-6.3,39,-,-
-place-7a-bank,2026-12-26,ofi_bank,placement,41255,28.3,0.0,-6.4,57,-,-
-place-7b-bank,2026-12-26,ofi_bank,placement,41219,24.6,0.0,-4.1,66,-,-
-signoff-7-bank,2026-12-26,ofi_bank,signoff,48339,28.3,0.0,13.0,39,0,5973.1
-signoff-7-frontend,2026-12-26,ofi_frontend,signoff,64982,3.3,0.0,5.7,0,0,9192.1
-signoff-7-engine,2026-12-26,ofi_engine,signoff,41818,6.6,0.0,8.1,10,0,5495.6
-lock-1,2026-12-26,all,lock,-,-,-,-,-,-,-
-release-2-frontend,2026-12-26,ofi_frontend,release,64982,3.3,0.0,5.7,0,0,9192.1
-release-2-bank,2026-12-26,ofi_bank,release,48339,28.3,0.0,13.0,39,0,5973.1
-release-2-engine,2026-12-26,ofi_engine,release,41818,6.6,0.0,8.1,10,0,5495.6
+run,date,level,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,die_area_um2,cell_area_um2
+synth-1,2026-12-25,ofi_bank,synthesis,22566,7,-,-,-,-,-,-
+synth-1,2026-12-25,ofi_frontend,synthesis,46697,3,-,-,-,-,-,6441.3
+synth-1,2026-12-25,ofi_engine,synthesis,14178,1,-,-,-,-,-,2501.7
+synth-2,2026-12-25,ofi_bank,synthesis,26535,1,-,-,-,-,-,-
+synth-2,2026-12-25,ofi_frontend,synthesis,47992,5,-,-,-,-,-,6763.9
+synth-2,2026-12-25,ofi_engine,synthesis,15262,2,-,-,-,-,-,2703.7
+trial-h1,2026-12-25,ofi_bank,synthesis,8879,0,-,-,-,-,-,-
+trial-h2,2026-12-25,ofi_bank,synthesis,14704,1,-,-,-,-,-,-
+trial-h3,2026-12-25,ofi_bank,synthesis,20985,3,-,-,-,-,-,-
+trial-h5,2026-12-25,ofi_bank,synthesis,32865,2,-,-,-,-,-,-
+trial-h6,2026-12-25,ofi_bank,synthesis,39837,8,-,-,-,-,-,-
+place-1,2026-12-25,ofi_bank,placement,28343,14.9,0.0,-7.8,4,-,-,-
+place-1,2026-12-25,ofi_frontend,placement,49433,-25.3,-157.3,-7.6,2,-,-,-
+place-1,2026-12-25,ofi_engine,placement,21568,-203.2,-538.4,-6.1,134,-,-,-
+place-2,2026-12-25,ofi_bank,placement,28334,6.6,0.0,-8.2,1,-,-,-
+place-2,2026-12-25,ofi_frontend,placement,49372,-22.8,-259.0,-7.5,1,-,-,-
+place-2,2026-12-25,ofi_engine,placement,21701,0.4,0.0,-6.1,4,-,-,-
+trial-h6-place,2026-12-25,ofi_bank,placement,43005,-17.2,-42.4,-11.5,75,-,-,-
+synth-3,2026-12-25,ofi_bank,synthesis,37590,3,-,-,-,-,-,-
+synth-3,2026-12-25,ofi_frontend,synthesis,48755,-10,-,-,-,-,-,6793.8
+synth-3,2026-12-25,ofi_engine,synthesis,16766,5,-,-,-,-,-,2881.1
+place-3,2026-12-25,ofi_bank,placement,40262,-58.2,-324.2,-6.7,49,-,-,-
+place-3,2026-12-25,ofi_frontend,placement,50193,-95.4,-2778.2,-7.1,2,-,-,-
+place-3,2026-12-25,ofi_engine,placement,26851,-57.0,-432.3,-6.1,779,-,-,-
+place-4-bank,2026-12-25,ofi_bank,placement,40459,33.3,0.0,-7.0,78,-,-,-
+place-5-bank,2026-12-25,ofi_bank,placement,40468,30.2,0.0,-7.0,70,-,-,-
+place-6-bank,2026-12-25,ofi_bank,placement,40512,11.4,0.0,-6.6,27,-,-,-
+synth-4-frontend,2026-12-25,ofi_frontend,synthesis,48826,10,-,-,-,-,-,6964.2
+place-4-frontend,2026-12-25,ofi_frontend,placement,51075,-33.9,-97.6,-7.6,1,-,-,-
+place-5-frontend,2026-12-25,ofi_frontend,placement,51080,0.5,0.0,-6.9,1,-,-,-
+place-6-frontend,2026-12-25,ofi_frontend,placement,50398,-10.3,-58.5,-7.5,1,-,-,-
+place-7-frontend,2026-12-25,ofi_frontend,placement,50401,3.9,0.0,-7.5,0,-,-,-
+place-4-engine,2026-12-25,ofi_engine,placement,26986,51.7,0.0,-6.1,525,-,-,-
+place-5-engine,2026-12-25,ofi_engine,placement,25540,51.7,0.0,-6.1,22,-,-,-
+place-6-engine,2026-12-25,ofi_engine,placement,25770,77.8,0.0,-6.1,8,-,-,-
+cts-1-bank,2026-12-25,ofi_bank,cts,43317,0.2,0.0,10.2,-,-,-,5589.4
+route-1-bank,2026-12-25,ofi_bank,route,46032,-0.5,-0.5,9.4,48,2,-,5768.1
+signoff-1-bank,2026-12-25,ofi_bank,signoff,46032,16.3,0.0,4.1,48,2,-,5768.1
+cts-2-bank,2026-12-25,ofi_bank,cts,43824,-4.2,-4.2,10.1,-,-,-,5622.3
+route-2-bank,2026-12-25,ofi_bank,route,45743,1.0,0.0,9.6,58,2,-,5838.0
+cts-1-frontend,2026-12-25,ofi_frontend,cts,63724,-32.3,-171.3,1.5,-,-,-,9034.0
+route-1-frontend,2026-12-25,ofi_frontend,route,64768,-22.4,-68.3,-0.7,1,0,-,9100.5
+cts-2-frontend,2026-12-25,ofi_frontend,cts,64252,-28.1,-144.2,-2.8,-,-,-,9154.3
+route-2-frontend,2026-12-25,ofi_frontend,route,64823,-22.8,-76.2,-1.9,1,0,-,9179.0
+cts-3-bank,2026-12-25,ofi_bank,cts,43818,1.4,0.0,10.0,-,-,-,5618.8
+route-3-bank,2026-12-25,ofi_bank,route,45755,3.7,0.0,6.6,57,2,-,5827.3
+eco-1-bank,2026-12-25,ofi_bank,eco,47096,3.4,0.0,13.6,57,2,-,5927.0
+trial-gap-bank,2026-12-25,ofi_bank,eco,48816,16.4,0.0,11.7,26,0,-,6016.2
+cts-3-frontend,2026-12-25,ofi_frontend,cts,64561,-36.9,-185.6,4.1,-,-,-,9167.2
+route-3-frontend,2026-12-25,ofi_frontend,route,65415,-14.6,-45.0,-3.3,0,0,-,9229.5
+eco-1-frontend,2026-12-25,ofi_frontend,eco,66191,-17.2,-41.8,0.4,0,0,-,9286.2
+trial-min40-frontend,2026-12-25,ofi_frontend,eco,65617,3.8,0.0,6.0,2,0,-,9231.4
+signoff-2-bank,2026-12-25,ofi_bank,signoff,45743,17.5,0.0,3.9,-,2,-,5838.0
+signoff-1-frontend,2026-12-25,ofi_frontend,signoff,64823,-4.4,-7.3,-17.1,-,0,-,9179.0
+signoff-3-bank,2026-12-25,ofi_bank,signoff,48816,24.6,0.0,11.6,-,0,-,6016.2
+signoff-2-frontend,2026-12-25,ofi_frontend,signoff,65617,10.7,0.0,-23.2,-,0,-,9231.4
+cts-4-bank,2026-12-25,ofi_bank,cts,44813,5.6,0.0,9.4,-,-,-,5701.5
+route-4-bank,2026-12-25,ofi_bank,route,46497,26.0,0.0,5.1,31,0,-,5842.1
+eco-2-bank,2026-12-25,ofi_bank,eco,47814,17.1,0.0,13.3,31,0,-,5939.3
+cts-4-frontend,2026-12-25,ofi_frontend,cts,63837,-35.4,-71.0,6.0,-,-,-,9122.8
+route-4-frontend,2026-12-25,ofi_frontend,route,64829,3.8,0.0,3.0,4,0,-,9173.9
+eco-2-frontend,2026-12-25,ofi_frontend,eco,65617,3.8,0.0,6.0,4,0,-,9231.4
+cts-1-engine,2026-12-25,ofi_engine,cts,29624,-22.2,-32.8,-9.8,-,-,-,4504.5
+route-1-engine,2026-12-25,ofi_engine,route,34503,-14.7,-14.7,-9.2,2,0,-,4871.3
+cts-2-engine,2026-12-25,ofi_engine,cts,29311,-16.6,-18.5,-13.3,-,-,-,4516.5
+route-2-engine,2026-12-25,ofi_engine,route,34846,-6.8,-6.8,-15.2,1,0,-,4909.5
+cts-3-engine,2026-12-25,ofi_engine,cts,29087,-8.7,-8.7,-13.9,-,-,-,4472.3
+route-3-engine,2026-12-25,ofi_engine,route,32624,-9.6,-9.6,-8.4,3,0,-,4727.5
+signoff-4-bank,2026-12-25,ofi_bank,signoff,48816,-,-,-,-,0,-,6016.2
+signoff-3-frontend,2026-12-25,ofi_frontend,signoff,65617,10.7,0.0,5.6,-,0,-,9231.4
+signoff-5-bank,2026-12-25,ofi_bank,signoff,48718,17.9,0.0,12.5,-,0,-,6026.2
+signoff-4-frontend,2026-12-25,ofi_frontend,signoff,65617,10.7,0.0,5.6,-,0,-,9231.4
+signoff-1-engine,2026-12-25,ofi_engine,signoff,34846,-7.4,-7.4,-15.6,-,0,-,4909.5
+route-4-engine,2026-12-25,ofi_engine,route,33645,-10.3,-10.3,-8.4,-,0,-,4785.2
+signoff-2-engine,2026-12-25,ofi_engine,signoff,33645,-6.6,-6.6,-12.9,-,0,-,4785.2
+floorplan-1e,2026-12-25,ofi_bank,route,-,7.3,0.0,13.4,0,0,30564,-
+route-5-engine,2026-12-25,ofi_engine,route,-,-47.5,-,-,4,2060,169752,-
+route-6-engine,2026-12-25,ofi_engine,route,-,-36.2,-,8.5,2,41,181424,-
+route-7-engine,2026-12-25,ofi_engine,route,-,-74.5,-2548.2,9.1,2,0,181424,-
+route-8-engine,2026-12-25,ofi_engine,route,-,-29.4,-174.3,7.7,2,0,181424,-
+route-9-engine,2026-12-25,ofi_engine,route,-,-73.2,-1271.0,-31.1,2,0,181424,-
+route-10-engine,2026-12-25,ofi_engine,route,-,-17.0,-35.3,-20.0,6,0,181424,-
+route-11-engine,2026-12-25,ofi_engine,route,-,-37.8,-296.7,8.5,6,0,181424,-
+signoff-6-bank,2026-12-25,ofi_bank,signoff,48718,17.9,0.0,12.5,12,0,33011,6026.2
+signoff-6-frontend,2026-12-25,ofi_frontend,signoff,64597,13.0,0.0,4.6,0,0,12024,9128.8
+signoff-6-engine,2026-12-25,ofi_engine,signoff,38037,-39.6,-91.9,7.5,4,0,181424,5151.0
+route-12-frontend,2026-12-26,ofi_frontend,route,-,0.7,0.0,6.0,0,0,-,-
+route-12-engine,2026-12-26,ofi_engine,route,-,-163.8,-779.3,3.8,-,0,181424,-
+route-13-engine,2026-12-26,ofi_engine,route,-,-3.0,-41.8,8.6,7,0,181424,-
+route-14-engine,2026-12-26,ofi_engine,route,-,-6.1,-6.1,9.8,7,0,181424,-
+route-15-engine,2026-12-26,ofi_engine,route,-,-5.7,-220.2,10.0,29,0,181424,-
+route-16-engine,2026-12-26,ofi_engine,route,-,-0.9,-0.9,9.8,29,0,181424,-
+ir-2-engine,2026-12-26,ofi_bank,place,41263,31.6,0.0,-6.3,39,-,-,-
+place-7a-bank,2026-12-26,ofi_bank,placement,41255,28.3,0.0,-6.4,57,-,-,-
+place-7b-bank,2026-12-26,ofi_bank,placement,41219,24.6,0.0,-4.1,66,-,-,-
+signoff-7-bank,2026-12-26,ofi_bank,signoff,48339,28.3,0.0,13.0,39,0,33011,5973.1
+signoff-7-frontend,2026-12-26,ofi_frontend,signoff,64982,3.3,0.0,5.7,0,0,12024,9192.1
+signoff-7-engine,2026-12-26,ofi_engine,signoff,41818,6.6,0.0,8.1,10,0,181424,5495.6
+lock-1,2026-12-26,all,lock,-,-,-,-,-,-,-,-
+release-2-frontend,2026-12-26,ofi_frontend,release,64982,3.3,0.0,5.7,0,0,12024,9192.1
+release-2-bank,2026-12-26,ofi_bank,release,48339,28.3,0.0,13.0,39,0,33011,5973.1
+release-2-engine,2026-12-26,ofi_engine,release,41818,6.6,0.0,8.1,10,0,181424,5495.6
