@@ -2,6 +2,7 @@
 
 set stage_db $::env(BUILD_DIR)/1_floorplan.odb
 source $::env(FLOW_DIR)/ofi_bank/setup.tcl
+source $::env(FLOW_DIR)/common/macros.tcl
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -32,7 +33,21 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $s
   -halo {2 2 2 2}
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# The OFI pair's read and write data run up and down its pin edge, and where they climb over
+# the SRAMs on M5 each needs an M6 hop at that edge, where the record crosses on M6 too. The
+# M6 straps leave a 3 um gap there; the OFI column's side draws from the top's M7 straps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set edge_obstructions {}
+foreach pattern {*u_ofi_even* *u_ofi_odd*} {
+  set box [[find_macro $pattern] getBBox]
+  lappend edge_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+    [expr {[$box xMin] - round(2.0 * $dbu)}] [$box yMin] [expr {[$box xMin] + round(1.0 * $dbu)}] [$box yMax]]
+}
 pdngen
+foreach obstruction $edge_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
