@@ -64,9 +64,10 @@ if {$mode eq "func"} {
   set_input_delay {*}$core -max 450 [get_ports {in_valid in_data*}]
   set_input_delay {*}$core -min 0 [get_ports {in_valid in_data*}]
 
-  # Records: banks 0 and 3 drive the engine's east pins (415 ps outside, 35 ps
-  # of top wire), banks 1 and 2 a band register across the channel.
-  set_output_delay {*}$core -max 450 [get_ports {out_valid out_data*}]
+  # Records: banks 0 and 3 drive the engine's east pins (415 ps outside, and
+  # the top's port buffer with its wire, 51 ps), banks 1 and 2 a band register
+  # across the channel.
+  set_output_delay {*}$core -max 470 [get_ports {out_valid out_data*}]
   set_output_delay {*}$core -min 0 [get_ports {out_valid out_data*}]
 
   # sweep_done is registered at the top once all banks are combined.

@@ -92,7 +92,8 @@ both directions and each bump landing on an M9 strap of its own rail. The
 chip's bump map replaces this grid. The limit of 3% per rail is shared out as
 2% at the top and 1% in each partition, because the drops of the levels add.
 For the drop each fakeram_256x128 counts 6 mW, each fakeram_256x64 4 mW and
-each fakeram7_256x256 12 mW.
+each fakeram7_256x256 12 mW, on top of the power that its Liberty gives for the
+run's activity.
 
 Clock
 -----

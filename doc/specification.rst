@@ -867,9 +867,9 @@ The macro sizes come from the kit's LEF: fakeram7_256x256 is 33.25 x 84.0 um
    * - bank
      - 5,244
      - 13,981
-     - 192 x 172
-     - 33,024
-     - 58%
+     - 179 x 172
+     - 30,786
+     - 63%
    * - front end
      - 7,700
      -
@@ -884,13 +884,13 @@ The macro sizes come from the kit's LEF: fakeram7_256x256 is 33.25 x 84.0 um
      - 14%
 
 Areas are in um\ :sup:`2` and are estimates from the first synthesis and the
-placement trial. The bank's outline is set by its macros rather than by its
-cells. Its width is that of the north row: the column of table SRAMs, the four
-state SRAMs of 33.25 um, two routing channels and a logic column. Its height
-is that of the west column, the 84 um decay SRAM and two 42 um timestamp
-SRAMs. The bank therefore sits at 58%, where the starting
-utilization of 63% would need only about 30,500 um\ :sup:`2`, and the spare
-area holds the macro keep-outs. The front end spans the die's height of
+placement trial. The bank's height is that of a column of two state SRAMs (two
+84 um macros, a gap of 0.096 um and 0.024 um for the mirrored one) with room
+for a few rows above it. Its width is what the cells and macros need at 63%
+over that height, rounded up to 0.432 um, plus a strip of 1.296 um for the
+record's pins (see Regions). That gives 179.280 um. The floorplan
+stops with an error if the outline exceeds the bank's goal of 30,800
+um\ :sup:`2`, so that a larger netlist cannot widen it unnoticed. The front end spans the die's height of
 409.32 um, where its cells need 29.4 um at 68%. The top's cells fill about 14% of its area,
 and the rest is left for the buffers of the 832-bit ingress fan-out and the
 1,772-bit return and for routing.
@@ -927,76 +927,104 @@ um from the die's lower left corner, as the floorplan script places them.
      -
      - front-end outputs beside the band
    * - ``u_bank2`` (SW)
-     - (44.064, 0) to (236.304, 171.720)
+     - (44.064, 0) to (223.344, 171.720)
      - MX
      -
    * - ``u_bank3`` (SE)
-     - (247.968, 0) to (440.208, 171.720)
+     - (235.008, 0) to (414.288, 171.720)
      - MX
      -
    * - band
-     - (44.064, 171.720) to (443.232, 237.600)
+     - (44.064, 171.720) to (417.312, 237.600)
      -
      - crossbar, queues, dispatchers, band stages, ring node, counters
    * - ``u_bank1`` (NW)
-     - (44.064, 237.600) to (236.304, 409.320)
+     - (44.064, 237.600) to (223.344, 409.320)
      - R0
      -
    * - ``u_bank0`` (NE)
-     - (247.968, 237.600) to (440.208, 409.320)
+     - (235.008, 237.600) to (414.288, 409.320)
      - R0
      -
    * - middle channel
-     - (236.304, 0) to (247.968, 409.320), outside the band
+     - (223.344, 0) to (235.008, 409.320), outside the band
      -
      - records of banks 1 and 2 to the band
    * - east port column
-     - (440.208, 0) to (443.232, 409.320), beside banks 0 and 3
+     - (414.288, 0) to (417.312, 409.320), beside banks 0 and 3
      -
      - a buffer of the top at each record port of banks 0 and 3
+
+Inside a bank the four state SRAMs stand in two columns of two, the EMA pair
+on the west edge with its pins facing east and the OFI pair on the east side
+with its pins facing west, so the logic lies between them. The upper SRAM of
+each column is mirrored about X, so that the address, control and clock pins
+of both meet at the column's middle. The decay and timestamp SRAMs stand back
+to back at the middle of the north edge, the decay SRAM facing west and the
+timestamp pair east. The inputs, clock, configuration and scan pins are on the
+south edge between the columns, 405 pins on M5 at 0.240 um.
+
+The record leaves on the east edge. The SRAMs block M1 to M4, so the record
+crosses the OFI column on M6 and comes down to M4 in a strip of 1.55 um between
+the column and the die edge, where the 444 record pins sit on M4. A pin on M6
+there would have to be reached by the top from M7 at the bank's edge, where
+the vias of neighbouring pins meet on one M7 track, and the east banks' pins
+would meet the top's M6 straps in the port column. On M4 the top reaches the
+pins from M3 and M5 in the middle channel, and along M4 in the east port
+column. That column ties its M5 supply pair to every rail with a via stack,
+whose M4 pad blocks each track within 0.048 um of a row boundary, so the pins
+keep off those tracks. Rows meet rows at both orientations of the bank, since
+237.600 and 171.720 um are whole numbers of rows, so one set of pins serves
+every bank. The record's 444 wires are spread over the edge on the remaining
+free tracks, at least two tracks apart.
+
+A buffer of the bank at each record port stands at the east end of the row
+level with its pin, just west of the OFI column. Every record wire then
+crosses the column straight at its pin's height. The OFI pair's read and
+write data run up and down the column's pin edge, and where they climb over
+the SRAMs on M5 each needs an M6 step at that edge, so the bank's M6 straps
+leave a gap of 3 um there.
 
 Outlines
 --------
 
 The outlines follow from the cells and macros that each level holds. The bank
-is 192.240 x 171.720 um. Its height is that of the west column (the 84 um
-decay SRAM, two 42 um timestamp SRAMs and two gaps of 0.096 um between them)
-plus the rows above and below, and its width is that of the north row of
-SRAMs, its channels and the logic column. Its cells would fit a smaller
-outline, so it starts at 58% rather than 63%. The front end is 29.376 x
-409.320 um: it spans the die's height, and its width is what its placed cells
-need at 68%. The die is 443.232 x 409.320 um (181,424 um\ :sup:`2`), a port
-column, the front end, two channels, two bank columns and a port column across,
-and two banks and a band
-of 65.880 um high. The band is higher than the 50 um first planned because
-the records of banks 1 and 2 leave on the east edge beside it, 888 pins at the
-0.064 um pitch of M6 plus 8 um, which six horizons set. The aspect ratio is 1.083 against a limit of 1.25.
-The port columns are 3.024 um wide. Their rows end 1.08 um short of the
-partitions, the halo of the power grid, and each holds a tap at the die edge,
-since rows this short get none from the tap pass. Every port that meets a
-partition pin there gets a buffer of the top level with its pin, as the
-sign-off command asks of every switching port, and the lanes' hold cells
-stand beside it.
-Standard cells take about 21% of the die and macros 31%.
+is 179.280 x 171.720 um (30,786 um\ :sup:`2`, against its goal of 30,800). Its
+height is that of a state column plus the rows above it, and its width is
+what its cells and macros need at 63% plus the record strip. The front end is
+29.376 x 409.320 um: it spans the die's height, and its width is what its
+placed cells need at 68%. The die is 417.312 x 409.320 um (170,814
+um\ :sup:`2`, against the engine's goal of 173,000), a port column, the front
+end, two channels, two bank columns and a port column across, and two banks
+and a band of 65.880 um high. The band is higher than the 50 um first planned
+because the records of banks 1 and 2 leave on the east edge beside it, 888
+pins at the 0.064 um pitch of M6 plus 8 um, which six horizons set. The aspect
+ratio is 1.020 against a limit of 1.25. The port columns are 3.024 um wide.
+Their rows end 1.08 um short of the partitions, the halo of the power grid,
+and each holds a tap at the die edge, since rows this short get none from the
+tap pass. Every port that meets a partition pin there gets a buffer of the top
+level with its pin, as the sign-off command asks of every switching port, and
+the lanes' hold cells stand beside it.
 
-Inside a bank the SRAMs sit along the north and west edges with their pin
-edges facing the logic, and the logic fills the corner next to the south and
-east pins. The crossbar's ingress skids sit at the west end of the band next
-to the front end's outputs, the band stages at its east end. Banks 0 and 3
-drive the east edge directly. Banks 1 and 2 send their records down the middle
-channel into the band, where their output stage sits, and their pins fill the
-middle of the east edge.
+The crossbar's ingress skids sit at the west end of the band next to the front
+end's outputs, the band stages at its east end. Banks 0 and 3 drive the east
+edge directly. Banks 1 and 2 send their records down the middle channel into
+the band, where their output stage sits, and their pins fill the middle of the
+east edge.
 
 Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so a top
 signal can cross a partition only from north to south, and all east-to-west
 top signals run in the band or a channel. The south-edge ports reach the band
-on M7 over the south banks.
+on M7 over the south banks. Each keeps 0.7 um clear of every M7 supply pair,
+those over the partitions and those of the band, which stand over the banks'
+columns too.
 
 Pins per edge
 -------------
 
 Pins on the west and east edges use M4 and M6 (pitch 0.048 and 0.064 um), and
 pins on the south edge M5 (0.048 um) in the partitions and M5 or M7 at the top.
+The bank's record pins are on M4 alone.
 
 .. list-table::
    :header-rows: 1
@@ -1035,7 +1063,7 @@ pins on the south edge M5 (0.048 um) in the partitions and M5 or M7 at the top.
    * - bank
      - south
      - 405
-     - 192
+     - 107
      - event 124, clock and resets 3, scan and test 10, ``sweep_done`` 1, decay access 267
    * - bank
      - east
@@ -1046,8 +1074,10 @@ pins on the south edge M5 (0.048 um) in the partitions and M5 or M7 at the top.
 The densest edge is the east edge of the band, with 888 pins in 65.880 um. The
 band's height offers 1,372 M4 and 1,029 M6 tracks, so the pins take about 37%
 of them. The front end's 573 east pins take about a third of the same tracks.
-Each half of the middle channel carries one bank's 444 record wires on about
-770 vertical tracks (M3, M5, M7), about 58% of them.
+Each half of the middle channel carries one bank's 444 record wires on 726
+free vertical tracks (323 on M3, 242 on M5 and 161 on M7, one M7 supply pair
+taken out), 61% of them. The bank's 405 south pins lie between its columns, on
+107 um of its edge.
 
 Power
 =====
@@ -1065,10 +1095,12 @@ source at each bump and the partitions' drop with their M6 pins fed, so the
 two figures add.
 
 For the drop each fakeram_256x128 counts 6 mW, each fakeram_256x64 4 mW and
-each fakeram7_256x256 12 mW, as the bank's limits give. A
-bank's SRAMs then draw 62 mW and the engine's 248 mW. The SRAM Liberty is
-typical only, so the SRAM instances get a 10% timing derate, and all figures
-that rest on the SRAM models are estimates.
+each fakeram7_256x256 12 mW, as the bank's limits give. The sign-off command
+adds these figures to the power that the SRAM's Liberty gives for the run's
+activity (about 3.5 mW a macro, nearly all of it clock-pin energy), so a
+bank's SRAMs draw about 86 mW in the drop and the engine's about 345 mW. The
+SRAM Liberty is typical only, so the SRAM instances get a 10% timing derate,
+and all figures that rest on the SRAM models are estimates.
 
 Sizing parameter
 ================
@@ -1239,5 +1271,7 @@ or a failing test, and is listed in this section with that reason.
        45% of it in those registers
 
 The outlines in the Regions and Outlines sections above are the frozen
-floorplan: a die of 443.232 x 409.320 um, banks of 192.240 x 171.720 um and a
-front end of 29.376 x 409.320 um.
+floorplan: a die of 417.312 x 409.320 um, banks of 179.280 x 171.720 um and a
+front end of 29.376 x 409.320 um. The banks had 192.240 um until the state
+SRAMs moved into columns (runs/floorplan-2-bank.rst); the RTL did not change
+for it.

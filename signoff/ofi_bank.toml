@@ -36,7 +36,7 @@ load_ff = 10
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.47]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 40
 

@@ -7,7 +7,10 @@ source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/regions.tcl
 source $::env(FLOW_DIR)/common/macros.tcl
 
-set density 0.70
+# The horizon datapath packed to 70% next to the SRAMs' pin edges, where the SRAMs' own
+# wires need the same layers, and the placement estimate read 1 to 6 tracks of overflow
+# there over several seeds. At 60% it reads none over three seeds.
+set density 0.60
 
 # stage clock gates just inside the clock pin on the south edge
 lassign [port_location clk] clock_x clock_y
@@ -26,7 +29,7 @@ set buffer_width [[[ord::get_db] findMaster $record_buffer] getWidth]
 set row_ends {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] < $column_x && [$box xMax] > $column_x - 4 * $dbu} {
+  if {[$box xMax] < $column_x && [$box xMax] > $column_x - 8 * $dbu} {
     dict set row_ends [$box yMin] [list [$box xMax] [$row getOrient]]
   }
 }

@@ -9,64 +9,9 @@ open_engine_stage $build_dir/3_place.odb {SS FF}
 
 # a buffer at every port that switches
 buffer_bare_ports BUFx2_ASAP7_75t_R
-
-# Each round of repair at placement left its own pair of buffers on the records of banks 1
-# and 2 where they leave the channel, so a record passed ten buffers within 10 um of the
-# mouth, about 300 ps at SS. The chains are taken out, and each record gets one buffer at
-# the edge of the mouth's blockage. Its wire up the channel, where no row can take a
-# buffer, is then held as it is, because repair added a pair for its slew in every round
-# and could only put them beside the others.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set record_buffers {}
-set record_pins {}
-foreach bank {u_bank1 u_bank2} {
-  foreach pin [get_pins $bank/out_*] {
-    lappend record_pins $pin
-    set net [get_nets -of_objects $pin]
-    while {1} {
-      set loads [get_pins -of_objects $net -filter "direction==input"]
-      if {[llength $loads] != 1} {
-        break
-      }
-      set cell [get_cells -of_objects $loads]
-      if {![string match BUF* [get_property $cell ref_name]]} {
-        break
-      }
-      lappend record_buffers $cell
-      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-    }
-  }
-}
-if {[llength $record_buffers]} {
-  remove_buffers {*}$record_buffers
-}
 
-# The buffer stands a row clear of the blockage that touches the bank's band edge.
-foreach pin $record_pins {
-  set iterm [$block findITerm [get_full_name $pin]]
-  lassign [$iterm getAvgXY] - pin_x pin_y
-  set bank [[$iterm getInst] getBBox]
-  set mouth_y ""
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] <= $pin_x && $pin_x <= [$box xMax]} {
-      if {[$box yMax] == [$bank yMin]} {
-        set mouth_y [expr {[$box yMin] - 0.6 * $dbu}]
-      } elseif {[$box yMin] == [$bank yMax]} {
-        set mouth_y [expr {[$box yMax] + 0.6 * $dbu}]
-      }
-    }
-  }
-  if {$mouth_y eq ""} {
-    error "no mouth blockage below [get_full_name $pin]"
-  }
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets -of_objects $pin] \
-    -location [list [expr {$pin_x / double($dbu)}] [expr {$mouth_y / double($dbu)}]] \
-    -buffer_name record_buffer -net_name record_net
-  set_dont_touch [get_nets -of_objects $pin]
-}
-puts "records: [llength $record_buffers] buffers taken off, [llength $record_pins] put at the mouths"
 join_port_columns
 detailed_placement
 

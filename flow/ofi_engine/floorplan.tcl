@@ -158,7 +158,7 @@ foreach pair [concat [m7_strap_pairs] $band_pairs] {
 }
 set clock_x [expr {$east_column - $channel / 2}]
 place_edge_pins_free [read_pin_order $::env(FLOW_DIR)/ofi_engine/pins_south.txt] south M7 \
-  [expr {$west_column + 2}] [expr {$width - 2}] $straps [list clk $clock_x]
+  [expr {$west_column + 2}] [expr {$width - $port_column - 2}] $straps [list clk $clock_x]
 check_pins_placed
 
 scan_swap_flops

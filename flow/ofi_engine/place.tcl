@@ -156,6 +156,59 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $scan_entry_buffers] scan entry buffers above bank 2"
 
+# The records of banks 1 and 2 leave the channel at the mouths, where no row stands for
+# 18 um. Each gets one buffer at the edge of the mouth's blockage, and its wire up the
+# channel is held, because repair put a pair of buffers on it in every round and could
+# only place them beside the others. The buffers stand in the order of the wires' length,
+# the longest nearest the blockage, in rows over the channel and east of it, where the
+# records head to the band stages.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set record_entry_buffers {}
+foreach bank {u_bank1 u_bank2} {
+  set bank_box [[$block findInst $bank] getBBox]
+  set mouth ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$bank_box xMax] && [$bank_box xMax] <= [$box xMax] \
+        && ([$box yMax] == [$bank_box yMin] || [$box yMin] == [$bank_box yMax])} {
+      set mouth $box
+    }
+  }
+  if {$mouth eq ""} {
+    error "no mouth blockage at $bank"
+  }
+  set below [expr {[$mouth yMax] == [$bank_box yMin]}]
+  set pins {}
+  foreach iterm [[$block findInst $bank] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" \
+        && [string match out_* [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] - - pin_y
+      lappend pins [list $iterm [expr {abs($pin_y - ($below ? [$mouth yMax] : [$mouth yMin]))}]]
+    }
+  }
+  set x0 [expr {[$bank_box xMax] + round(0.5 * $dbu)}]
+  set x1 [expr {[$mouth xMax] - round(0.5 * $dbu)}]
+  set pitch [expr {round(0.7 * $dbu)}]
+  set per_row [expr {($x1 - $x0) / $pitch}]
+  set index 0
+  foreach entry [lsort -real -decreasing -index 1 $pins] {
+    set iterm [lindex $entry 0]
+    set row [expr {$index / $per_row}]
+    set x [expr {$x0 + ($index % $per_row) * $pitch}]
+    set y [expr {$below ? [$mouth yMin] - ($row + 1) * $row_height : [$mouth yMax] + $row * $row_height}]
+    set net [get_nets [[$iterm getNet] getName]]
+    set cell [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name record_buffer -net_name record_net]
+    set_dont_touch $net
+    set inst [$block findInst [get_name $cell]]
+    $inst setPlacementStatus FIRM
+    lappend record_entry_buffers $inst
+    incr index
+  }
+}
+puts "place: [llength $record_entry_buffers] record buffers at the mouths"
+
 # The clock is ideal until the tree is built, and an ideal clock reaches the partitions'
 # registers together with the top's. The top's registers are timed at the insertion that the
 # tree is built to at SS (540 ps), less and more the 5% derate of the constraints, because an
@@ -170,7 +223,7 @@ global_placement -timing_driven -density $density
 
 # The entry buffers were fixed for global placement, and legalizing may now move them onto
 # free sites.
-foreach inst $scan_entry_buffers {
+foreach inst [concat $scan_entry_buffers $record_entry_buffers] {
   $inst setPlacementStatus PLACED
 }
 
