@@ -113,6 +113,20 @@ for each partition instance. The partition budgets
 (``doc/handoff/budgets.txt``) show each partition's budgets against the
 windows that the routed top gives them at SS and FF.
 
+The minimum period on a partition's ``clk`` pin is the timer's figure for its
+worst register-to-register or register-to-SRAM path, at the loads that the
+partition's constraints put on its ports (40 fF on each record bit). At SS it
+is 813.01 ps for the bank and 821.52 ps for the front end (run
+``view-1-bank``). We replace the Liberty writer's own figure, because the
+writer times these paths with every output at the top of its load table and
+never states more than the clock period. For the bank it wrote 832.997 ps,
+which is the 833 ps clock less the step of its search. Note that 63 record
+bits of the bank also reach SRAM inputs from the port's own net, so a heavier
+load on these pins slows paths inside the bank. At 368.64 fF, the top of the
+table, the path from the ``out_data[148]`` register to the write data of
+``u_ema_odd`` needs 840.07 ps. The flat timing of the engine counts the load
+that the top really puts on them.
+
 What the integrator provides
 ----------------------------
 
