@@ -101,3 +101,4 @@ lock-1,2026-12-26,all,lock,-,-,-,-,-,-,-
 release-2-frontend,2026-12-26,ofi_frontend,release,64982,3.3,0.0,5.7,0,0,9192.1
 release-2-bank,2026-12-26,ofi_bank,release,48339,28.3,0.0,13.0,39,0,5973.1
 release-2-engine,2026-12-26,ofi_engine,release,41818,6.6,0.0,8.1,10,0,5495.6
+view-1-bank,2026-12-26,ofi_bank,views,48339,-,-,-,-,-,-,-
