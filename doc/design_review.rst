@@ -9,7 +9,9 @@ the design now carries and the testbench run, model or run record that covers
 it. Rows R1 to R8 come from the review of the plan, rows S1 to S4 from a
 second review of the timestamp rule, the ring node and the reset scheme, and
 rows P1 and P2 from a review of the port columns, the front end's lane budget
-and the skid's slice gates. That review also worked the columns' area, power
+and the skid's slice gates, and rows F1 to F9 from a review of the bank's
+SRAM columns and its record pin plan, held before the engine was first routed
+on the new banks. That review also worked the columns' area, power
 and hold in ``route-11-engine`` and found no fault there. The west column's
 rows are 56% full and the east column's 15%, every lane's cells stand within
 20 um of its pin, each column's rails reach an M5 strap and an M7 pair of
@@ -109,6 +111,60 @@ their own rail, and hold is met at FF. The Murphi models are run by
      - low
      - The output port buffer stands on the port's side of any net that a partition pin drives, with the counters' branch left on the bank's side, and the port column takes in no driver that also feeds other logic. The columns hold 1,728 buffers.
      - ``route-16-engine`` and ``signoff-7`` (the placement log counts 1,728 buffers). No check covers it, since the electrical check passed without them.
+     - passes
+   * - F1
+     - The east port column ties its M5 supply pair (x = 415.800 and 415.992 um) to every rail with a via stack, whose M4 pad blocks each M4 track within 0.048 um of a row boundary, 15 of every 45 tracks. The records of banks 0 and 3 cross the pair on M4 to their port buffers, and 156 of each bank's 444 record pins sat on a blocked track.
+     - medium
+     - The bank's record pins take only M4 tracks at least 0.048 um from a row boundary. Rows meet rows at both orientations, so one set of pins serves R0 and MX.
+     - ``route-17-engine`` (the first route on the new banks, 0 router violations), the pins' list in the bank's floorplan log (444 pins on 2,252 free tracks)
+     - passes
+   * - F2
+     - The bank was 30,786 um\ :sup:`2` against its goal of 30,800, and its width follows from the synthesized area. About 11 um\ :sup:`2` more cells would have widened it by 0.432 um to 30,860 um\ :sup:`2` without a warning.
+     - medium
+     - The floorplan stops with an error when the outline exceeds 30,800 um\ :sup:`2`.
+     - the bank's floorplan log (``outline:`` line) and the die-area goal of ``signoff-8-bank``
+     - passes
+   * - F3
+     - The clock tree stage put all 444 record buffers of a west bank at one point of its mouth (the channel's west edge), where placement had already left repair chains and the placement estimate overflowed (capacity 21, usage 22 at 221.2, 190.1 um).
+     - medium
+     - Placement inserts the buffers, spread over rows along the mouth's blockage in the order of the wires' length, and holds the channel wires. The clock tree stage no longer rebuilds them.
+     - the top's placement estimate of ``signoff-8`` and ``route-20-engine``
+     - see the Open items of the README
+   * - F4
+     - The bank's record budget was 450 ps, but the top spends 466 ps on the records of banks 0 and 3 (415 ps outside, a 50.7 ps port buffer and wire). A bank that met its own budget could miss at the top by 16 ps.
+     - medium
+     - The bank's record output budget is 470 ps in its constraints and sign-off configuration.
+     - ``signoff-8-bank`` (slack at the new budget) and ``signoff-8-engine``
+     - passes
+   * - F5
+     - 323 of the middle channel's 726 free vertical tracks are M3, which has about twice M5's resistance. A record of bank 1 held on M3 for its 178.9 um run would see about 90 ps of wire delay against about 53 ps on M5.
+     - medium
+     - No change. The routed top is judged on the records' real layers.
+     - ``signoff-8-engine`` (setup and slew on the records of banks 1 and 2)
+     - passes
+   * - F6
+     - ``scan_out[35]`` stood 0.48 um from the east port column's M7 pair, which the pin keep-outs did not list, against the intended 0.7 um.
+     - low
+     - The south pins end 2 um short of the east port column.
+     - the top's floorplan of ``route-20-engine``
+     - passes
+   * - F7
+     - ``out_valid`` had no record buffer beside the OFI column (443 buffers for 444 record pins).
+     - low
+     - ``out_valid`` gets its buffer with the data bits.
+     - the bank's placement log (444 record buffers)
+     - passes
+   * - F8
+     - The specification's floorplan sections still gave the 192.240 um bank, the 443.232 um die, the old regions, M6 record pins and 770 channel tracks.
+     - low
+     - The Regions, Outlines and Pins per edge sections describe the columns, the strip and the record pin plan, with the channel's 726 free tracks.
+     - this document set
+     - passes
+   * - F9
+     - The strip was described as 1.296 um, but the OFI column's edge snaps down to 177.730 um, so the strip is 1.550 um to the die edge. The record pins were described as spanning 2 to 169.7 um, where they run from 11.4 to 160.3 um.
+     - low
+     - The specification gives the strip as 1.55 um. The record pins now spread over the free tracks from 2 to 169.7 um.
+     - this document set
      - passes
 
 A row passes when every bench run that covers it ends with BENCH PASS in

@@ -107,4 +107,4 @@ hold-1-bank,2026-12-26,ofi_bank,eco,48554,34.2,0.0,13.8,46,0,33011,6036.9
 place-8-engine,2026-12-26,ofi_engine,route,42834,4.5,0.0,7.6,9,0,181424,5575.8
 ci-lanes-1,2026-12-26,all,ci,-,-,-,-,-,-,-,-
 ci-lanes-2,2026-12-26,all,ci,-,-,-,-,-,-,-,-
-view-1-bank,2026-12-26,ofi_bank,views,48339,-,-,-,-,-,33011,-,-
+view-1-bank,2026-12-26,ofi_bank,views,48339,-,-,-,-,-,33011,-

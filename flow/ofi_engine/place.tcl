@@ -159,12 +159,12 @@ puts "place: [llength $scan_entry_buffers] scan entry buffers above bank 2"
 # The records of banks 1 and 2 leave the channel at the mouths, where no row stands for
 # 18 um. Each gets one buffer at the edge of the mouth's blockage, and its wire up the
 # channel is held, because repair put a pair of buffers on it in every round and could
-# only place them beside the others. The buffers stand in the order of the wires' length,
-# the longest nearest the blockage, in rows over the channel and east of it, where the
-# records head to the band stages.
+# only place them beside the others. The buffers stand in rows over the channel, in the
+# order of the wires' length, the longest nearest the blockage. Spread east along the
+# blockage's edge instead, 444 wires turned within 3 um of height and overflowed there.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set record_entry_buffers {}
-foreach bank {u_bank1 u_bank2} {
+foreach {bank east_bank} {u_bank1 u_bank0 u_bank2 u_bank3} {
   set bank_box [[$block findInst $bank] getBBox]
   set mouth ""
   foreach blockage [$block getBlockages] {
@@ -186,8 +186,9 @@ foreach bank {u_bank1 u_bank2} {
       lappend pins [list $iterm [expr {abs($pin_y - ($below ? [$mouth yMax] : [$mouth yMin]))}]]
     }
   }
-  set x0 [expr {[$bank_box xMax] + round(0.5 * $dbu)}]
-  set x1 [expr {[$mouth xMax] - round(0.5 * $dbu)}]
+  set channel_east [[[$block findInst $east_bank] getBBox] xMin]
+  set x0 [expr {[$bank_box xMax] + round(0.3 * $dbu)}]
+  set x1 [expr {$channel_east - round(0.3 * $dbu)}]
   set pitch [expr {round(0.7 * $dbu)}]
   set per_row [expr {($x1 - $x0) / $pitch}]
   set index 0
