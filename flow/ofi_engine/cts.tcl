@@ -9,9 +9,56 @@ open_engine_stage $build_dir/3_place.odb {SS FF}
 
 # a buffer at every port that switches
 buffer_bare_ports BUFx2_ASAP7_75t_R
+
+# The records of banks 1 and 2 come up the middle channel, where no row can take a buffer,
+# and placement held their nets. Each now gets one buffer beyond the mouth's blockage, in
+# rows over the channel, the longest wire nearest the blockage, and its wire up the channel
+# stays held: repair put a pair of buffers on it in every round and could only place them
+# beside the others. All at one point, the 444 buffers of a bank took 240 um of row there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set record_count 0
+foreach {bank east_bank} {u_bank1 u_bank0 u_bank2 u_bank3} {
+  set bank_box [[$block findInst $bank] getBBox]
+  set mouth ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$bank_box xMax] && [$bank_box xMax] <= [$box xMax] \
+        && ([$box yMax] == [$bank_box yMin] || [$box yMin] == [$bank_box yMax])} {
+      set mouth $box
+    }
+  }
+  if {$mouth eq ""} {
+    error "no mouth blockage at $bank"
+  }
+  set below [expr {[$mouth yMax] == [$bank_box yMin]}]
+  set pins {}
+  foreach pin [get_pins $bank/out_*] {
+    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] - - pin_y
+    lappend pins [list $pin [expr {abs($pin_y - ($below ? [$mouth yMax] : [$mouth yMin]))}]]
+  }
+  set x0 [expr {[$bank_box xMax] + round(0.3 * $dbu)}]
+  set x1 [expr {[[[$block findInst $east_bank] getBBox] xMin] - round(0.3 * $dbu)}]
+  set pitch [expr {round(0.7 * $dbu)}]
+  set per_row [expr {($x1 - $x0) / $pitch}]
+  set index 0
+  foreach entry [lsort -real -decreasing -index 1 $pins] {
+    set pin [lindex $entry 0]
+    set row [expr {$index / $per_row}]
+    set x [expr {$x0 + ($index % $per_row) * $pitch}]
+    set y [expr {$below ? [$mouth yMin] - ($row + 1) * $row_height : [$mouth yMax] + $row * $row_height}]
+    set net [get_nets -of_objects $pin]
+    unset_dont_touch $net
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name record_buffer -net_name record_net
+    set_dont_touch [get_nets -of_objects $pin]
+    incr index
+  }
+  incr record_count $index
+}
+puts "records: $record_count buffers at the mouths"
 join_port_columns
 detailed_placement
 

@@ -156,6 +156,13 @@ foreach pair [concat [m7_strap_pairs] $band_pairs] {
   lassign $pair west east
   lappend straps [list [expr {$west - 0.7}] [expr {$east + 0.7}]]
 }
+# The global router's cells are 0.57 um wide from the die's origin. A pin within a
+# track of a cell boundary was reached down the cell beside it, with a turn over the
+# bank, where no horizontal layer is free, so pins keep off the boundaries too.
+set gcell 0.57
+for {set x 0} {$x < $width} {set x [expr {$x + $gcell}]} {
+  lappend straps [list [expr {$x - 0.05}] [expr {$x + 0.05}]]
+}
 set clock_x [expr {$east_column - $channel / 2}]
 place_edge_pins_free [read_pin_order $::env(FLOW_DIR)/ofi_engine/pins_south.txt] south M7 \
   [expr {$west_column + 2}] [expr {$width - $port_column - 2}] $straps [list clk $clock_x]

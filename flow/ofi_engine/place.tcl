@@ -108,22 +108,34 @@ set band_top [expr {[[[$block findInst u_bank0] getBBox] yMin] / double($dbu)}]
 lassign [port_location clk] clock_x -
 place_clock_gates_near $clock_x [expr {($band_bottom + $band_top) / 2}] 20 14
 
-# The partitions' scan inputs enter on the south edge under bank 2, and each wire crosses
-# the bank on M7 before a cell can stand on it. Each gets a buffer in the first row above
-# the bank, straight over its port, and the wire up to it is held. Left to the placer, the
-# first buffer stood further along the band, and the longer port wire, driven from outside,
-# cost the paths into bank 3 up to 80 ps at SS in their first stage.
+# The south ports under banks 2 and 3 are reached on M7 alone, across the bank, before a
+# cell can stand on the wire. Each gets a buffer in the first row above its bank, straight
+# over its pin, and the wire down to the pin is held. Left to the placer, the first buffer
+# of a scan input stood further along the band, and the longer port wire, driven from
+# outside, cost the paths into bank 3 up to 80 ps at SS in their first stage. Other ports'
+# repair buffers stood in the port column or among the band stages, and the global router
+# then reached the pin with a jog over the bank, where no horizontal layer is free.
 set scan_entry_buffers {}
+set fixed_in_rows {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED}} {
+    lappend fixed_in_rows $inst
+  }
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set loads [$net getITerms]
-  if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] isBlock]} {
+  # the ports of the top's own chains 0 to 7 are wired when the chains are stitched
+  if {[sta::is_clock_src [sta::find_pin [$bterm getName]]]
+      || [regexp {^scan_(in|out)\[([0-7])\]$} [$bterm getName]]} {
     continue
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$pin yMin] != [$die yMin]} {
+    continue
+  }
   set below ""
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -135,80 +147,86 @@ foreach bterm [$block getBTerms] {
   if {$below eq ""} {
     continue
   }
-  set row ""
+  set rows {}
   foreach candidate [$block getRows] {
     set box [$candidate getBBox]
-    if {[$box yMin] >= [$below yMax] && [$box xMin] <= [$pin xCenter] && [$pin xCenter] < [$box xMax] \
-        && ($row eq "" || [$box yMin] < [[$row getBBox] yMin])} {
-      set row $candidate
+    if {[$box yMin] >= [$below yMax] && [$box yMin] < [$below yMax] + 22 * $dbu \
+        && [$box xMin] <= [$pin xCenter] && [$pin xCenter] < [$box xMax]} {
+      lappend rows [list [$box yMin] $candidate]
     }
   }
+  set row [lindex [lsort -integer -index 0 $rows] 0 1]
   set site [[$row getSite] getWidth]
   set row_x [[$row getBBox] xMin]
-  set cell [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$net getName]] \
-    -buffer_name scan_entry -net_name scan_entry_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set cell [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name scan_entry -net_name scan_entry_net]
+  } else {
+    set cell [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
+      -buffer_name scan_entry -net_name scan_entry_net]
+  }
+  # The buffer's pin on the port's net stands over the port, in its routing cell, and the
+  # buffer stays there: moved or resized by a site or two, the route came down one cell
+  # beside the port and turned over the bank.
   set inst [$block findInst [get_name $cell]]
   $inst setOrient [$row getOrient]
-  $inst setLocation [expr {$row_x + ([$pin xCenter] - $row_x) / $site * $site}] [[$row getBBox] yMin]
-  $inst setPlacementStatus FIRM
-  set_dont_touch [get_nets [$net getName]]
-  lappend scan_entry_buffers $inst
-}
-puts "place: [llength $scan_entry_buffers] scan entry buffers above bank 2"
-
-# The records of banks 1 and 2 leave the channel at the mouths, where no row stands for
-# 18 um. Each gets one buffer at the edge of the mouth's blockage, and its wire up the
-# channel is held, because repair put a pair of buffers on it in every round and could
-# only place them beside the others. The buffers stand in rows over the channel, in the
-# order of the wires' length, the longest nearest the blockage. Spread east along the
-# blockage's edge instead, 444 wires turned within 3 um of height and overflowed there.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set record_entry_buffers {}
-foreach {bank east_bank} {u_bank1 u_bank0 u_bank2 u_bank3} {
-  set bank_box [[$block findInst $bank] getBBox]
-  set mouth ""
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] <= [$bank_box xMax] && [$bank_box xMax] <= [$box xMax] \
-        && ([$box yMax] == [$bank_box yMin] || [$box yMin] == [$bank_box yMax])} {
-      set mouth $box
+  $inst setLocation $row_x [[$row getBBox] yMin]
+  set port_side [$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "A" : "Y"}]]
+  set offset [expr {[[$port_side getBBox] xCenter] - $row_x}]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach entry [lsort -integer -index 0 $rows] {
+    set candidate [lindex $entry 1]
+    set row_y [lindex $entry 0]
+    foreach shift {0 1 -1 2 -2} {
+      set x [expr {$row_x + (round(([$pin xCenter] - $offset - $row_x) / double($site)) + $shift) * $site}]
+      set free 1
+      foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box yMin] <= $row_y && $row_y < [$box yMax] && [$box xMin] < $x + $width && $x < [$box xMax]} {
+          set free 0
+        }
+      }
+      foreach other [concat $fixed_in_rows $scan_entry_buffers] {
+        set box [$other getBBox]
+        if {[$box yMin] == $row_y && [$box xMin] < $x + $width && $x < [$box xMax]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $x $row_y $candidate]
+        break
+      }
+    }
+    if {$best ne ""} {
+      break
     }
   }
-  if {$mouth eq ""} {
-    error "no mouth blockage at $bank"
+  if {$best eq ""} {
+    error "no free place above the south port [$bterm getName]"
   }
-  set below [expr {[$mouth yMax] == [$bank_box yMin]}]
-  set pins {}
+  lassign $best x row_y row
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  set_dont_touch $cell
+  set_dont_touch [get_nets [[$bterm getNet] getName]]
+  lappend scan_entry_buffers $inst
+}
+puts "place: [llength $scan_entry_buffers] south port buffers above banks 2 and 3"
+
+# The records of banks 1 and 2 get their buffers at the mouths with the clock tree. Until
+# then their nets are held, so that repair leaves no chains at the mouths.
+set record_entry_buffers {}
+foreach bank {u_bank1 u_bank2} {
   foreach iterm [[$block findInst $bank] getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" \
         && [string match out_* [[$iterm getMTerm] getName]]} {
-      lassign [$iterm getAvgXY] - - pin_y
-      lappend pins [list $iterm [expr {abs($pin_y - ($below ? [$mouth yMax] : [$mouth yMin]))}]]
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
     }
   }
-  set channel_east [[[$block findInst $east_bank] getBBox] xMin]
-  set x0 [expr {[$bank_box xMax] + round(0.3 * $dbu)}]
-  set x1 [expr {$channel_east - round(0.3 * $dbu)}]
-  set pitch [expr {round(0.7 * $dbu)}]
-  set per_row [expr {($x1 - $x0) / $pitch}]
-  set index 0
-  foreach entry [lsort -real -decreasing -index 1 $pins] {
-    set iterm [lindex $entry 0]
-    set row [expr {$index / $per_row}]
-    set x [expr {$x0 + ($index % $per_row) * $pitch}]
-    set y [expr {$below ? [$mouth yMin] - ($row + 1) * $row_height : [$mouth yMax] + $row * $row_height}]
-    set net [get_nets [[$iterm getNet] getName]]
-    set cell [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name record_buffer -net_name record_net]
-    set_dont_touch $net
-    set inst [$block findInst [get_name $cell]]
-    $inst setPlacementStatus FIRM
-    lappend record_entry_buffers $inst
-    incr index
-  }
 }
-puts "place: [llength $record_entry_buffers] record buffers at the mouths"
 
 # The clock is ideal until the tree is built, and an ideal clock reaches the partitions'
 # registers together with the top's. The top's registers are timed at the insertion that the
@@ -222,9 +240,9 @@ set_clock_latency -min [expr {0.95 * $clock_insertion}] [get_clocks clk]
 
 global_placement -timing_driven -density $density
 
-# The entry buffers were fixed for global placement, and legalizing may now move them onto
+# The mouth buffers were fixed for global placement, and legalizing may now move them onto
 # free sites.
-foreach inst [concat $scan_entry_buffers $record_entry_buffers] {
+foreach inst $record_entry_buffers {
   $inst setPlacementStatus PLACED
 }
 
