@@ -47,6 +47,21 @@ if {$::env(VIEWS)} {
   extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 
   write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+
+  # The top's own paths set a shorter period than its partitions need, so the view states
+  # the longest minimum period of its own paths and the partitions' views.
+  set longest 0
+  foreach lib $::env(BLOCK_LIBS) {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set periods [regexp -all -inline {related_pin : "clk";\s+timing_type : minimum_period;\s+rise_constraint\(scalar\) \{\s+values\("([0-9.]+)"} $text]
+    if {[llength $periods] != 2} {
+      error "export: not one minimum period of clk in $lib"
+    }
+    set longest [expr {max($longest, [lindex $periods 1])}]
+  }
+  restate_min_period $out/${design}_$corner.lib [dict create clk $longest]
   puts "export: ${design}_$corner.lib"
   if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
