@@ -75,3 +75,12 @@ The seeds show how close the estimate stays to the limit: a change of netlist
 or of a placement setting can bring back a track or two at single cells next
 to the SRAMs. The estimate does not decide routability here, since every
 routed bank above had no router violation, but the flow holds it to zero.
+
+The floorplan check
+-------------------
+
+The floorplan check took the core from the rows, and with an SRAM column at
+each side no row reaches the core's west or east edge, so it read 106%. It now
+takes the core as the floorplans make it, the die less 0.216 um at the sides and
+0.27 um at the top and bottom, and reads 63.7% on the placed bank. Fed the same
+bank with its die drawn twice as wide, it fails (31.8% against 63% +-5).
