@@ -108,3 +108,8 @@ place-8-engine,2026-12-26,ofi_engine,route,42834,4.5,0.0,7.6,9,0,181424,5575.8
 ci-lanes-1,2026-12-26,all,ci,-,-,-,-,-,-,-,-
 ci-lanes-2,2026-12-26,all,ci,-,-,-,-,-,-,-,-
 view-1-bank,2026-12-26,ofi_bank,views,48339,-,-,-,-,-,33011,-
+floorplan-2k,2026-12-26,ofi_bank,placement,41832,33.0,0.0,-4.4,0,-,30786,-
+route-17-engine,2026-12-26,ofi_engine,route,42849,4.8,0.0,9.5,-,0,170814,-
+route-18-engine,2026-12-26,ofi_engine,route,-,39.0,0.0,8.7,-,0,170814,-
+route-19-engine,2026-12-26,ofi_engine,route,-,13.0,0.0,-,-,0,170814,-
+route-20-engine,2026-12-26,ofi_engine,route,42130,21.7,0.0,9.7,8,0,170814,5560.9
