@@ -64,6 +64,15 @@ foreach {west east} {u_bank2 u_bank3 u_bank1 u_bank0} {
   }
 }
 
+# The records of banks 1 and 2 turn from the channel into the band at its mouths, where
+# the blockages keep cells out, so the mouths get no M5 or M6 straps either.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach layer {M5 M6} {
+    lappend channel_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 pdngen
 foreach obstruction $channel_obstructions {
   odb::dbObstruction_destroy $obstruction
