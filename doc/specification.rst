@@ -1017,7 +1017,12 @@ signal can cross a partition only from north to south, and all east-to-west
 top signals run in the band or a channel. The south-edge ports reach the band
 on M7 over the south banks. Each keeps 0.7 um clear of every M7 supply pair,
 those over the partitions and those of the band, which stand over the banks'
-columns too.
+columns too, and each port under bank 2 or 3 has a buffer of the top in the
+first free row above its bank, straight over its pin. The mouths of the
+middle channel, 18 um into the band at each end, hold no cells and no M5 or M6
+straps. The records of banks 1 and 2 run unbuffered up the channel and get one
+buffer each in rows over the channel beyond the mouth, the longest wire
+nearest it.
 
 Pins per edge
 -------------

@@ -48,6 +48,22 @@ route-20-engine south port buffers, mouth buffers at the tree (9e5968b)   0     
 Slacks are the worst setup at SS in ps, at the router's extraction for the
 routed column. Hold at FF after routing was +9.5, +8.7, not read and +9.7 ps.
 
+The mouths' straps
+------------------
+
+``make signoff`` synthesizes the top against the partitions' placed views and
+does not synthesize it again once they are routed, so its top netlist differs
+from the one of the runs above. On it the placement estimate read 3 tracks at
+the east corners of the mouths (capacity 15, usage 16, at 234.3, 171.6 um and
+234.3, 236.0 um), where the held records turn east into the band and the
+band's M6 straps cross the turn. The mouths hold no cells, so they now get no
+M5 or M6 straps, as the channels get none, and the estimate reads 0 on that
+netlist. Over two other placement seeds it read 24 tracks (a port of the top's
+own scan chains, which gets no held buffer because its chain is stitched after
+placement) and 5 tracks (the mouths' corners and the band's edge over bank 2's
+pins), and on the netlist of the runs above 3. The margin is a track or two,
+and a change of netlist can bring the mouths back.
+
 The global route of the routing stage, after the clock tree and its repairs
 and with M2 kept at half its tracks, still left a few tracks at single cells
 (8 at the top, 6 at the bank and 3 at the front end, in ``route.log``), which
