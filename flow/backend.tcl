@@ -33,8 +33,9 @@ proc open_stage {db corners} {
 # yet: after an input port whose net reaches a gate other than an inverter or a buffer, a
 # register among them, and before an output port whose net has such a gate on it, as
 # driver or as a load beside the port (a scan output taken from a register that also feeds
-# logic). Output ports driven by a register alone keep it, and so do the clock ports.
-proc buffer_bare_ports {buffer} {
+# logic). Output ports driven by a register alone keep it unless REGISTER_OUTPUTS is 1, and
+# the clock ports keep theirs.
+proc buffer_bare_ports {buffer {register_outputs 0}} {
   set block [ord::get_db_block]
   set count 0
   foreach bterm [$block getBTerms] {
@@ -52,7 +53,7 @@ proc buffer_bare_ports {buffer} {
       if {[regexp {^(BUF|HB|INV)} [$master getName]] || [$master isBlock]} {
         continue
       }
-      if {$input || ![$master isSequential]} {
+      if {$input || ![$master isSequential] || $register_outputs} {
         set bare 1
       }
     }

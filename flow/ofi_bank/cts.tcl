@@ -7,8 +7,10 @@ set_thread_count 4
 
 open_stage $build_dir/3_place.odb {SS FF}
 
-# a buffer at every port that switches
-buffer_bare_ports BUFx2_ASAP7_75t_R
+# A buffer at every port that switches, also where a register drives the port itself:
+# the last flop of a scan chain drove scan_out[2] straight, which the electrical check
+# counts as logic at the port.
+buffer_bare_ports BUFx2_ASAP7_75t_R 1
 
 # SRAM clock pins off the tree
 set sram_clocks [detach_sram_clocks]
