@@ -91,3 +91,21 @@ into the next cycle, ahead of the bank's own insertion, which its view
 carries. The bank's inputs now lie between its columns, 405 pins at 0.240 um
 from 40.5 to 137.4 um of its edge (84.5 to 181.5 um on the die), and placement
 puts bank 1's queue at 124 to 218 um, its mean at 154 um.
+
+A lane's hold cells across the die
+----------------------------------
+
+One clean build (commit ``f352d6c``, stopped) placed the same top but for the
+bank's scan-output buffers, and its clock tree stage read -1,072 ps at SS on
+``in1_data[90]``. The tree balance had put the top's registers one delay cell
+earlier than in the other builds, so the lanes needed up to ten hold cells
+each, and where the west port column was full the legalizer put the last of
+them in the east port column, which the same fence holds (``port_hold21252`` at
+x = 415.4 um, 415 um of wire to the front end). A trial with a column of its
+own for each side and a west column of 3.888 um kept the cells beside their
+ports, but its tree balance then left the lanes 62.6 ps short of setup at SS,
+so it was not kept. The released build (``signoff-8``) balanced the tree as
+before (four delay cells, front end port-wired slack +44.5 ps) and meets setup
+at the tree stage by +45.2 ps. The ingress window rests on that balance, and
+the fence that joins both columns can still carry a cell across the die
+without an error.
