@@ -127,9 +127,9 @@ their own rail, and hold is met at FF. The Murphi models are run by
    * - F3
      - The clock tree stage put all 444 record buffers of a west bank at one point of its mouth (the channel's west edge), where placement had already left repair chains and the placement estimate overflowed (capacity 21, usage 22 at 221.2, 190.1 um).
      - medium
-     - Placement inserts the buffers, spread over rows along the mouth's blockage in the order of the wires' length, and holds the channel wires. The clock tree stage no longer rebuilds them.
-     - the top's placement estimate of ``signoff-8`` and ``route-20-engine``
-     - see the Open items of the README
+     - Placement holds the records of banks 1 and 2, so that it builds no chains at the mouths, and the clock tree stage puts one buffer on each in rows over the channel beyond the mouth's blockage, the longest wire nearest it, instead of at one point. The mouths get no M5 or M6 straps.
+     - ``route-20-engine`` and ``signoff-8-engine`` (0 router violations, records' setup at SS); the top's placement estimate still reads 2 tracks at single cells in ``signoff-8`` (README, Open items)
+     - passes, with the estimate open
    * - F4
      - The bank's record budget was 450 ps, but the top spends 466 ps on the records of banks 0 and 3 (415 ps outside, a 50.7 ps port buffer and wire). A bank that met its own budget could miss at the top by 16 ps.
      - medium

@@ -70,11 +70,12 @@ layout has a pin off its edge or out of that order.
 SRAMs and keep-outs
 -------------------
 
-Each bank holds seven SRAMs along its north and west edges: the decay table
-and the two timestamp SRAMs in a column on the west edge, and the four state
-SRAMs in a row on the north edge, in pairs whose pins face the gaps that open
-onto the logic. The logic fills the corner next to the south and east pins.
-Rows and power straps keep 2 um away from every SRAM. The SRAMs are the kit's
+Each bank holds seven SRAMs. The four state SRAMs stand in two columns of two,
+the EMA pair on the west edge and the OFI pair on the east side, their pins
+facing the logic between them, and the decay table and the two timestamp SRAMs
+stand back to back at the middle of the north edge. A strip of 1.55 um east of
+the OFI column carries the record down to its M4 pins. Rows keep 2 um away
+from every SRAM. The SRAMs are the kit's
 ``fakeram`` abstracts, which have no layout, so their cells are empty in every
 GDS of the package.
 
@@ -94,6 +95,24 @@ chip's bump map replaces this grid. The limit of 3% per rail is shared out as
 For the drop each fakeram_256x128 counts 6 mW, each fakeram_256x64 4 mW and
 each fakeram7_256x256 12 mW, on top of the power that its Liberty gives for the
 run's activity.
+
+The engine draws 416.2 mW at TT over the throughput window of the bench's
+workload run (75,039 to 76,707 ns), all figures from the sign-off runs of the
+``signoff-8`` build. Each partition is simulated on its routed netlist inside
+the engine's testbench, and the engine's run adds each partition's figure to
+the top's own cells.
+
+==================== ================ ================= ================= ==========
+Part                 Standard cells   SRAMs, Liberty    SRAMs, fixed      Total
+==================== ================ ================= ================= ==========
+each bank            9.37             24.48             62.00             95.85
+four banks           37.48            97.92             248.00            383.40
+front end            23.45            0                 0                 23.45
+top's own cells      9.39             0                 0                 9.39
+engine               70.32            97.92             248.00            416.24
+==================== ================ ================= ================= ==========
+
+Figures are in mW. The SRAMs take 345.9 mW and the standard cells 70.3 mW.
 
 Clock
 -----
@@ -117,16 +136,15 @@ windows that the routed top gives them at SS and FF.
 The minimum period on a partition's ``clk`` pin is the timer's figure for its
 worst register-to-register or register-to-SRAM path, at the loads that the
 partition's constraints put on its ports (40 fF on each record bit). At SS it
-is 813.01 ps for the bank and 821.52 ps for the front end (run
-``view-1-bank``). We replace the Liberty writer's own figure, because the
-writer times these paths with every output at the top of its load table and
-never states more than the clock period. For the bank it wrote 832.997 ps,
-which is the 833 ps clock less the step of its search. Note that 63 record
-bits of the bank also reach SRAM inputs from the port's own net, so a heavier
-load on these pins slows paths inside the bank. At 368.64 fF, the top of the
-table, the path from the ``out_data[148]`` register to the write data of
-``u_ema_odd`` needs 840.07 ps. The flat timing of the engine counts the load
-that the top really puts on them.
+is 806.47 ps for the bank and 821.52 ps for the front end (``signoff-8``
+build). We replace the Liberty writer's own figure, because the writer times
+these paths with every output at the top of its load table and never states
+more than the clock period; for the bank of release 1.1 it wrote 832.997 ps,
+the 833 ps clock less the step of its search (run ``view-1-bank``). The
+engine's own view states the longest of its own figure and its partitions'
+(821.52 ps at SS), since its own paths alone gave 786.45 ps. Each record bit's
+SRAM write data now hangs on a branch of its own behind the record register,
+so the load on a record pin enters no path that ends inside the bank.
 
 What the integrator provides
 ----------------------------

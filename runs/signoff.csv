@@ -8,18 +8,18 @@ ofi_bank,bench_random_updates_per_kcycle,1347
 ofi_bank,bench_updates_per_kcycle,2000
 ofi_bank,bench_workload_window_end_ns,76707
 ofi_bank,bench_workload_window_start_ns,75039
-ofi_bank,cell_area_um2,5973.12
-ofi_bank,core_area_um2,29626.1
-ofi_bank,die_area_um2,33011.5
+ofi_bank,cell_area_um2,6037.24
+ofi_bank,core_area_um2,18311.8
+ofi_bank,die_area_um2,30786
 ofi_bank,excepted_endpoints,0
 ofi_bank,exceptions,3
-ofi_bank,hold_slack_ns,0.013032
+ofi_bank,hold_slack_ns,0.013305
 ofi_bank,period_ns,0.833
-ofi_bank,power_mw,95.6836
-ofi_bank,setup_slack_ns,0.028332
-ofi_bank,synth_cells,38057
+ofi_bank,power_mw,95.8495
+ofi_bank,setup_slack_ns,0.036581
+ofi_bank,synth_cells,38083
 ofi_bank,timed_endpoints,23154
-ofi_bank,wire_length_um,392546
+ofi_bank,wire_length_um,397417
 ofi_engine,bench_cycles,94459
 ofi_engine,bench_idle_end_ns,79584
 ofi_engine,bench_idle_start_ns,74580
@@ -29,19 +29,19 @@ ofi_engine,bench_random_updates_per_kcycle,1347
 ofi_engine,bench_updates_per_kcycle,2000
 ofi_engine,bench_workload_window_end_ns,76707
 ofi_engine,bench_workload_window_start_ns,75039
-ofi_engine,cell_area_um2,5495.6
-ofi_engine,core_area_um2,181424
-ofi_engine,die_area_um2,181424
+ofi_engine,cell_area_um2,5535.97
+ofi_engine,core_area_um2,170814
+ofi_engine,die_area_um2,170814
 ofi_engine,excepted_endpoints,872
 ofi_engine,exceptions,14
-ofi_engine,hold_slack_ns,0.008096
+ofi_engine,hold_slack_ns,0.010134
 ofi_engine,max_delays_ns,0.833
 ofi_engine,period_ns,0.833
-ofi_engine,power_mw,415.437
-ofi_engine,setup_slack_ns,0.006614
-ofi_engine,synth_cells,16249
+ofi_engine,power_mw,416.236
+ofi_engine,setup_slack_ns,0.021012
+ofi_engine,synth_cells,16271
 ofi_engine,timed_endpoints,37361
-ofi_engine,wire_length_um,728294
+ofi_engine,wire_length_um,694493
 ofi_frontend,bench_cycles,94459
 ofi_frontend,bench_idle_end_ns,79584
 ofi_frontend,bench_idle_start_ns,74580
