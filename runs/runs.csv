@@ -113,3 +113,7 @@ route-17-engine,2026-12-26,ofi_engine,route,42849,4.8,0.0,9.5,-,0,170814,-
 route-18-engine,2026-12-26,ofi_engine,route,-,39.0,0.0,8.7,-,0,170814,-
 route-19-engine,2026-12-26,ofi_engine,route,-,13.0,0.0,-,-,0,170814,-
 route-20-engine,2026-12-26,ofi_engine,route,42130,21.7,0.0,9.7,8,0,170814,5560.9
+signoff-8-bank,2026-12-26,ofi_bank,signoff,49321,36.6,0.0,13.3,0,0,30786,6037.2
+signoff-8-frontend,2026-12-26,ofi_frontend,signoff,64982,3.3,0.0,5.7,0,0,12024,9192.1
+signoff-8-engine,2026-12-26,ofi_engine,signoff,42312,21.0,0.0,10.1,2,0,170814,5536.0
+lock-2,2026-12-26,all,lock,-,-,-,-,-,-,-,-

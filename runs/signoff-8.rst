@@ -117,3 +117,16 @@ The top's placement estimate reads 2 tracks at the mouths' corners
 stage's own global route still leaves a few tracks at single cells at every
 level (23 at the top, 7 at the bank, 3 at the front end), which detailed routing
 clears.
+
+Pictures
+--------
+
+``doc/images/ofi_engine_routed.png`` shows the whole routed top. Three windows
+of the same GDS, written by ``flow/gds_zoom.py``, show the record at the bank
+edges: ``ofi_engine_edge_bank1.png`` (x 217 to 229 um, y 300 to 312 um) has
+bank 1's records crossing the OFI column on M6, coming down to M4 in the strip
+and turning into the middle channel on M3 and M5; ``ofi_engine_edge_bank0.png``
+(x 408.3 to 417.3 um) has bank 0's M4 records running straight to their
+buffers in the east port column; ``ofi_engine_mouth_south.png`` (x 214 to
+244 um, y 166 to 196 um) has bank 2's records turning from the channel into
+the band.
