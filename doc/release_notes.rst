@@ -1,6 +1,55 @@
 Release notes
 =============
 
+1.2
+---
+
+Release 1.2 is the third hand-off of the Reticulum-OFI engine to the chip
+integrator, and the first with every level signed off. The layouts and figures
+come from ``make signoff`` on a clean checkout of commit ``605332a``
+(``runs/signoff-8.rst``), and the hand-off texts in ``doc/handoff`` from
+``make handoff`` on that build. The release is tagged ``v1.2`` at the commit
+that records these notes.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` at each level, on the ``signoff-8`` build:
+
+RELEASE_BARS
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The bank holds its state SRAMs in two columns, the EMA pair on the west edge
+  and the OFI pair on the east side, with the decay and timestamp SRAMs back to
+  back on the north edge. It is 179.280 x 171.720 um (30,786 um2, 33,011 in
+  1.1), and the engine 417.312 x 409.320 um (170,814 um2, 181,424 in 1.1). The
+  banks' and the engine's pins keep their edges, layers and order; their
+  positions moved with the outlines (``doc/handoff/pin_order.txt``).
+* The bank's record pins are on M4 in a strip east of the OFI column, off the
+  tracks that the top's port-column vias block, and the bank's record budget is
+  470 ps.
+* The record's hold delay sits on the SRAM write-data branches, so the record
+  ports carry none, and every output port of the bank that a register drives
+  has a buffer.
+* Each view states its real minimum period: the bank 806.47 ps at SS (832.997
+  ps in 1.1, the clock less a search step), the engine the longest of its own
+  and its partitions' (821.52 ps).
+* The top's static drop is 1.15% on VDD and 1.26% on VSS (1.57% and 1.77%).
+
+Known limits
+~~~~~~~~~~~~
+
+* The top's placement estimate reads 2 tracks of global-route overflow at the
+  mouths of the middle channel, though it routes with no violation.
+* The lanes' ingress window rests on the top's tree balance
+  (``runs/place-9-engine.rst``).
+* The static drop rests on an assumed bump grid of 43.2 um per rail, which the
+  integrator's bump map replaces.
+* The SRAMs have typical-only timing views and estimated power, so every figure
+  through them is an estimate.
+
 1.1
 ---
 

@@ -36,14 +36,14 @@ beyond the mouth's blockage, the longest wire nearest the blockage. Spread
 east along the blockage's edge instead, 444 wires turned within 3 um of height
 and overflowed there (5 to 62 tracks).
 
-============== ========================================================= ========== ======== ======== =========== ======
-Run            Change                                                    Overflow   Placed   CTS      Routed SS   DRC
-============== ========================================================= ========== ======== ======== =========== ======
+=============== ========================================================= ========== ======== ======== =========== ======
+Run             Change                                                    Overflow   Placed   CTS      Routed SS   DRC
+=============== ========================================================= ========== ======== ======== =========== ======
 route-17-engine first route on the new banks (9e804bc)                    1          -0.2     +8.1     +4.8        0
 route-18-engine with the record hold branches and placed latency          4          +27.0    +15.1    +39.0       0
 route-19-engine bank's M6 gap at the OFI pin edge (017e7e4)               2          +42.7    +16.3    +13.0       0
 route-20-engine south port buffers, mouth buffers at the tree (9e5968b)   0          +39.3    +15.8    +21.7       0
-============== ========================================================= ========== ======== ======== =========== ======
+=============== ========================================================= ========== ======== ======== =========== ======
 
 Slacks are the worst setup at SS in ps, at the router's extraction for the
 routed column. Hold at FF after routing was +9.5, +8.7, not read and +9.7 ps.
