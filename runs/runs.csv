@@ -117,3 +117,4 @@ signoff-8-bank,2026-12-26,ofi_bank,signoff,49321,36.6,0.0,13.3,0,0,30786,6037.2
 signoff-8-frontend,2026-12-26,ofi_frontend,signoff,64982,3.3,0.0,5.7,0,0,12024,9192.1
 signoff-8-engine,2026-12-26,ofi_engine,signoff,42312,21.0,0.0,10.1,2,0,170814,5536.0
 lock-2,2026-12-26,all,lock,-,-,-,-,-,-,-,-
+ci-lanes-3,2026-12-26,all,ci,-,-,-,-,-,-,-,-
