@@ -109,3 +109,53 @@ only slept, with one failing step and one listed in ``signoff/pending``, and
 with a run stopped by its time limit: the steps that needed the failed one were
 reported as not run, the listed one as open, and every unfinished step as
 failed. The merged GDS of the top is left to ``make signoff``, as before.
+
+The release commit
+------------------
+
+``ci-lanes-3`` ran ``.ci/run`` from a clean clone of commit ``b100572`` with an
+empty HOME, beside the three release runs of the sign-off command, at a load
+average of 20 to 28 on 15 cores. It took 1,283 s and passed all 25 steps::
+
+    pass  tools (0 s)
+    pass  synth (31 s)
+    pass  place-ofi_bank (106 s)
+    pass  early-ofi_bank (325 s)
+    pass  check-placed-ofi_bank (2 s)
+    pass  finish-ofi_bank (364 s)
+    pass  eqcheck-ofi_bank (15 s)
+    pass  check-routed-ofi_bank (2 s)
+    pass  place-ofi_frontend (28 s)
+    pass  early-ofi_frontend (103 s)
+    pass  check-placed-ofi_frontend (1 s)
+    pass  check-ofi_bank (638 s)
+    pass  finish-ofi_frontend (148 s)
+    pass  eqcheck-ofi_frontend (61 s)
+    pass  check-routed-ofi_frontend (7 s)
+    pass  place-ofi_engine (101 s)
+    pass  early-ofi_engine (193 s)
+    pass  check-placed-ofi_engine (3 s)
+    pass  check-floorplan (8 s)
+    pass  route-ofi_engine (339 s)
+    pass  check-routed-ofi_engine (3 s)
+    pass  check-ofi_frontend (511 s)
+    pass  sim-gates (34 s)
+    pass  eqcheck-ofi_engine (87 s)
+    pass  check-ofi_engine (1282 s)
+
+The top's placement estimate read 2 tracks, as in ``signoff-8``, and its step
+passed with that item open, as ``signoff/pending`` lists it. The routed
+levels::
+
+    pass  route.ofi_bank.setup: SS setup 26.5 ps (TNS 0.0), hold 38.1 ps, FF setup 166.2 ps (TNS 0.0), hold 13.3 ps
+    pass  route.ofi_bank.hold: SS setup 26.5 ps (TNS 0.0), hold 38.1 ps, FF setup 166.2 ps (TNS 0.0), hold 13.3 ps
+    pass  route.ofi_bank.drc: 0 router violations
+    pass  route.ofi_bank.unrouted: 0 unrouted nets
+    pass  route.ofi_engine.setup: SS setup 18.9 ps (TNS 0.0), hold 19.2 ps, FF setup 194.2 ps (TNS 0.0), hold 10.0 ps
+    pass  route.ofi_engine.hold: SS setup 18.9 ps (TNS 0.0), hold 19.2 ps, FF setup 194.2 ps (TNS 0.0), hold 10.0 ps
+    pass  route.ofi_engine.drc: 0 router violations
+    pass  route.ofi_engine.unrouted: 0 unrouted nets
+    pass  route.ofi_frontend.setup: SS setup 0.7 ps (TNS 0.0), hold 14.0 ps, FF setup 56.5 ps (TNS 0.0), hold 6.0 ps
+    pass  route.ofi_frontend.hold: SS setup 0.7 ps (TNS 0.0), hold 14.0 ps, FF setup 56.5 ps (TNS 0.0), hold 6.0 ps
+    pass  route.ofi_frontend.drc: 0 router violations
+    pass  route.ofi_frontend.unrouted: 0 unrouted nets
