@@ -16,7 +16,16 @@ Release bars
 
 ``signoff run --release`` at each level, on the ``signoff-8`` build:
 
-RELEASE_BARS
+============== ============ ==================================================
+Level          Verdict      Passed
+============== ============ ==================================================
+ofi_frontend   SIGNOFF PASS 27 checks
+ofi_bank       SIGNOFF PASS 28 checks
+ofi_engine     SIGNOFF PASS 29 checks
+============== ============ ==================================================
+
+No check fails or stays open at any level. The runs are ``release-3-frontend``,
+``release-3-bank`` and ``release-3-engine``.
 
 What changed since 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
