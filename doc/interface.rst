@@ -148,7 +148,11 @@ are 0.
 Ingress word
 ============
 
-Prices and sizes are unsigned, and the size delta is signed.
+Prices and sizes are unsigned, and the size delta is signed. Any pair of prices
+is accepted. On a crossed book (ask below bid) the microprice is the mid price,
+a half tick rounding up, from release 1.3. Release 1.2 weighted it by the
+top-of-book sizes as on any other book. The specification's microprice section
+gives both rules with examples.
 
 .. list-table::
    :header-rows: 1

@@ -96,8 +96,10 @@ design, and the testbench takes it from this table.
      - decode, weight lookup, divisor and quotient bit 16
    * - T+2 to T+8
      - divider, two quotient bits a stage (bits 15 to 2)
-   * - T+9, T+10
-     - divider, one quotient bit a stage (bits 1 and 0)
+   * - T+9
+     - divider, one quotient bit (bit 1)
+   * - T+10
+     - divider, quotient bit 0, or a share of 32,768 on a crossed book (from release 1.3)
    * - T+11
      - spread times the share, with the bid and the rounding constant, to four carry-save words
    * - T+12
@@ -380,24 +382,41 @@ Prices and sizes are unsigned. The bid share q of the top-of-book size is a 17-b
 value from the pipelined restoring divider, which retires one or two quotient
 bits a stage. The product is formed in two stages::
 
+   spread = ask - bid                                          33-bit signed
    q      = floor(bid_size * 2^16 / (bid_size + ask_size))     0 to 65,536
    q      = 32,768 when both sizes are zero
-   spread = ask - bid                                          33-bit signed
+   q      = 32,768 when spread < 0 (crossed book), from release 1.3
    mp     = bid + floor((spread * q + 2^15) / 2^16)            32-bit unsigned
 
-The microprice always lies between the bid and the ask, and also on a crossed
-book, where the spread is negative. When both sizes are zero the decode stage
-feeds the divider 1 / 2 in their place, which gives q = 32,768 exactly with no
-case of its own behind the divider.
+The microprice always lies between the bid and the ask. When both sizes are
+zero the decode stage feeds the divider 1 / 2 in their place, which gives
+q = 32,768 exactly with no case of its own behind the divider. A locked book
+(ask equal to bid) gives mp = bid whatever q is.
+
+A crossed book (ask below bid) is a transient of the book builder, and a
+share weighted by top-of-book size pushes the microprice toward the side that
+is about to trade through. From release 1.3 the front end therefore takes
+q = 32,768 on a crossed book, so the microprice is the mid price under the
+rounding rule above: a half tick rounds up, toward the bid. The select sits
+at the divider's last register (lane stage 10), which loads 32,768 in place
+of the quotient when the spread of the same event, held in the lane's stage 9
+price register, is negative. Both registers belong to the event that moves
+into stage 10, so a stall or a reset cannot pair one event's spread with
+another's quotient. The OFI contribution, the event word, the ports and the
+latency are unchanged. Release 1.2 computed q from the sizes on a crossed
+book too (the 1.2 column below). The change was made after hand-off as an
+ECO on the signed-off layout (see the floorplan note).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 14 14 14
+   :widths: 12 12 11 11 12 12 12 18
 
    * - bid
      - ask
      - bid size
      - ask size
+     - q (1.2)
+     - mp (1.2)
      - q
      - mp
    * - 10,000
@@ -406,10 +425,14 @@ case of its own behind the divider.
      - 100
      - 49,152
      - 10,008
+     - 49,152
+     - 10,008
    * - 10,000
      - 10,010
      - 1
      - 2
+     - 21,845
+     - 10,003
      - 21,845
      - 10,003
    * - 10,000
@@ -418,18 +441,60 @@ case of its own behind the divider.
      - 0
      - 32,768
      - 10,005
+     - 32,768
+     - 10,005
    * - 10,000
      - 10,010
      - 5
      - 0
      - 65,536
      - 10,010
+     - 65,536
+     - 10,010
+   * - 10,000
+     - 10,000
+     - 5
+     - 0
+     - 65,536
+     - 10,000
+     - 65,536
+     - 10,000
    * - 10,000
      - 9,990
      - 300
      - 100
      - 49,152
      - 9,993
+     - 32,768
+     - 9,995
+   * - 10,000
+     - 9,991
+     - 1
+     - 2
+     - 21,845
+     - 9,997
+     - 32,768
+     - 9,996 (9,995.5 rounds up)
+   * - 10,000
+     - 9,990
+     - 0
+     - 0
+     - 32,768
+     - 9,995
+     - 32,768
+     - 9,995
+   * - 10,000
+     - 9,999
+     - 7
+     - 3
+     - 45,875
+     - 9,999
+     - 32,768
+     - 10,000 (9,999.5 rounds up)
+
+The last row is the smallest crossing (spread -1), where the mid price rounds
+up to the bid. At the largest crossing (bid 2^32 - 1, ask 0) the product is
+-(2^32 - 1) * 2^15 and mp = 2^31, the mid price 2,147,483,647.5 rounded up.
 
 Elapsed time
 ------------
