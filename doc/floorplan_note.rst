@@ -146,6 +146,49 @@ engine's own view states the longest of its own figure and its partitions'
 SRAM write data now hangs on a branch of its own behind the record register,
 so the load on a record pin enters no path that ends inside the bank.
 
+Release 1.3 ECO
+---------------
+
+Release 1.3 changes the microprice of a crossed book (see the specification's
+microprice section). The change came after hand-off, so it is made as an ECO
+on the signed-off layout of release 1.2, and the 1.2 RTL, constraints and flow
+scripts are kept as they were, so ``make`` still rebuilds the 1.2 database
+first. The RTL change is a patch in ``eco/`` that ``make eco`` applies to a
+copy of the sources under the build folder, with the bench and model change
+as a second patch.
+
+The RTL puts the select at the D inputs of the 17 quotient registers of each
+lane's divider (lane stage 10), driven by the sign bit of the same lane's
+stage 9 spread register. In the signed-off 1.2 layout these registers have the
+most setup slack near the microprice. Bits 16 to 1 are copied from the stage 9
+partial quotient with over 600 ps to spare at SS, and only bit 0 comes through
+the divider's last compare, with 94 to 175 ps to spare. The multiplier
+behind them at stage 11 has 66 to 83 ps, so a select on the share at the
+multiplier's input would have cost the tighter path.
+
+No spare cells were left in the base layout, so this is a
+placement-preserving ECO and not a metal-only one. The ECO stage starts from
+the routed front end of the 1.2 flow, saved as the ECO's start database, and
+adds per lane:
+
+* an AND2 at the D input of every quotient register but that of bit 15
+  (16 cells), which clears the bit on a crossed book,
+* an OR2 at bit 15, which sets it,
+* a buffer from the sign register's inverted output to the 16 AND2 inputs, and
+  an inverter from that output to the OR2.
+
+That is 19 cells a lane and 76 in all. The stage finds the registers by name
+and every net by its pins, puts each new cell in free sites beside its load
+with all base cells fixed, takes out only the fill cells under the new ones,
+removes the wires of the nets whose pins changed, and routes them again
+incrementally. Fill, extraction, GDS, views and pictures follow as in the
+base flow. No register, clock gate or scan link is added, so the clock tree
+and the scan chains are those of release 1.2.
+
+The engine takes the ECO'd front end's GDS and views. Its own netlist,
+placement and wiring are kept as they were in release 1.2. Only the merged
+GDS changes, and sign-off times the top again with the front end's new views.
+
 What the integrator provides
 ----------------------------
 
