@@ -14,6 +14,18 @@ def fail(message):
     sys.exit(1)
 
 
+def merge(base, more):
+    merged = dict(base)
+    for key, value in more.items():
+        if isinstance(value, dict) and isinstance(merged.get(key), dict):
+            merged[key] = {**merged[key], **value}
+        elif isinstance(value, list) and isinstance(merged.get(key), list):
+            merged[key] = merged[key] + value
+        else:
+            merged[key] = value
+    return merged
+
+
 def read_config(path, seen=()):
     """The configuration with its included files, which add up."""
     if path in seen:
@@ -23,16 +35,10 @@ def read_config(path, seen=()):
     except (OSError, tomllib.TOMLDecodeError) as error:
         fail(f"{path}: {error}")
     merged = {}
-    if "include" in config:
-        merged = read_config(config["include"], seen + (path,))
-    for key, value in config.items():
-        if isinstance(value, dict) and isinstance(merged.get(key), dict):
-            merged[key] = {**merged[key], **value}
-        elif isinstance(value, list) and isinstance(merged.get(key), list):
-            merged[key] = merged[key] + value
-        else:
-            merged[key] = value
-    return merged
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        merged = merge(merged, read_config(name, seen + (path,)))
+    return merge(merged, config)
 
 
 def corner(args):
