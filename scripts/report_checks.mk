@@ -1,6 +1,6 @@
 # Checks of our own on the final layouts: flat timing, SLVT share, idle power, layout figures
 
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR := $(BUILD)/checks$(ECO_SUFFIX)
 CHECK_TOP := $(filter-out $(PARTITIONS),$(LEVELS))
 CHECK_TIMEOUT ?= 1800
 REPORT_CHECKS := flat-timing slvt-share idle-power layout-figures
@@ -16,8 +16,8 @@ TOP_PLACED ?= 0
 top_placed = $(and $(filter 1,$(TOP_PLACED)),$(filter $(CHECK_TOP),$(1)))
 check_stage = $(if $(call top_placed,$(1)),3_place,final)
 check_estimate = $(if $(call top_placed,$(1)),1,0)
-check_db = $(BUILD)/$(1)/$(call check_stage,$(1)).odb
-check_netlist = $(BUILD)/$(1)/$(call check_stage,$(1)).v
+check_db = $(call level_dir,$(1))/$(call check_stage,$(1)).odb
+check_netlist = $(call level_dir,$(1))/$(call check_stage,$(1)).v
 check_spef = $(CHECK_DIR)/spef/$(1)-$(call check_stage,$(1)).spef
 
 # $(call need_files,CHECK,FILES): a plain failure for every input that is not there
@@ -123,8 +123,8 @@ POWER_WINDOW_idle := idle
 POWER_WINDOW_workload := workload_window
 POWER_BENCH := $(CHECK_TOP)_tb
 
-POWER_INPUTS = $(SIM_FILES) designs/$(CHECK_TOP).json scripts/vcd_activity.py tools/tools.mk \
-               $(foreach level,$(LEVELS),$(call check_netlist,$(level)) $(BUILD)/$(level)/registers.tsv)
+POWER_INPUTS = $(SIM_FILES) $(DESIGNS)/$(CHECK_TOP).json scripts/vcd_activity.py tools/tools.mk \
+               $(foreach level,$(LEVELS),$(call check_netlist,$(level)) $(call level_dir,$(level))/registers.tsv)
 
 # The dump of a whole run is several hundred MB, so it is removed once its activity is read.
 $(POWER_DIR)/%/index.tsv: FORCE
@@ -133,15 +133,15 @@ $(POWER_DIR)/%/index.tsv: FORCE
 	@[ -z "$(call newer_inputs,$@,$(POWER_INPUTS))" ] || { \
 	  printf '%s\n' $(SIM_FILES) > $(@D)/files.f; \
 	  args=$$(python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
-	    print(next((run for run in runs if sys.argv[2] in run.split()), ""))' designs/$(CHECK_TOP).json +test=$*); \
+	    print(next((run for run in runs if sys.argv[2] in run.split()), ""))' $(DESIGNS)/$(CHECK_TOP).json +test=$*); \
 	  [ -n "$$args" ] || { echo "idle-power: the bench has no run with +test=$*" >&2; exit 1; }; \
 	  $(call sim,$(POWER_BENCH),$(@D)/files.f,$$args +period_ns=$(SIM_PERIOD) $(call sim_vcd,$(@D)/dump.vcd),$(@D)/sim.log) \
 	    && [ "$$(tail -n 1 $(@D)/sim.log)" = "BENCH PASS" ] \
 	    || { rm -f $(@D)/dump.vcd; echo "idle-power: the bench's $* run failed (see $(@D)/sim.log)" >&2; exit 1; }; \
 	  python3 scripts/vcd_activity.py --vcd $(@D)/dump.vcd --log $(@D)/sim.log --window $(POWER_WINDOW_$*) \
 	    --period-ns $(SIM_PERIOD) --out $(@D) \
-	    --top $(CHECK_TOP)=$(POWER_BENCH).dut,$(BUILD)/$(CHECK_TOP)/registers.tsv,$(call check_netlist,$(CHECK_TOP)) \
-	    $(foreach level,$(PARTITIONS),--partition $(level)=$(BUILD)/$(level)/registers.tsv,$(call check_netlist,$(level))) \
+	    --top $(CHECK_TOP)=$(POWER_BENCH).dut,$(call level_dir,$(CHECK_TOP))/registers.tsv,$(call check_netlist,$(CHECK_TOP)) \
+	    $(foreach level,$(PARTITIONS),--partition $(level)=$(call level_dir,$(level))/registers.tsv,$(call check_netlist,$(level))) \
 	    || { rm -f $(@D)/dump.vcd $@; exit 1; }; \
 	  rm -f $(@D)/dump.vcd; \
 	  $(call input_sum,$(POWER_INPUTS)) > $@.inputs; \

@@ -1,12 +1,12 @@
 # Gate-level checks of the last netlist of each level: scan shift and a four-state reset run
 
-SIM_CHECKS := $(BUILD)/sim-checks
+SIM_CHECKS := $(BUILD)/sim-checks$(ECO_SUFFIX)
 SIM_CHECK_TIMEOUT ?= 600
 GATE_CELLS := $(SIM_CHECKS)/cells/cells.v
 GATE_MACROS := $(wildcard tb/models/*.sv)
 
 # The routed netlist where the back end ran, else the placed one.
-gate_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(or $(LAST_NETLIST_$(1)),$(BUILD)/$(1)/3_place.v))
+gate_netlist = $(firstword $(wildcard $(call level_dir,$(1))/final.v) $(or $(LAST_NETLIST_$(1)),$(BUILD)/$(1)/3_place.v))
 
 # The top runs with the partitions' own netlists linked in.
 GATE_PARTITIONS_ofi_engine := $(PARTITIONS)
