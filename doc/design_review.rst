@@ -9,9 +9,11 @@ the design now carries and the testbench run, model or run record that covers
 it. Rows R1 to R8 come from the review of the plan, rows S1 to S4 from a
 second review of the timestamp rule, the ring node and the reset scheme, and
 rows P1 and P2 from a review of the port columns, the front end's lane budget
-and the skid's slice gates, and rows F1 to F9 from a review of the bank's
+and the skid's slice gates, rows F1 to F9 from a review of the bank's
 SRAM columns and its record pin plan, held before the engine was first routed
-on the new banks. That review also worked the columns' area, power
+on the new banks, and rows E1 to E3 from a review of the release 1.3 change
+(a bid share of one half on a crossed book) and its ECO plan, held before the
+first ECO run. That review also worked the columns' area, power
 and hold in ``route-11-engine`` and found no fault there. The west column's
 rows are 56% full and the east column's 15%, every lane's cells stand within
 20 um of its pin, each column's rails reach an M5 strap and an M7 pair of
@@ -166,6 +168,24 @@ their own rail, and hold is met at FF. The Murphi models are run by
      - The specification gives the strip as 1.55 um. The record pins now spread over the free tracks from 2 to 169.7 um.
      - this document set
      - passes
+   * - E1
+     - The ECO plan named a bench and model patch that did not exist yet. The 1.2 model weights a crossed book by size, so for bid 10,000, ask 9,990 and sizes 300 and 100 it expects 9,993 where the patched RTL gives 9,995. Its rounding-boundary generators also aim at fractions that a crossed book can no longer reach, because the product is then a multiple of 2^15.
+     - medium
+     - The bench and model patch in ``eco/`` takes q = 32,768 on a crossed book, checks the specification's table in the model's self-test and on every lane, and keeps the rounding-boundary events uncrossed.
+     - @E1@
+     - @E1S@
+   * - E2
+     - The plan had no check that the ECO'd netlist equals the patched RTL. Buffer and inverter swapped in one lane would clear the share of every uncrossed book, and that netlist would pass placement, routing, extraction and the top's timing.
+     - medium
+     - The ECO has sign-off configurations of its own for the front end and the engine, with the locked limits, a frozen table and goals on the frozen figures. The equivalence check proves the ECO'd netlist equal to the patched RTL synthesized afresh, the bench runs on that netlist, and flat timing reads the ECO'd front end's netlist and parasitics.
+     - @E2@
+     - @E2S@
+   * - E3
+     - No case cleared quotient bit 16. Bid 10,000, ask 9,990, bid size 5 and ask size 0 gives q = 65,536 and mp = 9,990 in release 1.2 and q = 32,768 and mp = 9,995 in 1.3. The corner books had no crossed book with a zero size, and the random run reached one about once in 10^5 events.
+     - low
+     - The specification's table has that book and its mirror (bid size 0, ask size 5), and the bench sends both on every lane.
+     - @E3@
+     - @E3S@
 
 A row passes when every bench run that covers it ends with BENCH PASS in
 the simulator that sign-off uses and in the four-state simulator, and the

@@ -8,8 +8,8 @@ Release 1.2 is the third hand-off of the Reticulum-OFI engine to the chip
 integrator, and the first with every level signed off. The layouts and figures
 come from ``make signoff`` on a clean checkout of commit ``605332a``
 (``runs/signoff-8.rst``), and the hand-off texts in ``doc/handoff`` from
-``make handoff`` on that build. The release is tagged ``v1.2`` at the commit
-that records these notes.
+``make handoff`` on that build. The notes were recorded at commit ``4104517``,
+which still builds release 1.2 from its commit.
 
 Release bars
 ~~~~~~~~~~~~
@@ -67,7 +67,7 @@ integrator. The front end is signed off; the bank and the engine are open on
 their die-area goals alone. The layouts and figures come from ``make signoff``
 on a clean checkout of commit ``2dc8712`` (``runs/signoff-7.rst``), and the
 hand-off texts in ``doc/handoff`` from ``make handoff`` on that build. The
-release is tagged ``v1.1`` at the commit that records these notes.
+notes were recorded at commit ``f24d797``.
 
 Release bars
 ~~~~~~~~~~~~
@@ -123,7 +123,7 @@ Release 1.0 is the first hand-off of the Reticulum-OFI engine to the chip
 integrator. It is not signed off. The layouts and figures come from
 ``make signoff`` on a clean checkout of commit ``7dcf5ee`` (``runs/signoff-6.rst``),
 and the hand-off texts in ``doc/handoff`` from ``make handoff`` on that build.
-The release is tagged ``v1.0`` at the commit that records these notes.
+The notes were recorded at commit ``382cc78``.
 
 Release bars
 ~~~~~~~~~~~~

@@ -484,6 +484,22 @@ ECO on the signed-off layout (see the floorplan note).
      - 32,768
      - 9,995
    * - 10,000
+     - 9,990
+     - 5
+     - 0
+     - 65,536
+     - 9,990
+     - 32,768
+     - 9,995
+   * - 10,000
+     - 9,990
+     - 0
+     - 5
+     - 0
+     - 10,000
+     - 32,768
+     - 9,995
+   * - 10,000
      - 9,999
      - 7
      - 3
@@ -492,8 +508,9 @@ ECO on the signed-off layout (see the floorplan note).
      - 32,768
      - 10,000 (9,999.5 rounds up)
 
-The last row is the smallest crossing (spread -1), where the mid price rounds
-up to the bid. At the largest crossing (bid 2^32 - 1, ask 0) the product is
+A crossed book with no ask size is the one case in which the select clears
+quotient bit 16. The last row is the smallest crossing (spread -1), where the
+mid price rounds up to the bid. At the largest crossing (bid 2^32 - 1, ask 0) the product is
 -(2^32 - 1) * 2^15 and mp = 2^31, the mid price 2,147,483,647.5 rounded up.
 
 Elapsed time
