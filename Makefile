@@ -315,7 +315,9 @@ signoff:
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory ECO=1 $$check || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory check-eco-engine || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/stamps $(BUILD)/sim $(BUILD)/trial $(BUILD)/signoff \

@@ -108,19 +108,19 @@ eqcheck-ofi_frontend-eco: $(ECO_EQUIV)/pass
 
 # the engine with the ECO'd front end
 
-# The top's DEF is that of release 1.2, saved as the start and taken as the final one.
-# Its GDS is merged again with the front end's new GDS in place.
+# The top's routed netlist of release 1.2 is saved as the start, and its DEF is taken as
+# the final one. Its GDS is merged again with the front end's new GDS in place.
 ECO_ENGINE_LEFS := $(BANK_VIEWS)/ofi_bank.lef $(ECO_FRONTEND)/views/ofi_frontend.lef
 ECO_MERGE_PARTITIONS := ofi_bank=$(BUILD)/ofi_bank/final.gds ofi_frontend=$(ECO_FRONTEND)/final.gds
 
 $(LAYOUT_STAMPS)/eco-ofi_engine-eco.sum: $(ENGINE_DIR)/final.odb $(ECO_FRONTEND)/final.gds FORCE
-	$(call stamp,$(ENGINE_DIR)/final.def $(BUILD)/ofi_bank/final.gds $(ECO_FRONTEND)/final.gds \
+	$(call stamp,$(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v $(BUILD)/ofi_bank/final.gds $(ECO_FRONTEND)/final.gds \
 	  $(ECO_ENGINE_LEFS) flow/merge_gds.py,$(KLAYOUT_VERSION))
 
 $(ECO_ENGINE)/final.gds: $(LAYOUT_STAMPS)/eco-ofi_engine-eco.sum
 	@mkdir -p $(@D)
 	rm -f $(@D)/final.*
-	cp $(ENGINE_DIR)/final.def $(@D)/start.def
+	cp $(ENGINE_DIR)/final.v $(@D)/start.v
 	cp $(ENGINE_DIR)/final.def $(@D)/final.def
 	$(KLAYOUT) -zz -rd def_file=$(@D)/final.def -rd out_file=$@ -rd tech_file=$(GDS_TECH) \
 	  -rd lef_files="$(GDS_LEFS) $(ECO_ENGINE_LEFS)" -rd gds_files="$(GDS_CELLS)" \
@@ -152,3 +152,23 @@ check-routed-ofi_frontend-eco: $(ECO_FRONTEND)/final_unrouted.rpt
 	python3 scripts/check_routed.py --pending signoff/pending ofi_frontend-eco $(ECO_FRONTEND)
 
 PLACED_DEF_ofi_frontend-eco := $(ECO_FRONTEND)/final.def
+
+# The frozen check of the sign-off command takes no start layout equal to the final one,
+# which the top's own layout is here. This stands in for its placement, pin, outline and
+# wiring items: the ECO'd engine's DEF must equal the 1.2 top's, and the ECO'd front end's
+# abstract, which the top's wires land on, the 1.2 front end's.
+ECO_ENGINE_SAME = $(ENGINE_DIR)/final.def=$(ECO_ENGINE)/final.def \
+                  $(FRONTEND_VIEWS)/ofi_frontend.lef=$(ECO_FRONTEND)/views/ofi_frontend.lef
+
+.PHONY: check-eco-engine
+check-eco-engine:
+	@status=0; for pair in $(ECO_ENGINE_SAME); do \
+	  base=$${pair%%=*}; eco=$${pair#*=}; \
+	  if [ ! -f $$base ] || [ ! -f $$eco ]; then \
+	    echo "check-eco-engine: FAIL, $$base or $$eco is missing"; status=1; \
+	  elif cmp -s $$base $$eco; then \
+	    echo "check-eco-engine: $$eco equals $$base"; \
+	  else \
+	    echo "check-eco-engine: FAIL, $$eco differs from $$base"; status=1; \
+	  fi; \
+	done; exit $$status

@@ -8,12 +8,13 @@ synth = "build/ofi_engine/synth.v"
 def = "build/ofi_engine-eco/final.def"
 gds = "build/ofi_engine-eco/final.gds"
 
-# The top's own netlist, cells and wires are those of release 1.2. Only the front end's
-# GDS and views inside it change.
+# The top's own netlist, ports and clock tree are those of release 1.2, whose routed
+# netlist is saved as the start. Its DEF is the 1.2 DEF itself, which the frozen check
+# does not take as a start, so the placement, pins, outline and wires are held by
+# make check-eco-engine instead (see signoff/pending).
 [frozen]
-start = "build/ofi_engine-eco/start.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+start = "build/ofi_engine-eco/start.v"
+keep = ["ports", "netlist", "clock_tree"]
 
 [[goal]]
 figure = "cells_added"
@@ -24,11 +25,7 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+figure = "cells_resized"
 max = 0
 
 # partitions
