@@ -59,8 +59,8 @@ diff -ruN a/tb/gates/ofi_gate_checks.sv b/tb/gates/ofi_gate_checks.sv
 +
 +  a_crossed_share: assert property (@(posedge clk)
 +    $past(enable) && !$past(lane_rst) |-> share == (crossed ? 17'h08000 : $past(quotient)))
-+    else $error("stage 10 share %0d on a spread of sign %b, divider quotient %0d", share, crossed,
-+                $past(quotient));
++    else $error("stage 10 share %0d on a spread of sign %b, divider quotient %0d", $sampled(share),
++                $sampled(crossed), $past(quotient));
 +
 +endmodule
 +
