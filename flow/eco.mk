@@ -2,7 +2,7 @@
 # and the engine with the ECO'd front end in place
 
 # The RTL patch comes first, then the bench and model patch on top of it.
-ECO_PATCHES ?= eco/crossed_book_rtl.patch eco/crossed_book_bench.patch
+ECO_PATCHES := eco/crossed_book_rtl.patch eco/crossed_book_bench.patch
 ECO_SOURCE_DIRS := rtl tb tests designs
 ECO_SOURCES := $(BUILD)/eco/src
 ECO_DESIGNS := $(BUILD)/eco/designs
