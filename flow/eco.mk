@@ -56,7 +56,7 @@ $(LAYOUT_STAMPS)/eco-ofi_frontend-eco.sum: $(BUILD)/ofi_frontend/final.odb FORCE
 
 $(ECO_FRONTEND)/final.odb: $(LAYOUT_STAMPS)/eco-ofi_frontend-eco.sum
 	@mkdir -p $(@D)
-	rm -f $(@D)/final.* $(@D)/final_drc.rpt $(@D)/eco_share_paths.rpt
+	rm -f $(addprefix $(@D)/,final.odb final.def final.v final_drc.rpt final_timing.rpt eco_share_paths.rpt eco_cells.txt)
 	cp $(BUILD)/ofi_frontend/final.odb $(@D)/start.odb
 	cp $(BUILD)/ofi_frontend/final.def $(@D)/start.def
 	FLOW_DIR=flow BUILD_DIR=$(@D) SDC=constraints/ofi_frontend.sdc timeout $(LAYOUT_TIMEOUT) \
