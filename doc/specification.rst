@@ -710,6 +710,14 @@ banks wait while those banks run dry. A simple cycle model of the lanes, the
 queues and the start rule gives about 1,450 updates per 1,000 cycles for this
 traffic. This is an estimate, and the figure of the run is the one recorded.
 
+From release 1.3 about one event in 20 of the workload run and one in 40 of
+the random run gets a crossed book (on top of the random run's own prices,
+which cross about one time in 20), and each run prints the count as
+``FIGURE crossed_books``. The ``+test=crossed`` run sends the microprice
+table's books and the extremes of the crossed rule alone and back to back on
+every lane, with stalls, bubbles and a core reset in mid-pipeline, in an order
+where a share taken from the wrong event changes the microprice.
+
 Resets
 ======
 
@@ -1356,6 +1364,13 @@ or a failing test, and is listed in this section with that reason.
        clocks
      - the idle-power check read the top's own cells at 16.0% of full load,
        45% of it in those registers
+
+Release 1.3 changes the RTL after hand-off, so the change is an ECO and the
+frozen RTL stays as it is. The patch ``eco/crossed_book_rtl.patch`` adds the
+crossed-book select of the Microprice section to ``ofi_frontend_divider`` and
+``ofi_frontend_lane``. Its reason is a change of the rule, not a report. The
+bench and model change is ``eco/crossed_book_bench.patch``, and ``make eco``
+applies both to a copy of the sources under the build folder.
 
 The outlines in the Regions and Outlines sections above are the frozen
 floorplan: a die of 417.312 x 409.320 um, banks of 179.280 x 171.720 um and a
