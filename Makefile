@@ -55,8 +55,6 @@ all: synth
 SIM_DIR := $(BUILD)/sim$(ECO_SUFFIX)
 bench_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(*value)' $(DESIGNS)/$(1).json $(2))
 SIM_FILES = $(call bench_list,ofi_engine,files) $(wildcard tb/models/*.sv) $(call bench_list,ofi_engine,bench files)
-# The bench reads its test inputs from tests/cases, and the ECO's from the patched copy.
-SIM_CASES := $(if $(ECO_SUFFIX),+cases=$(BUILD)/eco/src/tests/cases)
 SIM_PERIOD := $(shell python3 -c 'import json; print(json.load(open("designs/ofi_engine.json"))["clocks"][0]["period_ns"])')
 
 # Every run of the bench in the simulator; a run passes on exit 0 with BENCH PASS as its last line.
@@ -68,7 +66,7 @@ sim:
 	while IFS= read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  log=$(SIM_DIR)/$$name.log; \
-	  if $(call sim,ofi_engine_tb,$(SIM_DIR)/files.f,$$args +period_ns=$(SIM_PERIOD) $(SIM_CASES),$$log) \
+	  if $(call sim,ofi_engine_tb,$(SIM_DIR)/files.f,$$args +period_ns=$(SIM_PERIOD),$$log) \
 	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "pass $$name"; passed=$$((passed + 1)); \
 	  else \

@@ -83,7 +83,17 @@ diff -ruN a/tb/gates/ofi_gate_checks.sv b/tb/gates/ofi_gate_checks.sv
 diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
 --- a/tb/ofi_engine_tb.sv
 +++ b/tb/ofi_engine_tb.sv
-@@ -114,6 +114,17 @@
+@@ -25,7 +25,8 @@
+ 
+   // run options
+   string test_name;
+-  string cases_dir = "tests/cases";
++  // The patched copy of the test inputs, where make eco puts it
++  string cases_dir = "build/eco/src/tests/cases";
+   int seed;
+   real period_ns;
+   realtime clk_period;
+@@ -114,6 +115,17 @@
      return random64() >> 32;
    endfunction
  
@@ -101,7 +111,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
    // inverse of an odd number modulo 2^16, by Newton's iteration
    function automatic logic [15:0] odd_inverse(logic [15:0] a);
      logic [15:0] x;
-@@ -220,6 +231,10 @@
+@@ -220,6 +232,10 @@
    logic [31:0] level_errors [LANES];
    logic [31:0] records_sent [BANKS];
  
@@ -112,7 +122,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
    // the other set of weights, for events near a change that can see either set
    logic [WEIGHT_W-1:0] weight_other [2][LEVELS];
    longint weight_change_from = -1;
-@@ -272,6 +287,9 @@
+@@ -272,6 +288,9 @@
      pending[lane][d.instrument].push_back(e);
      outstanding++;
      events_accepted[lane]++;
@@ -122,7 +132,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
      if (d.level > TOP_LEVEL)
        level_errors[lane]++;
    endfunction
-@@ -825,6 +843,15 @@
+@@ -825,6 +844,15 @@
      return d;
    endfunction
  
@@ -138,7 +148,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
    function automatic void push_event(int lane, delta_t d, longint not_before, bit probe);
      lane_item_t item;
      item.word = pack_delta(d);
-@@ -849,6 +876,14 @@
+@@ -849,6 +877,14 @@
    } book_t;
  
    book_t corner_books [12];
@@ -153,7 +163,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
    logic [15:0] unused_addresses [8];
    logic signed [31:0] rounding_deltas [8];
    int check_indices [3] = '{1, 100, LAST_INDEX};
-@@ -878,6 +913,7 @@
+@@ -878,6 +914,7 @@
      int value;
  
      $readmemh({cases_dir, "/microprice_books.hex"}, corner_books);
@@ -161,7 +171,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
      $readmemh({cases_dir, "/unused_addresses.hex"}, unused_addresses);
      $readmemh({cases_dir, "/rounding_deltas.hex"}, rounding_deltas);
      $readmemh({cases_dir, "/weights.hex"}, weights);
-@@ -887,9 +923,13 @@
+@@ -887,9 +924,13 @@
        ask_weights[l] = weights[LEVELS + l];
      end
  
@@ -177,7 +187,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
      for (int b = 0; b < BANKS; b++)
        for (int i = 1; i <= LAST_INDEX; i++)
          if ($isunknown(table_word(b, i)) || table_word(b, i) >> (FACTOR_W * HORIZONS) != 0)
-@@ -934,6 +974,59 @@
+@@ -934,6 +975,59 @@
      return d;
    endfunction
  
@@ -237,7 +247,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
    // Assertion control is not allowed inside a class in every simulator
    function automatic void assertions_on();
      $asserton;
-@@ -1271,8 +1364,14 @@
+@@ -1271,8 +1365,14 @@
            logic [TS_W-1:0] ts;
            instrument = pool_instrument((l + k) % BANKS, traffic_setting("workload.instruments"));
            ts = next_ts(l, 1 + random_below(traffic_setting("workload.ts_steps")));
@@ -254,7 +264,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
          end
        wait_cycles(traffic_setting("workload.warmup_cycles"));
        window_start = cycle;
-@@ -1313,7 +1412,13 @@
+@@ -1313,7 +1413,13 @@
              default: ts = next_ts(l, random_below(64));
            endcase
            for (int j = 0; j < length; j++) begin
@@ -269,7 +279,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
              if (random_below(4) == 0)
                ts += TS_W'(random_below(16));
            end
-@@ -1606,10 +1711,12 @@
+@@ -1606,10 +1712,12 @@
        write_weights();
      endtask
  
@@ -284,7 +294,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
        if (spread >= 0)
          d.bid = 32'(random64() % ((longint'(1) << 32) - spread));
        else
-@@ -1646,6 +1753,71 @@
+@@ -1646,6 +1754,71 @@
        drain();
      endtask
  
@@ -356,7 +366,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
      task automatic run_reorder();
        logic [INST_W-1:0] key;
        logic [TS_W-1:0] ts;
-@@ -2273,6 +2445,7 @@
+@@ -2273,6 +2446,7 @@
      load_cases();
      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
      void'(random64());
@@ -364,7 +374,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
      model = new();
      if (known_answers() != 0)
        fail($sformatf("the reference model misses %0d worked examples of the specification", known_answers()));
-@@ -2292,6 +2465,7 @@
+@@ -2292,6 +2466,7 @@
        "random": tests.run_random();
        "same_key": tests.run_same_key();
        "arith": tests.run_arith();
@@ -372,7 +382,7 @@ diff -ruN a/tb/ofi_engine_tb.sv b/tb/ofi_engine_tb.sv
        "reorder": tests.run_reorder();
        "core_reset": tests.run_core_reset();
        "ring_reset": tests.run_ring_reset();
-@@ -2312,6 +2486,9 @@
+@@ -2312,6 +2487,9 @@
        fail("ring words were never sent");
  
      $display("%0d records and %0d engine ring accesses checked", records_checked, ring_done_count);

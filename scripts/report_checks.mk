@@ -135,7 +135,7 @@ $(POWER_DIR)/%/index.tsv: FORCE
 	  args=$$(python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
 	    print(next((run for run in runs if sys.argv[2] in run.split()), ""))' $(DESIGNS)/$(CHECK_TOP).json +test=$*); \
 	  [ -n "$$args" ] || { echo "idle-power: the bench has no run with +test=$*" >&2; exit 1; }; \
-	  $(call sim,$(POWER_BENCH),$(@D)/files.f,$$args +period_ns=$(SIM_PERIOD) $(SIM_CASES) $(call sim_vcd,$(@D)/dump.vcd),$(@D)/sim.log) \
+	  $(call sim,$(POWER_BENCH),$(@D)/files.f,$$args +period_ns=$(SIM_PERIOD) $(call sim_vcd,$(@D)/dump.vcd),$(@D)/sim.log) \
 	    && [ "$$(tail -n 1 $(@D)/sim.log)" = "BENCH PASS" ] \
 	    || { rm -f $(@D)/dump.vcd; echo "idle-power: the bench's $* run failed (see $(@D)/sim.log)" >&2; exit 1; }; \
 	  python3 scripts/vcd_activity.py --vcd $(@D)/dump.vcd --log $(@D)/sim.log --window $(POWER_WINDOW_$*) \

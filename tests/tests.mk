@@ -18,7 +18,7 @@ sim-long:
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_FILES) $(GATE_CHECKS) > $(SIM_DIR)/files-long.f
 	@start=$$SECONDS; \
-	$(call sim,ofi_engine_tb,$(SIM_DIR)/files-long.f,+test=long +period_ns=$(SIM_PERIOD) $(SIM_CASES),$(LONG_LOG)); \
+	$(call sim,ofi_engine_tb,$(SIM_DIR)/files-long.f,+test=long +period_ns=$(SIM_PERIOD),$(LONG_LOG)); \
 	status=$$?; \
 	echo "sim-long: $$((SECONDS - start)) s"; \
 	grep -E '^(long:|FIGURE)' $(LONG_LOG); \
