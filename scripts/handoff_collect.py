@@ -26,9 +26,26 @@ def git(*arguments):
     return subprocess.run(["git", *arguments], cwd=ROOT, check=True, capture_output=True, text=True).stdout
 
 
-def load_toml(path):
+def read_config(path, seen=()):
+    """A sign-off configuration with the files that it includes, whose tables and lists add up."""
+    if path in seen:
+        raise ValueError(f"{path} includes itself")
     with open(ROOT / path, "rb") as handle:
-        return tomllib.load(handle)
+        config = tomllib.load(handle)
+    included = config.pop("include", [])
+    parts = [read_config(name, seen + (path,)) for name in ([included] if isinstance(included, str) else included)]
+    merged = {}
+    for part in parts + [config]:
+        for key, value in part.items():
+            if isinstance(value, dict) and isinstance(merged.get(key), dict):
+                merged[key] = {**merged[key], **value}
+            elif isinstance(value, list) and isinstance(merged.get(key), list):
+                merged[key] = merged[key] + value
+            elif key in merged:
+                raise ValueError(f"{path}: {key} is set twice")
+            else:
+                merged[key] = value
+    return merged
 
 
 class Package:
@@ -83,7 +100,7 @@ def main():
     package = Package(arguments.out)
     arguments.work.mkdir(parents=True, exist_ok=True)
     top = arguments.levels[-1]
-    top_config = load_toml(f"signoff/{top}.toml")
+    top_config = read_config(f"signoff/{top}.toml")
     reports = {}
 
     # Each run's report is copied first and compared again at the end, because a new run
@@ -122,7 +139,7 @@ def main():
         return (entries[0][1], ", ".join(name for name, _ in entries)) if entries else (None, None)
 
     for level in arguments.levels:
-        config = load_toml(f"signoff/{level}.toml")
+        config = read_config(f"signoff/{level}.toml")
         run = arguments.signoff / f"{level}{arguments.suffix}"
         run_name = f"{level}{arguments.suffix}"
         level_dir = arguments.out / level
@@ -159,7 +176,10 @@ def main():
         # parasitics and the constraints of each mode, as the run read them
         for corner in CORNERS.values():
             package.take(run / "parasitics" / f"{corner}.spef", level_dir / f"{level}_{corner}.spef", None, run_name)
-        for mode in config.get("mode", []):
+        modes = config.get("mode", [])
+        if not modes:
+            package.faults.append(f"signoff/{level}.toml names no mode")
+        for mode in modes:
             for sdc in mode["sdc"]:
                 package.take(sdc, level_dir / "sdc" / "source" / pathlib.Path(sdc).name, *record(sdc))
             for corner in CORNERS.values():

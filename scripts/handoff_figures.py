@@ -6,12 +6,11 @@ import json
 import pathlib
 import re
 import sys
-import tomllib
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from handoff_collect import read_config  # noqa: E402
 from handoff_pins import Layout  # noqa: E402
 
-ROOT = pathlib.Path(__file__).resolve().parent.parent
 ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 
 
@@ -147,7 +146,7 @@ def main():
         if len(straps) > 1:
             pitch = min(b - a for a, b in zip(straps, straps[1:])) / engine.units
             out.append(f"{rail} has {len(straps)} M9 straps at a pitch of {pitch:.2f} um.")
-    config = tomllib.loads((ROOT / f"signoff/{top}.toml").read_text())
+    config = read_config(f"signoff/{top}.toml")
     for rail, points in config.get("power", {}).get("sources", {}).items():
         xs = sorted({point[1] for point in points})
         out.append(f"The drop of the top is judged with {len(points)} {rail} bumps on a "
