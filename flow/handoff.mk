@@ -12,9 +12,11 @@ HANDOFF_BLACK_BOXES := fakeram.*
 HANDOFF_TIMEOUT ?= 1800
 PYTHON_EXE ?= python3
 
-# Sign-off runs are read from $(BUILD)/signoff/LEVEL$(HANDOFF_RUN_SUFFIX), as make signoff
-# names them; HANDOFF_RUN_SUFFIX=-full takes runs of another name.
-HANDOFF_RUN_SUFFIX ?=
+# One sign-off configuration a level, signoff/CONFIG.toml, whose level is CONFIG up to its
+# first '-'. Its run is read from $(BUILD)/signoff/CONFIG, as make signoff names it, or from
+# $(BUILD)/signoff/RUN for an entry CONFIG:RUN. The default is release 1.3, and
+# HANDOFF_CONFIGS="ofi_bank ofi_frontend ofi_engine" packs a release 1.2 build.
+HANDOFF_CONFIGS ?= ofi_bank ofi_frontend-eco ofi_engine-eco
 
 handoff_level_dir = $(HANDOFF_PACKAGE)/$(1)
 handoff_lefs = $(foreach level,$(1),$(HANDOFF_PACKAGE)/$(level)/$(level).lef)
@@ -43,7 +45,7 @@ handoff:
 
 # GDS, partition views, parasitics and constraints, each held to the sum that its run recorded
 handoff-collect:
-	python3 scripts/handoff_collect.py --signoff $(BUILD)/signoff --suffix=$(HANDOFF_RUN_SUFFIX) \
+	python3 scripts/handoff_collect.py --signoff $(BUILD)/signoff --configs $(HANDOFF_CONFIGS) \
 	  --stamps $(LAYOUT_STAMPS) --levels $(HANDOFF_LEVELS) --out $(HANDOFF_PACKAGE) --work $(HANDOFF_WORK)
 
 # Netlists of every level, and the top's LEF and Liberty, written like the partitions' views

@@ -48,6 +48,23 @@ def read_config(path, seen=()):
     return merged
 
 
+def level_runs(entries, signoff, levels):
+    """Configuration and run folder of each level, from CONFIG or CONFIG:RUN. The level is CONFIG up to its first '-'."""
+    runs = {}
+    faults = []
+    for entry in entries:
+        config, _, run = entry.partition(":")
+        level = config.split("-", 1)[0]
+        if level not in levels:
+            faults.append(f"{config} is the configuration of no level ({', '.join(levels)})")
+        elif level in runs:
+            faults.append(f"{level} has two configurations, {runs[level][0]} and {config}")
+        else:
+            runs[level] = (config, signoff / (run or config))
+    faults += [f"no configuration given for {level}" for level in levels if level not in runs]
+    return {level: runs[level] for level in levels if level in runs}, faults
+
+
 class Package:
     def __init__(self, out):
         self.out = out
@@ -81,12 +98,25 @@ class Package:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", type=pathlib.Path, required=True, help="folder of the sign-off runs")
-    parser.add_argument("--suffix", default="", help="suffix of each level's run folder after the level's name")
+    parser.add_argument("--configs", nargs="+", required=True,
+                        help="CONFIG or CONFIG:RUN for each level; the run folder is CONFIG unless RUN is given")
     parser.add_argument("--stamps", type=pathlib.Path, required=True, help="the layout flow's stamp folder")
     parser.add_argument("--levels", nargs="+", required=True, help="levels, the top last")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="package folder")
     parser.add_argument("--work", type=pathlib.Path, required=True, help="work folder")
     arguments = parser.parse_args()
+
+    runs, faults = level_runs(arguments.configs, arguments.signoff, arguments.levels)
+    configs = {}
+    for level, (name, _) in runs.items():
+        try:
+            configs[level] = read_config(f"signoff/{name}.toml")
+        except (OSError, tomllib.TOMLDecodeError, ValueError) as error:
+            faults.append(f"signoff/{name}.toml: {error}")
+    if faults:
+        for fault in faults:
+            print(f"handoff: {fault}", file=sys.stderr)
+        return 1
 
     # commit and tree, before anything is written
     status = git("status", "--porcelain").splitlines()
@@ -100,20 +130,25 @@ def main():
     package = Package(arguments.out)
     arguments.work.mkdir(parents=True, exist_ok=True)
     top = arguments.levels[-1]
-    top_config = read_config(f"signoff/{top}.toml")
+    top_config = configs[top]
     reports = {}
 
     # Each run's report is copied first and compared again at the end, because a new run
-    # empties its folder before it starts.
-    for level in arguments.levels:
-        run = arguments.signoff / f"{level}{arguments.suffix}"
+    # empties its folder before it starts. The report names the configuration that made it.
+    for level, (name, run) in runs.items():
         report_copy = arguments.work / f"{level}.report.json"
         if package.take(run / "report.json", report_copy) is None:
             continue
         report = json.loads(report_copy.read_text())
+        expected = configs[level].get("name", name)
+        if report["name"] != expected or report["top"] != level:
+            package.faults.append(f"{run} is a run of {report['name']} ({report['top']}), "
+                                  f"not of signoff/{name}.toml ({expected}, {level})")
+            continue
         reports[level] = report
         provenance["runs"][level] = {
             "folder": str(run),
+            "config": f"signoff/{name}.toml",
             "verdict": report["verdict"],
             "version": report["version"],
             "report_sha256": sha256(report_copy),
@@ -129,7 +164,7 @@ def main():
     recorded = {}
     for level, report in reports.items():
         for path, digest in report["inputs"].items():
-            recorded.setdefault(path, []).append((f"{level}{arguments.suffix}", digest))
+            recorded.setdefault(path, []).append((runs[level][1].name, digest))
 
     def record(path):
         entries = recorded.get(str(path), [])
@@ -138,24 +173,31 @@ def main():
             package.faults.append(f"the runs read different versions of {path}")
         return (entries[0][1], ", ".join(name for name, _ in entries)) if entries else (None, None)
 
-    for level in arguments.levels:
-        config = read_config(f"signoff/{level}.toml")
-        run = arguments.signoff / f"{level}{arguments.suffix}"
-        run_name = f"{level}{arguments.suffix}"
+    for level, (name, run) in runs.items():
+        config = configs[level]
+        run_name = run.name
         level_dir = arguments.out / level
 
         # layout and the routed database that the netlist is written from
         gds = config["files"]["gds"]
         package.take(gds, level_dir / f"{level}.gds", *record(gds))
         definition = config["files"]["def"]
-        package.take(definition, arguments.work / f"{level}.def", *record(definition))
+        def_sum, def_runs = record(definition)
+        if def_sum is None:
+            package.faults.append(f"no sign-off run judged {definition}")
+        package.take(definition, arguments.work / f"{level}.def", def_sum, def_runs)
 
-        # The partitions' views are those that the top was built and signed off with.
+        # The partitions' views and GDS are those that the top was built and signed off with,
+        # and its configuration names the partition's run where it names one.
         if level != top:
             macro = next((entry for entry in top_config.get("macro", []) if entry["name"] == level), None)
             if macro is None:
-                package.faults.append(f"signoff/{top}.toml names no views of {level}")
+                package.faults.append(f"signoff/{runs[top][0]}.toml names no views of {level}")
                 continue
+            if macro.get("gds", gds) != gds:
+                package.faults.append(f"signoff/{runs[top][0]}.toml merges {macro['gds']} as {level}, not {gds}")
+            if "report" in macro and (ROOT / macro["report"]).resolve() != (ROOT / run / "report.json").resolve():
+                package.faults.append(f"signoff/{runs[top][0]}.toml takes {level} from {macro['report']}, not from {run}")
             package.take(macro["lef"], level_dir / f"{level}.lef", *record(macro["lef"]))
             for role, corner in CORNERS.items():
                 package.take(macro["lib"][role], level_dir / f"{level}_{corner}.lib", *record(macro["lib"][role]))
@@ -166,8 +208,7 @@ def main():
             synth_sum, _ = record(config["files"]["synth"])
             if not netlist_sum.is_file() or netlist_sum.read_text().split()[0] != synth_sum:
                 package.faults.append(f"the views of {level} were not written from the netlist that {run_name} judged")
-            stamp = ROOT / arguments.stamps / f"finish-{level}.sum"
-            def_sum, _ = record(definition)
+            stamp = ROOT / arguments.stamps / f"finish-{name}.sum"
             stamped = {line.split()[1]: line.split()[0] for line in stamp.read_text().splitlines()
                        if len(line.split()) == 2} if stamp.is_file() else {}
             if stamped.get(definition) != def_sum:
@@ -178,7 +219,7 @@ def main():
             package.take(run / "parasitics" / f"{corner}.spef", level_dir / f"{level}_{corner}.spef", None, run_name)
         modes = config.get("mode", [])
         if not modes:
-            package.faults.append(f"signoff/{level}.toml names no mode")
+            package.faults.append(f"signoff/{name}.toml names no mode")
         for mode in modes:
             for sdc in mode["sdc"]:
                 package.take(sdc, level_dir / "sdc" / "source" / pathlib.Path(sdc).name, *record(sdc))
@@ -187,8 +228,7 @@ def main():
                              level_dir / "sdc" / f"{level}_{mode['name']}_{corner}.sdc", None, run_name)
 
     # the runs are unchanged since their reports were copied
-    for level in arguments.levels:
-        run = arguments.signoff / f"{level}{arguments.suffix}"
+    for level, (_, run) in runs.items():
         report = ROOT / run / "report.json"
         if not report.is_file() or sha256(report) != provenance["runs"][level]["report_sha256"]:
             package.faults.append(f"{run} changed while the package was collected")
@@ -197,7 +237,7 @@ def main():
     (arguments.work / "provenance.json").write_text(json.dumps(provenance, indent=1) + "\n")
 
     for level, run in provenance["runs"].items():
-        print(f"handoff: {level} from {run['folder']}, {run['verdict']}")
+        print(f"handoff: {level} from {run['folder']} ({run['config']}), {run['verdict']}")
     print(f"handoff: commit {provenance['commit'][:12]}, tree {'clean' if provenance['clean'] else 'modified'}")
     if package.faults:
         for fault in dict.fromkeys(package.faults):

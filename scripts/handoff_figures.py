@@ -146,7 +146,7 @@ def main():
         if len(straps) > 1:
             pitch = min(b - a for a, b in zip(straps, straps[1:])) / engine.units
             out.append(f"{rail} has {len(straps)} M9 straps at a pitch of {pitch:.2f} um.")
-    config = read_config(f"signoff/{top}.toml")
+    config = read_config(runs[top]["config"])
     for rail, points in config.get("power", {}).get("sources", {}).items():
         xs = sorted({point[1] for point in points})
         out.append(f"The drop of the top is judged with {len(points)} {rail} bumps on a "

@@ -33,8 +33,8 @@ def main():
     for path in provenance["changed"]:
         lines.append(f"        modified {path}")
     for level, run in provenance["runs"].items():
-        lines.append(f"run     {level}: {pathlib.Path(run['folder']).name} ({run['folder']}), {run['verdict']}, "
-                     f"report.json {run['report_sha256']}")
+        lines.append(f"run     {level}: {pathlib.Path(run['folder']).name} ({run['folder']}, {run['config']}), "
+                     f"{run['verdict']}, report.json {run['report_sha256']}")
     lines += [
         "",
         "Every file of the package follows, with its size in bytes and its SHA-256, and where it came from:",
