@@ -66,18 +66,20 @@ $(ECO_FRONTEND)/final.odb: $(LAYOUT_STAMPS)/eco-ofi_frontend-eco.sum
 
 $(ECO_FRONTEND)/final.def $(ECO_FRONTEND)/final.v: $(ECO_FRONTEND)/final.odb
 
-# GDS and the views for the top, one corner a session, as for the 1.2 partitions
+# GDS and the views for the top, one corner a session, as for the 1.2 partitions. The views
+# name the patched RTL's netlist, which the equivalence check holds the ECO'd layout to.
 $(LAYOUT_STAMPS)/finish-ofi_frontend-eco.sum: $(ECO_FRONTEND)/final.odb FORCE
 	$(call stamp,$(ECO_FRONTEND)/final.odb $(ECO_FRONTEND)/final.def flow/stream_gds.py flow/views.tcl \
 	  flow/common/kit.tcl constraints/ofi_frontend.sdc,$(PNR_VERSION) $(KLAYOUT_VERSION))
 
-$(ECO_FRONTEND)/final.gds: $(LAYOUT_STAMPS)/finish-ofi_frontend-eco.sum
+$(ECO_FRONTEND)/final.gds: $(LAYOUT_STAMPS)/finish-ofi_frontend-eco.sum | $(ECO_FRONTEND)/synth.v
 	$(call stream_gds,ofi_frontend-eco)
 	for corner in SS TT FF; do \
 	  DESIGN=ofi_frontend CORNER=$$corner FLOW_DIR=flow BUILD_DIR=$(ECO_FRONTEND) SDC=constraints/ofi_frontend.sdc \
 	    timeout $(LAYOUT_TIMEOUT) $(PNR) flow/views.tcl > $(ECO_FRONTEND)/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(ECO_FRONTEND)/views_$$corner.log; exit 1; }; \
 	done
+	sha256sum < $(ECO_FRONTEND)/synth.v > $(ECO_FRONTEND)/views/netlist.sha256
 
 # The registers are those of the 1.2 netlist, which the power check maps activity onto.
 $(ECO_FRONTEND)/registers.tsv: $(BUILD)/ofi_frontend/registers.tsv
