@@ -189,6 +189,10 @@ The engine takes the ECO'd front end's GDS and views. Its own netlist,
 placement and wiring are kept as they were in release 1.2. Only the merged
 GDS changes, and sign-off times the top again with the front end's new views.
 
+The release 1.3 package takes the front end from the ECO'd layout, signed off
+as ``ofi_frontend-eco``, and the engine from ``ofi_engine-eco``. The folders
+keep the level names, and the manifest and the figures name these runs.
+
 What the integrator provides
 ----------------------------
 
