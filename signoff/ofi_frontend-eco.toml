@@ -34,3 +34,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 148
+
+# A mutant of the crossed-book select, which the bench must catch. It is planted in the
+# RTL patch, and make rebuilds the patched copy from it.
+[[fault]]
+patch = "eco/faults/select_wrong_stage.patch"
+build = "make eco-sources"
+fails = "bench"
+release = true
