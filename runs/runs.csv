@@ -122,3 +122,6 @@ release-3-frontend,2026-12-26,ofi_frontend,release,64982,3.3,0.0,5.7,0,0,12024,9
 release-3-bank,2026-12-26,ofi_bank,release,49321,36.6,0.0,13.3,0,0,30786,6037.2
 release-3-engine,2026-12-26,ofi_engine,release,42312,21.0,0.0,10.1,2,0,170814,5536.0
 rebuild-1,2026-12-26,all,rebuild,-,-,-,-,-,-,-,-
+try2-fe-eco,2026-12-26,ofi_frontend-eco,signoff,65058,3.2,0.0,5.7,-,0,12024,9198.6
+crosscheck-1,2026-12-26,ofi_frontend,bench,-,-,-,-,-,-,-,-
+eco-crossed-1-frontend,2026-12-26,ofi_frontend-eco,signoff,65058,3.2,0.0,5.7,-,0,12024,9198.6
