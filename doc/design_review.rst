@@ -172,20 +172,20 @@ their own rail, and hold is met at FF. The Murphi models are run by
      - The ECO plan named a bench and model patch that did not exist yet. The 1.2 model weights a crossed book by size, so for bid 10,000, ask 9,990 and sizes 300 and 100 it expects 9,993 where the patched RTL gives 9,995. Its rounding-boundary generators also aim at fractions that a crossed book can no longer reach, because the product is then a multiple of 2^15.
      - medium
      - The bench and model patch in ``eco/`` takes q = 32,768 on a crossed book, checks the specification's table in the model's self-test and on every lane, and keeps the rounding-boundary events uncrossed.
-     - @E1@
-     - @E1S@
+     - ``+test=crossed`` and the model's self-test rows; the 1.3 bench fails on the 1.2 netlists and the 1.2 bench on the ECO'd one (``runs/eco-crossed-1.rst``)
+     - passes
    * - E2
      - The plan had no check that the ECO'd netlist equals the patched RTL. Buffer and inverter swapped in one lane would clear the share of every uncrossed book, and that netlist would pass placement, routing, extraction and the top's timing.
      - medium
      - The ECO has sign-off configurations of its own for the front end and the engine, with the locked limits, a frozen table and goals on the frozen figures. The equivalence check proves the ECO'd netlist equal to the patched RTL synthesized afresh, the bench runs on that netlist, and flat timing reads the ECO'd front end's netlist and parasitics.
-     - @E2@
-     - @E2S@
+     - ``ofi_frontend-eco`` and ``ofi_engine-eco`` in ``signoff-9``, ``make eqcheck-ofi_frontend-eco``, flat timing with ``ECO=1``; the top's DEF by ``make check-eco-engine`` (``runs/eco-crossed-1.rst``)
+     - passes
    * - E3
      - No case cleared quotient bit 16. Bid 10,000, ask 9,990, bid size 5 and ask size 0 gives q = 65,536 and mp = 9,990 in release 1.2 and q = 32,768 and mp = 9,995 in 1.3. The corner books had no crossed book with a zero size, and the random run reached one about once in 10^5 events.
      - low
-     - The specification's table has that book and its mirror (bid size 0, ask size 5), and the bench sends both on every lane.
-     - @E3@
-     - @E3S@
+     - The specification's table has that book and its mirror (bid size 0, ask size 5). The bench's crossed run sends crossed books with no ask size and with no bid size on every lane.
+     - ``+test=crossed``: books crossed with no ask size at the largest crossing and by one tick at the bottom, and with no bid size near the largest crossing, on every lane
+     - passes
 
 A row passes when every bench run that covers it ends with BENCH PASS in
 the simulator that sign-off uses and in the four-state simulator, and the
