@@ -185,6 +185,15 @@ incrementally. Fill, extraction, GDS, views and pictures follow as in the
 base flow. No register, clock gate or scan link is added, so the clock tree
 and the scan chains are those of release 1.2.
 
+In the ``signoff-9`` build the stage added the 76 cells, removed, resized and
+moved none, and routed the 148 changed nets again. The picture shows lane 0's
+19 new cells in white over M2 to M4 of the routed front end, a window of
+about 13 x 14 um.
+
+.. image:: images/ofi_frontend-eco_lane0.png
+   :width: 360
+   :alt: lane 0's new cells of the release 1.3 ECO, beside its share registers
+
 The engine takes the ECO'd front end's GDS and views. Its own netlist,
 placement and wiring are kept as they were in release 1.2. Only the merged
 GDS changes, and sign-off times the top again with the front end's new views.
