@@ -1,6 +1,6 @@
 .. written by scripts/handoff_figures.py
 
-The figures below come from commit ``605332a19469`` (tree modified) and the sign-off runs ``ofi_bank`` (PASS), ``ofi_frontend`` (PASS), ``ofi_engine`` (PASS), whose folders and reports the manifest names.
+The figures below come from commit ``8b6fa34bd0ec`` (tree modified) and the sign-off runs ``ofi_bank`` (PASS), ``ofi_frontend-eco`` (PASS), ``ofi_engine-eco`` (PASS), whose folders and reports the manifest names.
 
 Outline and regions
 ~~~~~~~~~~~~~~~~~~~
@@ -57,13 +57,13 @@ VSS has 58 M9 straps at a pitch of 7.20 um.
 The drop of the top is judged with 90 VDD bumps on a 43.2 um grid.
 The drop of the top is judged with 90 VSS bumps on a 43.2 um grid.
 
-============  ===============  ================  ================
+============  ===============  ================  ====================
 Level         Static drop (%)  Static drop (mV)  Run
-============  ===============  ================  ================
+============  ===============  ================  ====================
 ofi_bank      0.19             1.4               ``ofi_bank``
-ofi_frontend  0.29             2.0               ``ofi_frontend``
-ofi_engine    1.26             8.8               ``ofi_engine``
-============  ===============  ================  ================
+ofi_frontend  0.29             2.0               ``ofi_frontend-eco``
+ofi_engine    1.26             8.8               ``ofi_engine-eco``
+============  ===============  ================  ====================
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -83,10 +83,10 @@ ofi_engine registers (``ring_clk``)               345.7                         
 Timing
 ~~~~~~
 
-============  ====================  ============  ============  ================
+============  ====================  ============  ============  ====================
 Level         SS setup / hold (ps)  TT            FF            Run
-============  ====================  ============  ============  ================
+============  ====================  ============  ============  ====================
 ofi_bank      36.6 / 37.7           141.6 / 21.8  182.5 / 13.3  ``ofi_bank``
-ofi_frontend  3.3 / 13.0            39.8 / 8.3    57.2 / 5.7    ``ofi_frontend``
-ofi_engine    21.0 / 20.5           157.0 / 13.9  221.4 / 10.1  ``ofi_engine``
-============  ====================  ============  ============  ================
+ofi_frontend  3.2 / 13.0            39.0 / 8.3    57.1 / 5.7    ``ofi_frontend-eco``
+ofi_engine    21.0 / 20.5           157.0 / 13.9  221.4 / 10.1  ``ofi_engine-eco``
+============  ====================  ============  ============  ====================
