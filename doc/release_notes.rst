@@ -1,6 +1,99 @@
 Release notes
 =============
 
+1.3
+---
+
+Release 1.3 is the fourth hand-off of the Reticulum-OFI engine to the chip
+integrator. It carries one functional change, made as an ECO on the
+signed-off layout of release 1.2: on a crossed book (ask below bid) the front
+end takes a bid share of one half, so the microprice is the mid price, a half
+tick rounding up (specification, Microprice section, with examples). A locked
+book, the empty-book rule, the OFI contribution, the event word, the ports and
+the latency are unchanged. The layouts and figures come from ``make signoff``
+on a clean checkout of commit ``3d47195`` (``runs/signoff-9.rst``), and the
+hand-off texts in ``doc/handoff`` from ``make handoff`` on that build.
+
+The ECO
+~~~~~~~
+
+The RTL patch (``eco/crossed_book_rtl.patch``) loads 32,768 into the divider's
+share registers at lane stage 10 when the same event's stage 9 spread is
+negative. The ECO stage added the select to the routed 1.2 front end in free
+sites beside its loads, with every base cell fixed, and routed only the nets
+whose pins changed (``runs/eco-crossed-1.rst``). No spare cells were left in
+the base layout, so the ECO preserves the placement and changes the metal of
+the touched nets only.
+
+============================== ========================================
+Frozen figure (front end)      ``signoff-9``
+============================== ========================================
+cells added                    76 (16 AND2, 1 OR2, 1 buffer and 1
+                               inverter a lane)
+cells removed                  0
+cells resized                  0
+cells moved                    0
+nets rerouted                  148 (37 a lane)
+============================== ========================================
+
+The engine keeps the top's own netlist, placement and wiring of release 1.2;
+only the front end's GDS and views inside it changed.
+
+==================================== ================ ================
+Slack                                1.2 (signoff-8)  1.3 (signoff-9)
+==================================== ================ ================
+front end setup, SS                  +3.3 ps          +3.2 ps
+front end hold, FF                   +5.7 ps          +5.7 ps
+front end share register bit 0, SS   +93.8 ps         +63.7 ps
+(lane 0, before OCV)
+bank setup, SS / hold, FF            +36.6 / +13.3 ps +36.6 / +13.3 ps
+engine setup, SS / hold, FF          +21.0 / +10.1 ps +21.0 / +10.1 ps
+flat setup, SS / hold, FF            +11.5 / +6.0 ps  +11.5 / +6.0 ps
+==================================== ================ ================
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` for each configuration, on the ``signoff-9`` build:
+
+================== ============ ==================================================
+Configuration      Verdict      Passed
+================== ============ ==================================================
+ofi_bank           SIGNOFF PASS 28 checks
+ofi_frontend-eco   SIGNOFF PASS 29 checks, the planted fault of the select caught
+ofi_engine-eco     SIGNOFF PASS 30 checks
+================== ============ ==================================================
+
+No check fails or stays open. The runs are ``release-4-bank``,
+``release-4-frontend`` and ``release-4-engine``.
+
+Tests
+~~~~~
+
+The bench and model change is a patch too (``eco/crossed_book_bench.patch``):
+the model's rule, a ``+test=crossed`` run with the specification's books and
+the extremes on every lane, crossed books in the workload and random runs, and
+an assertion on the select among the clock-gate checks. The 1.3 bench fails on
+the 1.2 netlists, the 1.2 bench fails on the ECO'd front end, and a mutant of
+the select (the sign of the wrong stage's spread) is caught, also as a fault
+that the release bars plant.
+
+Known limits
+~~~~~~~~~~~~
+
+* The top's layout is frozen, so the top's placement estimate still reads 2
+  tracks of global-route overflow at the mouths of the middle channel, though
+  it routes with no violation, and the lanes' ingress window still rests on
+  the top's tree balance (``runs/place-9-engine.rst``).
+* The sign-off command's frozen check takes no start equal to the final
+  layout, so the top's placement and wiring are held to release 1.2's by the
+  project's own ``make check-eco-engine`` (byte-equal DEF and front-end
+  abstract).
+* The flow's own reading of the ECO'd front end is -0.1 ps on one input port
+  path, where sign-off reads +3.2 ps.
+* The static drop rests on an assumed bump grid of 43.2 um per rail, and the
+  SRAMs have typical-only timing views and estimated power.
+
 1.2
 ---
 

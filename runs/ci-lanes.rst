@@ -159,3 +159,40 @@ levels::
     pass  route.ofi_frontend.hold: SS setup 0.7 ps (TNS 0.0), hold 14.0 ps, FF setup 56.5 ps (TNS 0.0), hold 6.0 ps
     pass  route.ofi_frontend.drc: 0 router violations
     pass  route.ofi_frontend.unrouted: 0 unrouted nets
+
+Release 1.3: the ECO in CI
+--------------------------
+
+CI now builds the patched copy of the sources (``eco-sources``), applies the
+ECO to the front end that it routes (``eco-ofi_frontend``), proves the result
+equal to the patched RTL, holds it to the routed and early checks, and runs
+the source checks of the ECO configurations in place of the 1.2 ones of the
+front end and the top. ``ci-eco-3`` ran ``.ci/run`` from a clean clone of
+commit ``9ab5d7a`` with an empty HOME, beside the engine's release run, and
+passed all 30 steps in 2,076 s::
+
+    pass  eco-ofi_frontend (94 s)
+    pass  eqcheck-ofi_frontend-eco (24 s)
+    pass  check-routed-ofi_frontend-eco (3 s)
+    pass  early-ofi_frontend-eco (125 s)
+    pass  check-ofi_bank (394 s)
+    pass  check-ofi_engine-eco (1518 s)
+    pass  check-ofi_frontend-eco (1640 s)
+
+The routed check of the ECO'd front end passes with the flow's own -0.1 ps
+reading open, as ``signoff/pending`` lists it. The front end's source checks
+set the time. Their bench check took 1,493 s, of which the simulator build
+took from 18:17 to 18:31 and the random run's log closed at 18:42, while the
+same run takes 1.5 s when started alone from that build. The bank's bench
+check, on the 1.2 sources, took 193 s in the same CI run. The cause was not
+found. ``ci-eco-1`` (beside the whole ``make signoff``) took 2,992 s and
+``ci-eco-2`` (beside the three release runs) 2,404 s, both with 30 steps
+passed.
+
+========== ========= ========== ============ ===============================
+Run        Commit    Wall time  Steps        Beside it
+========== ========= ========== ============ ===============================
+ci-eco-1   8b6fa34   2,992 s    30 passed    ``make signoff`` (signoff-9)
+ci-eco-2   9ab5d7a   2,404 s    30 passed    three release runs
+ci-eco-3   9ab5d7a   2,076 s    30 passed    the engine's release run
+========== ========= ========== ============ ===============================

@@ -130,3 +130,8 @@ signoff-9-frontend,2026-12-26,ofi_frontend-eco,signoff,65058,3.2,0.0,5.7,-,0,120
 signoff-9-engine,2026-12-26,ofi_engine-eco,signoff,42312,21.0,0.0,10.1,2,0,170814,5536.0
 lock-3,2026-12-26,all,lock,-,-,-,-,-,-,-,-
 ci-eco-1,2026-12-26,all,ci,-,-,-,-,-,-,-,-
+ci-eco-2,2026-12-26,all,ci,-,-,-,-,-,-,-,-
+ci-eco-3,2026-12-26,all,ci,-,-,-,-,-,-,-,-
+release-4-bank,2026-12-26,ofi_bank,release,49321,36.6,0.0,13.3,0,0,30786,6037.2
+release-4-frontend,2026-12-26,ofi_frontend-eco,release,65058,3.2,0.0,5.7,-,0,12024,9198.6
+release-4-engine,2026-12-26,ofi_engine-eco,release,42312,21.0,0.0,10.1,2,0,170814,5536.0
