@@ -12,19 +12,14 @@ PARTITIONS := ofi_frontend ofi_bank
 
 include tools/tools.mk
 
-# With ECO=1 the project's own checks and the bench judge release 1.3: the ECO'd front end
-# in place of the 1.2 one and the patched sources, with results in folders of their own.
-ECO ?= 0
-ECO_SUFFIX := $(if $(filter 1,$(ECO)),-eco)
-DESIGNS := $(if $(filter 1,$(ECO)),$(BUILD)/eco/designs,designs)
-level_dir = $(if $(and $(ECO_SUFFIX),$(filter ofi_frontend,$(1))),$(BUILD)/$(1)-eco,$(BUILD)/$(1))
+DESIGNS := designs
+level_dir = $(BUILD)/$(1)
 
 # Layout targets and the names of their results come from the layout flow.
 FLOW_MK := $(wildcard flow/flow.mk)
 ifneq ($(FLOW_MK),)
 include $(FLOW_MK)
 include flow/handoff.mk
-include flow/eco.mk
 endif
 
 # The project's own checks of what the sign-off command does not measure.
@@ -52,7 +47,7 @@ all: synth
 
 # simulation
 
-SIM_DIR := $(BUILD)/sim$(ECO_SUFFIX)
+SIM_DIR := $(BUILD)/sim
 bench_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(*value)' $(DESIGNS)/$(1).json $(2))
 SIM_FILES = $(call bench_list,ofi_engine,files) $(wildcard tb/models/*.sv) $(call bench_list,ofi_engine,bench files)
 SIM_PERIOD := $(shell python3 -c 'import json; print(json.load(open("designs/ofi_engine.json"))["clocks"][0]["period_ns"])')
@@ -141,7 +136,6 @@ CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 # The top's mutants take longest, so its run gets twice the cores of a partition's.
 CHECK_JOBS := 3
 CHECK_JOBS_ofi_engine := 6
-CHECK_JOBS_ofi_engine-eco := 6
 
 check: $(foreach level,$(LEVELS),check-$(level))
 
@@ -193,16 +187,13 @@ CI_TIMEOUT := 150m
 
 # The front end is placed against the bank's routed views, and the top against both
 # partitions' routed views, as make signoff leaves them. No later step then finds a
-# stage out of date, and none redoes one beside another lane. The release 1.3 ECO is
-# applied to the routed front end, and the source checks of the front end and the top
-# run on the patched copy, which is what the release carries.
+# stage out of date, and none redoes one beside another lane.
 CI_LANE_1 := tools synth place-ofi_bank finish-ofi_bank place-ofi_frontend finish-ofi_frontend \
              place-ofi_engine route-ofi_engine
-CI_LANE_2 := eco-sources check-ofi_engine-eco
-CI_LANE_3 := check-ofi_bank check-ofi_frontend-eco sim-gates
+CI_LANE_2 := check-ofi_engine
+CI_LANE_3 := check-ofi_bank check-ofi_frontend sim-gates
 CI_LANE_4 := early-ofi_bank check-placed-ofi_bank eqcheck-ofi_bank check-routed-ofi_bank \
              early-ofi_frontend check-placed-ofi_frontend eqcheck-ofi_frontend check-routed-ofi_frontend \
-             eco-ofi_frontend eqcheck-ofi_frontend-eco check-routed-ofi_frontend-eco early-ofi_frontend-eco \
              early-ofi_engine check-placed-ofi_engine check-floorplan check-routed-ofi_engine eqcheck-ofi_engine
 CI_LANES := 1 2 3 4
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
@@ -210,7 +201,6 @@ CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 # make targets of the steps not named after one
 CI_TARGETS_place-ofi_bank := place-ofi_bank views-ofi_bank
 CI_TARGETS_place-ofi_frontend := place-ofi_frontend views-ofi_frontend
-CI_TARGETS_sim-gates := ECO=1 sim-gates
 
 # Steps whose results a step reads. A step runs only when these passed, because its
 # make call would otherwise redo their stages while other lanes read them.
@@ -233,13 +223,6 @@ CI_NEEDS_check-placed-ofi_engine := place-ofi_engine
 CI_NEEDS_check-floorplan := place-ofi_engine
 CI_NEEDS_check-routed-ofi_engine := route-ofi_engine
 CI_NEEDS_eqcheck-ofi_engine := route-ofi_engine
-CI_NEEDS_check-ofi_engine-eco := eco-sources
-CI_NEEDS_check-ofi_frontend-eco := eco-sources
-CI_NEEDS_sim-gates := eco-sources
-CI_NEEDS_eco-ofi_frontend := eco-sources finish-ofi_frontend
-CI_NEEDS_eqcheck-ofi_frontend-eco := eco-ofi_frontend
-CI_NEEDS_check-routed-ofi_frontend-eco := eco-ofi_frontend
-CI_NEEDS_early-ofi_frontend-eco := eco-ofi_frontend
 
 # each step after the one before it in its lane: $(call ci_lane,STEPS)
 ci_lane = $(if $(word 2,$(1)),$(eval ci-step-$(word 2,$(1)): ci-step-$(firstword $(1)))$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
@@ -296,33 +279,29 @@ ci:
 	echo "$$passed passed, $$failed failed, $$open skipped" > $(CI_DIR)/summary.txt; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# Full rebuild of every level from the sources to GDS, then the release 1.3 ECO on the routed
-# front end and the engine with it, then sign-off of the bank and of the ECO configurations one
-# at a time, each run's figures written to runs/signoff.csv, then the project's own checks on
-# the ECO'd engine. Every step runs, and any failure fails the target.
+# Full rebuild of every level from the sources to GDS, then sign-off of each level one at
+# a time, each run's figures written to runs/signoff.csv, then the project's own checks.
+# Every step runs, and any failure fails the target.
 OWN_CHECKS := scan-shift xprop-netlist report-checks
-SIGNOFF_CONFIGS := ofi_bank ofi_frontend-eco ofi_engine-eco
+SIGNOFF_CONFIGS := ofi_bank ofi_frontend ofi_engine
 
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO_FRONTEND) $(ECO_ENGINE) $(BUILD)/eco $(BUILD)/stamps
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/stamps
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) $(SIGNOFF_BUILD_TARGETS)
-	$(MAKE) eco eco-pictures
-	$(MAKE) eqcheck eqcheck-ofi_frontend-eco
+	$(MAKE) eqcheck
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml --record --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory ECO=1 $$check || status=1; \
+	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-eco-engine || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/stamps $(BUILD)/sim $(BUILD)/trial $(BUILD)/signoff \
-	  $(BUILD)/sim-checks $(BUILD)/checks $(ECO_FRONTEND) $(ECO_ENGINE) $(BUILD)/eco $(BUILD)/sim-eco \
-	  $(BUILD)/sim-checks-eco $(BUILD)/checks-eco
+	  $(BUILD)/sim-checks $(BUILD)/checks
 
 .SECONDARY:
 

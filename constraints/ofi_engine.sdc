@@ -9,7 +9,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 833
+  set core_period 769
 }
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -126,7 +126,7 @@ set_output_delay {*}$ring -min 0 $ring_scan_out
 # rst_n and ring_rst_n are asynchronous: they clear the reset synchronizers at
 # once and are released through them. The bound keeps the clear within one core
 # cycle of the pin at every synchronizer; removal is left to the synchronizer.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 769 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # No hold check on the asynchronous reset pins (see the bound above).
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -134,7 +134,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The request enters the two-flop synchronizer of the core side. The bound of
 # one core cycle keeps its wire short, so the first stage has nearly a full
 # cycle to settle.
-set_max_delay 833 -ignore_clock_latency -from [get_cells {u_ring_node.request$*}] -to [get_cells u_config_bus.u_request_sync.meta*]
+set_max_delay 769 -ignore_clock_latency -from [get_cells {u_ring_node.request$*}] -to [get_cells u_config_bus.u_request_sync.meta*]
 # The synchronizer's first stage has no hold relation to ring_clk.
 set_false_path -hold -from [get_cells {u_ring_node.request$*}] -to [get_cells u_config_bus.u_request_sync.meta*]
 
@@ -142,12 +142,12 @@ set_false_path -hold -from [get_cells {u_ring_node.request$*}] -to [get_cells u_
 # core reads it two core cycles after the request's first stage at the
 # earliest. A bound of one core cycle leaves at least one cycle of margin.
 set held_request [get_cells {u_ring_node.request_write* u_ring_node.request_address* u_ring_node.request_data*}]
-set_max_delay 833 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_max_delay 769 -ignore_clock_latency -from $held_request -to [get_clocks clk]
 # The held word does not change while the core reads it, so no hold check.
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # The acknowledge enters the two-flop synchronizer of the ring side.
-set_max_delay 833 -ignore_clock_latency -from [get_cells {u_config_bus.acknowledge$*}] -to [get_cells u_ring_node.u_acknowledge_sync.meta*]
+set_max_delay 769 -ignore_clock_latency -from [get_cells {u_config_bus.acknowledge$*}] -to [get_cells u_ring_node.u_acknowledge_sync.meta*]
 # The synchronizer's first stage has no hold relation to clk.
 set_false_path -hold -from [get_cells {u_config_bus.acknowledge$*}] -to [get_cells u_ring_node.u_acknowledge_sync.meta*]
 
@@ -155,6 +155,6 @@ set_false_path -hold -from [get_cells {u_config_bus.acknowledge$*}] -to [get_cel
 # side two ring cycles after its synchronizer first sees it, so a bound of one
 # core cycle leaves more than a ring cycle of margin.
 set held_response [get_cells {u_config_bus.response_status* u_config_bus.response_data*}]
-set_max_delay 833 -ignore_clock_latency -from $held_response -to [get_clocks ring_clk]
+set_max_delay 769 -ignore_clock_latency -from $held_response -to [get_clocks ring_clk]
 # The held response does not change while the ring side reads it, so no hold check.
 set_false_path -hold -from $held_response -to [get_clocks ring_clk]

@@ -9,7 +9,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 833
+  set period 769
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [all_clocks]

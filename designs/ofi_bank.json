@@ -20,8 +20,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.833,
-      "target_ns": 0.833
+      "period_ns": 0.769,
+      "target_ns": 0.769
     }
   ],
   "reset": {
@@ -72,6 +72,7 @@
       "+test=random +seed=1",
       "+test=same_key",
       "+test=arith",
+      "+test=crossed",
       "+test=reorder",
       "+test=core_reset",
       "+test=ring_reset",

@@ -40,8 +40,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.833,
-      "target_ns": 0.833
+      "period_ns": 0.769,
+      "target_ns": 0.769
     },
     {
       "port": "ring_clk",
@@ -77,6 +77,7 @@
       "+test=random +seed=1",
       "+test=same_key",
       "+test=arith",
+      "+test=crossed",
       "+test=reorder",
       "+test=core_reset",
       "+test=ring_reset",

@@ -14,9 +14,8 @@ PYTHON_EXE ?= python3
 
 # One sign-off configuration a level, signoff/CONFIG.toml, whose level is CONFIG up to its
 # first '-'. Its run is read from $(BUILD)/signoff/CONFIG, as make signoff names it, or from
-# $(BUILD)/signoff/RUN for an entry CONFIG:RUN. The default is release 1.3, and
-# HANDOFF_CONFIGS="ofi_bank ofi_frontend ofi_engine" packs a release 1.2 build.
-HANDOFF_CONFIGS ?= ofi_bank ofi_frontend-eco ofi_engine-eco
+# $(BUILD)/signoff/RUN for an entry CONFIG:RUN.
+HANDOFF_CONFIGS ?= ofi_bank ofi_frontend ofi_engine
 
 handoff_level_dir = $(HANDOFF_PACKAGE)/$(1)
 handoff_lefs = $(foreach level,$(1),$(HANDOFF_PACKAGE)/$(level)/$(level).lef)

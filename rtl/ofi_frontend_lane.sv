@@ -217,7 +217,7 @@ module ofi_frontend_lane
     end
   end
 
-  // bid share, ready at stage 10
+  // bid share, ready at stage 10, one half on a crossed book (ask below bid)
   logic [16:0] share_10;
 
   ofi_frontend_divider u_divider (
@@ -225,6 +225,7 @@ module ofi_frontend_lane
     .divisor_in(divisor_1),
     .remainder_in(remainder_1),
     .quotient_in(quotient_1),
+    .crossed(g_price[SHARE_STAGE-1].spread[PRICE_W]),
     .quotient(share_10)
   );
 

@@ -1,6 +1,6 @@
 # Checks of our own on the final layouts: flat timing, SLVT share, idle power, layout figures
 
-CHECK_DIR := $(BUILD)/checks$(ECO_SUFFIX)
+CHECK_DIR := $(BUILD)/checks
 CHECK_TOP := $(filter-out $(PARTITIONS),$(LEVELS))
 CHECK_TIMEOUT ?= 1800
 REPORT_CHECKS := flat-timing slvt-share idle-power layout-figures

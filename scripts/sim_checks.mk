@@ -1,6 +1,6 @@
 # Gate-level checks of the last netlist of each level: scan shift and a four-state reset run
 
-SIM_CHECKS := $(BUILD)/sim-checks$(ECO_SUFFIX)
+SIM_CHECKS := $(BUILD)/sim-checks
 SIM_CHECK_TIMEOUT ?= 600
 GATE_CELLS := $(SIM_CHECKS)/cells/cells.v
 GATE_MACROS := $(wildcard tb/models/*.sv)

@@ -5,10 +5,11 @@ cells = 52000
 
 [timing]
 
+# core clock of the 1.3 GHz speed grade (release 2.0); releases 1.0 to 1.3 ran at 1.2 GHz
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.833
+period_ns = 0.769
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]

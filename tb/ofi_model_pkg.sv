@@ -98,13 +98,21 @@ package ofi_model_pkg;
     return 17'((longint'(bid_size) << 16) / total);
   endfunction
 
+  // share that the microprice takes: one half on a crossed book (ask below bid), from release 1.3
+  function automatic logic [16:0] book_share(logic [PRICE_W-1:0] bid, logic [PRICE_W-1:0] ask,
+                                             logic [SIZE_W-1:0] bid_size, logic [SIZE_W-1:0] ask_size);
+    if (ask < bid)
+      return 17'd32768;
+    return bid_share(bid_size, ask_size);
+  endfunction
+
   function automatic logic [PRICE_W-1:0] microprice(logic [PRICE_W-1:0] bid, logic [PRICE_W-1:0] ask,
                                                     logic [SIZE_W-1:0] bid_size,
                                                     logic [SIZE_W-1:0] ask_size);
     longint spread;
     longint share;
     longint offset;
-    share = longint'(bid_share(bid_size, ask_size));
+    share = longint'(book_share(bid, ask, bid_size, ask_size));
     spread = longint'(ask) - longint'(bid);
     offset = (spread * share + 32768) >>> 16;
     return PRICE_W'(longint'(bid) + offset);
@@ -248,9 +256,23 @@ package ofi_model_pkg;
       misses++;
     if (microprice(32'd10000, 32'd10010, 24'd5, 24'd0) != 32'd10010)
       misses++;
-    if (microprice(32'd10000, 32'd9990, 24'd300, 24'd100) != 32'd9993)
-      misses++;
     if (bid_share(24'd1, 24'd2) != 17'd21845 || bid_share(24'd300, 24'd100) != 17'd49152)
+      misses++;
+
+    // locked and crossed books; the size share is the one that release 1.2 took
+    if (microprice(32'd10000, 32'd10000, 24'd5, 24'd0) != 32'd10000)
+      misses++;
+    if (microprice(32'd10000, 32'd9990, 24'd300, 24'd100) != 32'd9995
+        || book_share(32'd10000, 32'd9990, 24'd300, 24'd100) != 17'd32768)
+      misses++;
+    if (microprice(32'd10000, 32'd9991, 24'd1, 24'd2) != 32'd9996)
+      misses++;
+    if (microprice(32'd10000, 32'd9990, 24'd0, 24'd0) != 32'd9995)
+      misses++;
+    if (microprice(32'd10000, 32'd9999, 24'd7, 24'd3) != 32'd10000 || bid_share(24'd7, 24'd3) != 17'd45875)
+      misses++;
+    if (microprice(32'hFFFF_FFFF, 32'd0, 24'd1, 24'd0) != 32'h8000_0000
+        || microprice(32'hFFFF_FFFF, 32'd0, 24'hFF_FFFF, 24'hFF_FFFF) != 32'h8000_0000)
       misses++;
     a = age(48'd1000, 1'b1, 48'd1500);
     if (a.elapsed != 48'd500 || a.written != 48'd1500)

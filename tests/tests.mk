@@ -1,14 +1,13 @@
 # Bench runs with the clock-gate checks, on top of the Makefile's sim variables
 
-# The ECO's patch adds the check of the crossed-book select to the copy's file.
-GATE_CHECKS := $(if $(ECO_SUFFIX),$(BUILD)/eco/src/)tb/gates/ofi_gate_checks.sv
+GATE_CHECKS := tb/gates/ofi_gate_checks.sv
 
 .PHONY: sim-gates sim-long
 
 # Every run of make sim with the clock-gate checks bound into the RTL. The sign-off command's
 # bench may not reach inside the design, so these checks stay out of the design's bench files.
 sim-gates:
-	$(MAKE) --no-print-directory sim SIM_DIR=$(BUILD)/sim-gates$(ECO_SUFFIX) SIM_FILES="$(SIM_FILES) $(GATE_CHECKS)"
+	$(MAKE) --no-print-directory sim SIM_DIR=$(BUILD)/sim-gates SIM_FILES="$(SIM_FILES) $(GATE_CHECKS)"
 
 # 2^25 level errors on lane 0 (+test=long), for bit 25 of its counter. It takes about a quarter
 # of an hour, so it is not among the design's runs, and CI does not run it.

@@ -1,4 +1,4 @@
-// Clock-gate checks, bound into every module with gated registers
+// Clock-gate checks, bound into every module with gated registers, and the lane's share select
 
 // Each check compares the enable that a gate sampled at one edge with what that edge did. A gate
 // must be open exactly at the edges that bring a new word into its registers, and at edges in
@@ -218,6 +218,26 @@ module ofi_bank_decay_port_gate_check (
 
 endmodule
 
+// Bid share select of a front-end lane. When the stage 10 share register loads an event, it takes
+// 32,768 if that event's spread is negative (a crossed book) and the divider's quotient otherwise.
+// The sign is read from the stage 10 price register, which loads the same event at the same edge,
+// so the check does not lean on the stage 9 register that the select itself reads.
+module ofi_frontend_share_check (
+  input logic clk,
+  input logic lane_rst,
+  input logic enable,
+  input logic crossed,
+  input logic [16:0] quotient,
+  input logic [16:0] share
+);
+
+  a_crossed_share: assert property (@(posedge clk)
+    $past(enable) && !$past(lane_rst) |-> share == (crossed ? 17'h08000 : $past(quotient)))
+    else $error("stage 10 share %0d on a spread of sign %b, divider quotient %0d", $sampled(share),
+                $sampled(crossed), $past(quotient));
+
+endmodule
+
 bind ofi_band_stage ofi_band_stage_gate_check u_gate_check (
   .clk(clk),
   .rst(rst),
@@ -335,4 +355,13 @@ bind ofi_bank_decay_port ofi_bank_decay_port_gate_check u_gate_check (
   .dcy_req(dcy_req),
   .dcy_ack(dcy_ack),
   .request_write(request_write)
+);
+
+bind ofi_frontend_lane ofi_frontend_share_check u_share_check (
+  .clk(clk),
+  .lane_rst(lane_rst),
+  .enable(g_gate[SHARE_STAGE].u_gate.enable),
+  .crossed(g_price[SHARE_STAGE].spread[PRICE_W]),
+  .quotient({u_divider.g_stage[7].partial, u_divider.last[25]}),
+  .share(share_10)
 );

@@ -4,7 +4,7 @@
 module xprop_tb;
   import xprop_ports_pkg::*;
 
-  localparam real CLK_PERIOD_NS = 0.833;
+  localparam real CLK_PERIOD_NS = 0.769;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int CORE_RESET_CYCLES = 6;
   localparam int RING_RESET_CYCLES = 6;
