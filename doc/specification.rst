@@ -1297,6 +1297,107 @@ instead of two. At 1 to 4 the bank of the first placement (142 x 131 um) and a
 die of about 346 x 312 um apply, so a change across 4 and 5 needs a new
 floorplan.
 
+The 1.3 GHz grade
+=================
+
+Release 2.0 is the engine of release 1.3 with ``clk`` at 769 ps at SS, 0.63 V
+and 100 C, in the same outline and pin order. Every port behaves as in
+release 1.3 to the cycle: ``FRONTEND_CYCLES`` stays 14, the latency 10 and
+every handshake the same, so no stage is added on a path between ports. The
+ring clock, scan shift, uncertainty, OCV, the SRAMs' derate and the port
+budgets in absolute time stand as they were. The specification's SRAM powers
+are figures at 1.2 GHz, and the bank's limits take 13/12 of each at this
+grade (6.5 mW a fakeram_256x128, 4.34 mW a fakeram_256x64, 13.0 mW a
+fakeram7_256x256).
+
+The released 1.3 layouts with only the period cut read -27.4 ps in the bank,
+-60.8 ps in the front end and -43.0 ps at the top at SS, with hold met at
+every corner (run ``probe-1``). The misses fall into the classes below. Each
+is fixed at its cause, and the table gives the worst path before and after.
+
+Plan by class
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Class
+     - Cause
+     - Fix
+   * - bank recurrence (352 endpoints, -27.4 ps)
+     - The loop from a result register through the forward mux, the Booth
+       rows and the carry-save tree of FAx1 cells into the sum and carry
+       registers fills the stage, with about 40 ps of clock skew against it.
+     - Restructure inside the two loop stages: partial products that do not
+       depend on the loop value are formed a stage earlier, the compressor
+       tree is rebalanced between the stages, and the forward select moves
+       ahead of the Booth recoding. The registers at both ends of the loop are
+       balanced in the tree.
+   * - bank elapsed time and decay address (9 endpoints)
+     - The stamp SRAM's read data, with its 10% derate on a typical-only view,
+       feeds the subtract and the log index in one stage, and hold cells for
+       the SRAM's address pins sit on the same path.
+     - Move the forward compare ahead of the read data and keep the SRAM's
+       hold delay on a branch of its own, off the setup path.
+   * - bank record ports (313 endpoints in the flow's reading)
+     - The output budget was derived at 833 ps.
+     - The top's part of the path is absolute time (the specification's
+       415 ps, the port buffer and the wire), so the bank's own part shrinks by
+       64 ps. The budget is derived again, and the record registers drive the
+       pins through one buffer.
+   * - front-end divider (264 endpoints, -43.6 ps)
+     - Each radix-4 stage compares four times the remainder with one, two and
+       three divisors in full-width subtractors and selects the new remainder
+       through a wide mux.
+     - Faster comparison and selection inside the stage (carry-select
+       subtractors, the multiples of the divisor formed once per event),
+       register duplication on the selects, SLVT only on the paths that need
+       it.
+   * - front-end lane control (advance, ready, skid clock gates; -60.8 ps)
+     - ``evN_advance`` arrives 683 ps into the cycle, a budget derived at
+       833 ps, and ``inN_valid`` reaches the skid's gate enables late.
+     - The crossbar computes its part of the advance from registers earlier
+       in the cycle, the budget is derived again, and the skid's enables
+       are formed from registered state where the cycle allows.
+   * - ingress into the front end (743 endpoints at the top, -43.0 ps)
+     - The budget's reference (the top's registers) and the front end's
+       capture registers sit on trees of different composition: cells with
+       short wires against long wires. At SS the capture is early, at FF it is
+       late, and the ten hold buffers a lane input that FF needs cost the
+       setup window at SS.
+     - Redesign: the capture registers get a clock whose path is built like
+       the reference's, so the two scale alike between the corners, the lanes
+       need no long hold chains, and the window no longer rests on the top's
+       tree balance. Shown by rebuilding the top with its tree moved by one
+       delay cell each way.
+
+Partition budgets
+-----------------
+
+Each partition budget is the part of a top-level path that lies outside the
+partition. The top's part is absolute time, so at 769 ps the budgets keep the
+top's part and the partitions' own part shrinks by 64 ps. Where the top's part
+itself no longer fits, the top's logic on that path is restructured.
+
+Layout
+------
+
+The west and east port columns of the top get fences of their own, so that no
+port cell can be legalized across the die. Each level is placed with no
+global-route overflow, the top included. The flow's own reports and CI's
+routed check count port budgets from the same clock reference as the sign-off
+command, one corner a session, so both read the same slack.
+
+Spare cells
+-----------
+
+Every level carries a set of spare cells, about 1% of its cells, spread over
+the core so that every cell has spares near it, with inputs tied and outputs
+open, so that a later fix can be made in metal alone. The floorplan note gives
+the mix and the spacing. The spares are left out of the scan chains, and
+equivalence and the cell figures say how they are counted.
+
 Design decisions from model checking
 ====================================
 

@@ -135,3 +135,6 @@ ci-eco-3,2026-12-26,all,ci,-,-,-,-,-,-,-,-
 release-4-bank,2026-12-26,ofi_bank,release,49321,36.6,0.0,13.3,0,0,30786,6037.2
 release-4-frontend,2026-12-26,ofi_frontend-eco,release,65058,3.2,0.0,5.7,-,0,12024,9198.6
 release-4-engine,2026-12-26,ofi_engine-eco,release,42312,21.0,0.0,10.1,2,0,170814,5536.0
+probe-1-bank,2026-12-26,ofi_bank,1.3 layout at 769 ps,49321,-27.4,-3100,13.3,-,-,30786,-
+probe-1-frontend,2026-12-26,ofi_frontend,1.3 layout at 769 ps,65058,-60.8,-3300,5.7,-,-,12024,-
+probe-1-engine,2026-12-26,ofi_engine,1.3 layout at 769 ps,42312,-43.0,-16480,10.1,-,-,170814,-
