@@ -22,8 +22,11 @@ share registers at lane stage 10 when the same event's stage 9 spread is
 negative. The ECO stage added the select to the routed 1.2 front end in free
 sites beside its loads, with every base cell fixed, and routed only the nets
 whose pins changed (``runs/eco-crossed-1.rst``). No spare cells were left in
-the base layout, so the ECO preserves the placement and changes the metal of
-the touched nets only.
+the base layout, so the ECO keeps every base cell where it was but is not a
+metal-only change: its 76 new cells, and the 231 fill cells taken out under
+them (13 new fill cells went back), change the base layers as well as the
+metal of the 148 rerouted nets. An earlier version of these notes said that
+only the metal of the touched nets changed, which was wrong.
 
 ============================== ========================================
 Frozen figure (front end)      ``signoff-9``
