@@ -31,7 +31,7 @@ Top-level ports
      - 1
      -
      - south
-     - clock, 0.833 ns
+     - clock, 0.769 ns
    * - ``rst_n``
      - in
      - 1

@@ -12,7 +12,7 @@ Each bank keeps decayed state for its 512 instruments at six horizons and
 sends one 443-bit record per update on a separate east-edge lane. The engine
 covers 2,048 instruments.
 
-The kit is ASAP7. The core clock ``clk`` runs at 1.2 GHz (0.833 ns) at SS,
+The kit is ASAP7. The core clock ``clk`` runs at 1.3 GHz (0.769 ns) at SS,
 0.63 V and 100 C. A register ring on ``ring_clk`` (100 MHz, asynchronous to
 ``clk``) loads the decay tables and the front-end weights and reads the status
 counters. Ports, word layouts, registers and the outcome of requests that
@@ -839,7 +839,7 @@ bounded to one ``clk`` period as a data-path delay.
      - ``ring_clk``
      - Settings
    * - func
-     - 0.833 ns
+     - 0.769 ns
      - 10 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - shift
