@@ -13,7 +13,7 @@ the ingress.
 ========== ============= ========= =========== ============ ==========
 Level      Setup SS      TNS SS    Hold FF     Overflow     Cells
 ========== ============= ========= =========== ============ ==========
-bank       -6.9 ps       -6.9 ps   +9.7 ps     20 tracks    49,600
+bank       -6.9 ps       -6.9 ps   +9.7 ps     20 tracks    40,447 placed
 front end  -40.2 ps      -182 ps   +6.1 ps     3 tracks     65,167
 ========== ============= ========= =========== ============ ==========
 

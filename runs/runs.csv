@@ -138,5 +138,5 @@ release-4-engine,2026-12-26,ofi_engine-eco,release,42312,21.0,0.0,10.1,2,0,17081
 probe-1-bank,2026-12-26,ofi_bank,1.3 layout at 769 ps,49321,-27.4,-3100,13.3,-,-,30786,-
 probe-1-frontend,2026-12-26,ofi_frontend,1.3 layout at 769 ps,65058,-60.8,-3300,5.7,-,-,12024,-
 probe-1-engine,2026-12-26,ofi_engine,1.3 layout at 769 ps,42312,-43.0,-16480,10.1,-,-,170814,-
-base-1-bank,2026-12-26,ofi_bank,routed,49600,-6.9,-6.9,9.7,20,0,30786,-
+base-1-bank,2026-12-26,ofi_bank,routed,-,-6.9,-6.9,9.7,20,0,30786,-
 base-1-frontend,2026-12-26,ofi_frontend,routed,65167,-40.2,-181.8,6.1,3,0,12024,9244.1
