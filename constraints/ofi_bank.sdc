@@ -57,7 +57,11 @@ set core [at_mean_arrival clk]
 if {$mode eq "func"} {
 
   # Port budgets are the part of each top-level path that lies outside this
-  # partition, counted from the mean clock arrival at the registers.
+  # partition, counted from the mean clock arrival at the registers. That part is
+  # wire, buffers, muxes, registers' setup and the specification's output delay,
+  # all absolute times, so the budgets of the 1.2 GHz grade stand at 769 ps and
+  # the bank's own part of each path is 64 ps shorter (299 ps for a record bit,
+  # 319 ps for an event bit).
 
   # Events: for banks 1 and 2 the top reads the queue head through an 8:1 mux
   # and crosses the channel, for banks 0 and 3 a band register drives them.

@@ -148,7 +148,10 @@ module ofi_bank
     end
   end
 
-  // The record register is cleared by the reset and is the sweep's write data
+  // The write-data register is cleared by the reset and is the sweep's write data. It is
+  // loaded with the record register from the same results.
+  logic [HORIZONS-1:0][VALUE_W-1:0] write_ofi;
+  logic [HORIZONS-1:0][VALUE_W-1:0] write_ema;
   logic [STATE_W-1:0] ofi_wdata;
   logic [STATE_W-1:0] ema_wdata;
   logic [STAMP_W-1:0] stamp_wdata;
@@ -159,10 +162,8 @@ module ofi_bank
     assign ema_wdata[STATE_W-1:STATE_BITS] = '0;
   end
 
-  for (genvar h = 0; h < HORIZONS; h++) begin : g_wdata
-    assign ofi_wdata[VALUE_W*h +: VALUE_W] = out_data[REC_OFI_LSB + VALUE_W*(HORIZONS-1-h) +: VALUE_W];
-    assign ema_wdata[VALUE_W*h +: VALUE_W] = out_data[REC_EMA_LSB + VALUE_W*(HORIZONS-1-h) +: VALUE_W];
-  end
+  assign ofi_wdata[STATE_BITS-1:0] = write_ofi;
+  assign ema_wdata[STATE_BITS-1:0] = write_ema;
 
   // Every write outside the sweep is an update, which sets the seen bit. This keeps
   // the output valid register free of other loads.
@@ -243,12 +244,14 @@ module ofi_bank
     hit_oldest <= valid[6] & (s6_instrument[INST_W-1:2] == s0_instrument[INST_W-1:2]);
   end
 
-  // read data register, with the s-6 result merged from the record register
-  logic [STATE_W-1:0] ofi_rdata;
+  // Read data registers, with the s-6 result merged from the write data. The OFI pair has
+  // one for each memory, and the key parity picks between them after the register: merged
+  // in front of it, the read data of the lower and upper memory met at one gate a bit, and
+  // their wires ran the length of the east column along its pin edge, where the record
+  // crosses too.
   logic [STATE_W-1:0] ema_rdata;
   logic [STAMP_W-1:0] ts_rdata;
 
-  assign ofi_rdata = s0_instrument[2] ? ofi_odd_rdata : ofi_even_rdata;
   assign ema_rdata = s0_instrument[2] ? ema_odd_rdata : ema_even_rdata;
   assign ts_rdata = s0_instrument[2] ? ts_odd_rdata : ts_even_rdata;
 
@@ -257,7 +260,7 @@ module ofi_bank
   logic [VALUE_W-1:0] s2_price;
   logic s2_hit_previous;
   logic s2_hit_older;
-  logic [HORIZONS-1:0][VALUE_W-1:0] s2_ofi;
+  logic [1:0][HORIZONS-1:0][VALUE_W-1:0] s2_ofi;
   logic [HORIZONS-1:0][VALUE_W-1:0] s2_ema;
 
   always_ff @(posedge stage_clk[2]) begin
@@ -267,9 +270,14 @@ module ofi_bank
     s2_price <= s0_price;
     s2_hit_previous <= hit_previous;
     s2_hit_older <= hit_older;
-    s2_ofi <= hit_oldest ? ofi_wdata[STATE_BITS-1:0] : ofi_rdata[STATE_BITS-1:0];
-    s2_ema <= hit_oldest ? ema_wdata[STATE_BITS-1:0] : ema_rdata[STATE_BITS-1:0];
+    s2_ofi[0] <= hit_oldest ? write_ofi : ofi_even_rdata[STATE_BITS-1:0];
+    s2_ofi[1] <= hit_oldest ? write_ofi : ofi_odd_rdata[STATE_BITS-1:0];
+    s2_ema <= hit_oldest ? write_ema : ema_rdata[STATE_BITS-1:0];
   end
+
+  logic [HORIZONS-1:0][VALUE_W-1:0] read_ofi;
+
+  assign read_ofi = s2_instrument[2] ? s2_ofi[1] : s2_ofi[0];
 
   // elapsed time and decay index
   logic [INDEX_W-1:0] lookup_index;
@@ -351,7 +359,7 @@ module ofi_bank
       .complement(decay_rdata[FACTOR_W*h +: FACTOR_W]),
       .force_zero(force_zero),
       .force_one(force_one),
-      .read_ofi(s2_ofi[h]),
+      .read_ofi(read_ofi[h]),
       .read_ema(s2_ema[h]),
       .merge_older(s2_hit_older),
       .merge_previous(s2_hit_previous),
@@ -386,6 +394,18 @@ module ofi_bank
       out_data <= '0;
     end else begin
       out_data <= record;
+    end
+  end
+
+  // The record register drives only its pins. Sharing it with the write data and the
+  // s-6 merge put those loads and their hold delay on the port paths.
+  always_ff @(posedge stage_clk[7]) begin
+    if (core_rst) begin
+      write_ofi <= '0;
+      write_ema <= '0;
+    end else begin
+      write_ofi <= result_ofi;
+      write_ema <= result_ema;
     end
   end
 

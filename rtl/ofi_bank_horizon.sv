@@ -5,9 +5,10 @@
 // (d = 1.0). The price and contribution come from the s+2 register and are copied here
 // at s+4. The loop is two cycles long. At s+4 the old state, taken from the result
 // register when the update two cycles ahead has the same key, is multiplied by d into
-// carry-save form, beside the price product that does not depend on it. At s+5 the
-// contribution, the rounding constant and the price product join, and the sum is
-// rounded and saturated into the result register.
+// carry-save form, beside the price product that does not depend on it. The sign
+// corrections and the rounding constant ride in free bits of the Booth rows, so at s+5
+// only the contribution (OFI) or the price product (EMA) joins before the final add,
+// and the sum is rounded and saturated into the result register.
 module ofi_bank_horizon
   import ofi_pkg::*;
 (
@@ -29,9 +30,13 @@ module ofi_bank_horizon
 
   // Sign correction of one set of Booth rows: minus 2^(33+2i) for rows 0 to 7
   localparam logic [48:0] BOOTH_BIAS = 49'h1_5556_0000_0000;
-  localparam logic [48:0] ROUNDING = 49'h0_0000_0000_8000;
-  localparam logic [48:0] EMA_CONSTANT = BOOTH_BIAS + BOOTH_BIAS + ROUNDING;
   localparam logic [48:0] CONTRIBUTION_LIVE = {34{1'b1}} << 15;
+
+  // Bits 36 and up of the OFI bias, which ride above row 0 of the loop rows
+  localparam logic [12:0] OFI_BIAS_HIGH = BOOTH_BIAS[48:36];
+
+  // The price rows carry the bias of both EMA products: bits 34 to 47, all above row 0
+  localparam logic [48:0] EMA_BIAS = BOOTH_BIAS + BOOTH_BIAS;
 
   // bits of a Booth row that can be nonzero
   function automatic logic [8:0][48:0] booth_live();
@@ -69,7 +74,16 @@ module ofi_bank_horizon
     return {current[1], current[0]};
   endfunction
 
-  function automatic logic [1:0][48:0] loop_live();
+  function automatic logic [1:0][48:0] ofi_live();
+    logic [18:0][48:0] rows;
+    rows = '0;
+    rows[8:0] = booth_live();
+    rows[0][35:34] = 2'b11;
+    rows[0][48:36] = OFI_BIAS_HIGH;
+    return tree_live(9, rows);
+  endfunction
+
+  function automatic logic [1:0][48:0] ema_live();
     logic [18:0][48:0] rows;
     rows = '0;
     rows[8:0] = booth_live();
@@ -80,8 +94,9 @@ module ofi_bank_horizon
     logic [18:0][48:0] rows;
     rows = '0;
     rows[8:0] = booth_live();
-    rows[9] = EMA_CONSTANT;
-    return tree_live(10, rows);
+    rows[0] = rows[0] | EMA_BIAS;
+    rows[8][15] = 1'b1;
+    return tree_live(9, rows);
   endfunction
 
   // Columns of a final sum that can change bit 16 and up: a lone bit below 16 with
@@ -104,10 +119,11 @@ module ofi_bank_horizon
     return needed;
   endfunction
 
-  localparam logic [1:0][48:0] LOOP_LIVE = loop_live();
+  localparam logic [1:0][48:0] OFI_LIVE = ofi_live();
+  localparam logic [1:0][48:0] EMA_LIVE = ema_live();
   localparam logic [1:0][48:0] PRICE_LIVE = price_live();
-  localparam logic [48:0] OFI_COLUMNS = needed_columns({BOOTH_BIAS, CONTRIBUTION_LIVE, LOOP_LIVE}, 49);
-  localparam logic [48:0] EMA_COLUMNS = needed_columns({PRICE_LIVE, LOOP_LIVE}, 48);
+  localparam logic [48:0] OFI_COLUMNS = needed_columns({49'b0, CONTRIBUTION_LIVE, OFI_LIVE}, 49);
+  localparam logic [48:0] EMA_COLUMNS = needed_columns({PRICE_LIVE, EMA_LIVE}, 48);
 
   // Booth digits of the factor. For d = 65536 - c the low eight digits are those of c
   // negated and the top digit is 1 - c[15], which avoids a carry chain behind the
@@ -155,12 +171,14 @@ module ofi_bank_horizon
     end
   end
 
-  // The result register still holds the update four cycles ahead at this edge
-  logic [8:0] result_one;
-  logic [7:0] result_two;
-  logic [8:0] state_one;
-  logic [7:0] state_two;
-  logic [7:0] loop_negative;
+  // Each multiplier has its own copy of the digit registers, because one copy drove the
+  // 68 row selects of both and took a third of the loop's first cycle in buffering. The
+  // result register still holds the update four cycles ahead at this edge.
+  logic [1:0][8:0] result_one;
+  logic [1:0][7:0] result_two;
+  logic [1:0][8:0] state_one;
+  logic [1:0][7:0] state_two;
+  logic [1:0][7:0] loop_negative;
   logic [8:0] price_one;
   logic [7:0] price_two;
   logic [7:0] price_negative;
@@ -170,11 +188,13 @@ module ofi_bank_horizon
   logic [VALUE_W-1:0] event_contribution;
 
   always_ff @(posedge clk_factor) begin
-    result_one <= factor_one & {9{merge_previous}};
-    result_two <= factor_two & {8{merge_previous}};
-    state_one <= factor_one & {9{~merge_previous}};
-    state_two <= factor_two & {8{~merge_previous}};
-    loop_negative <= factor_negative;
+    for (int m = 0; m < 2; m++) begin
+      result_one[m] <= factor_one & {9{merge_previous}};
+      result_two[m] <= factor_two & {8{merge_previous}};
+      state_one[m] <= factor_one & {9{~merge_previous}};
+      state_two[m] <= factor_two & {8{~merge_previous}};
+      loop_negative[m] <= factor_negative;
+    end
     price_one <= price_one_next;
     price_two <= price_two_next;
     price_negative <= price_negative_next;
@@ -185,32 +205,44 @@ module ofi_bank_horizon
   end
 
   // loop partial products
+  logic [8:0][48:0] ofi_booth;
   logic [8:0][48:0] ofi_rows;
   logic [8:0][48:0] ema_rows;
 
   ofi_bank_booth_rows u_ofi_rows (
     .first({result_ofi[VALUE_W-1], result_ofi}),
     .second({state_ofi[VALUE_W-1], state_ofi}),
-    .first_one(result_one),
-    .first_two({1'b0, result_two}),
-    .second_one(state_one),
-    .second_two({1'b0, state_two}),
-    .negative({1'b0, loop_negative}),
-    .rows(ofi_rows)
+    .first_one(result_one[0]),
+    .first_two({1'b0, result_two[0]}),
+    .second_one(state_one[0]),
+    .second_two({1'b0, state_two[0]}),
+    .negative({1'b0, loop_negative[0]}),
+    .rows(ofi_booth)
   );
+
+  // The OFI bias goes on top of row 0. Its bit 33 meets the row's inverted sign, which
+  // turns into the sign itself with a carry of the inverted sign into bit 34, so the
+  // row's bits 33 to 35 become sign, sign and inverted sign, with no logic.
+  always_comb begin
+    ofi_rows = ofi_booth;
+    ofi_rows[0][35:33] = {ofi_booth[0][33], ~ofi_booth[0][33], ~ofi_booth[0][33]};
+    ofi_rows[0][48:36] = OFI_BIAS_HIGH;
+  end
 
   ofi_bank_booth_rows u_ema_rows (
     .first({1'b0, result_ema}),
     .second({1'b0, state_ema}),
-    .first_one(result_one),
-    .first_two({1'b0, result_two}),
-    .second_one(state_one),
-    .second_two({1'b0, state_two}),
-    .negative({1'b0, loop_negative}),
+    .first_one(result_one[1]),
+    .first_two({1'b0, result_two[1]}),
+    .second_one(state_one[1]),
+    .second_two({1'b0, state_two[1]}),
+    .negative({1'b0, loop_negative[1]}),
     .rows(ema_rows)
   );
 
-  // price product, outside the loop
+  // Price product, outside the loop. The bias of both EMA products lies wholly above
+  // row 0, and the rounding constant takes the free bit 15 of row 8.
+  logic [8:0][48:0] price_booth;
   logic [8:0][48:0] price_rows;
 
   ofi_bank_booth_rows u_price_rows (
@@ -221,8 +253,14 @@ module ofi_bank_horizon
     .second_one('0),
     .second_two('0),
     .negative({1'b0, price_negative}),
-    .rows(price_rows)
+    .rows(price_booth)
   );
+
+  always_comb begin
+    price_rows = price_booth;
+    price_rows[0] = price_booth[0] | EMA_BIAS;
+    price_rows[8][15] = 1'b1;
+  end
 
   // carry-save reduction
   logic [48:0] ofi_sum;
@@ -251,10 +289,10 @@ module ofi_bank_horizon
   );
 
   ofi_bank_csa_tree #(
-    .ROWS(10),
+    .ROWS(9),
     .WIDTH(49)
   ) u_price_tree (
-    .rows({EMA_CONSTANT, price_rows}),
+    .rows(price_rows),
     .sum(price_sum),
     .carry(price_carry)
   );
@@ -269,7 +307,7 @@ module ofi_bank_horizon
 
   ofi_bank_sparse_register #(
     .WIDTH(49),
-    .KEEP(LOOP_LIVE[0] & OFI_COLUMNS)
+    .KEEP(OFI_LIVE[0] & OFI_COLUMNS)
   ) u_ofi_sum_q (
     .clk(clk_product),
     .d(ofi_sum),
@@ -278,7 +316,7 @@ module ofi_bank_horizon
 
   ofi_bank_sparse_register #(
     .WIDTH(49),
-    .KEEP(LOOP_LIVE[1] & OFI_COLUMNS)
+    .KEEP(OFI_LIVE[1] & OFI_COLUMNS)
   ) u_ofi_carry_q (
     .clk(clk_product),
     .d(ofi_carry),
@@ -287,7 +325,7 @@ module ofi_bank_horizon
 
   ofi_bank_sparse_register #(
     .WIDTH(49),
-    .KEEP(LOOP_LIVE[0] & EMA_COLUMNS)
+    .KEEP(EMA_LIVE[0] & EMA_COLUMNS)
   ) u_ema_sum_q (
     .clk(clk_product),
     .d(ema_sum),
@@ -296,7 +334,7 @@ module ofi_bank_horizon
 
   ofi_bank_sparse_register #(
     .WIDTH(49),
-    .KEEP(LOOP_LIVE[1] & EMA_COLUMNS)
+    .KEEP(EMA_LIVE[1] & EMA_COLUMNS)
   ) u_ema_carry_q (
     .clk(clk_product),
     .d(ema_carry),
@@ -321,7 +359,7 @@ module ofi_bank_horizon
     .q(price_carry_q)
   );
 
-  // The contribution, rounding constant and sign correction join in the second stage
+  // The contribution, with the rounding constant in its bit 15, joins in the second stage
   logic [48:0] contribution_row;
   logic [48:0] ofi_final_sum;
   logic [48:0] ofi_final_carry;
@@ -331,10 +369,10 @@ module ofi_bank_horizon
   assign contribution_row = {event_contribution[VALUE_W-1], event_contribution, 1'b1, 15'b0};
 
   ofi_bank_csa_tree #(
-    .ROWS(4),
+    .ROWS(3),
     .WIDTH(49)
   ) u_ofi_final (
-    .rows({BOOTH_BIAS, contribution_row, ofi_carry_q, ofi_sum_q}),
+    .rows({contribution_row, ofi_carry_q, ofi_sum_q}),
     .sum(ofi_final_sum),
     .carry(ofi_final_carry)
   );

@@ -4,16 +4,16 @@ Release 1.3 RTL laid out at 769 ps
 A first trial ran the whole flow on the 1.3 RTL with the clock at 769 ps and
 nothing else changed (``base-1``, commit ``b6fd94c``), to see what the flow's
 own repair gains over ``probe-1``, which timed the 1.3 layouts as they were.
-The bank and the front end were built from that commit. The working tree
-changed under the run before the top was built, so the bank was built again
-from an unfinished change of its RTL and the top was placed against it; the
-top's figures are therefore not those of the 1.3 RTL and are kept only for
-the ingress.
+The front end was built from that commit, and the bank from an archive of
+it in a folder of its own, because the working tree changed under this run
+before the top was built. The bank was then built again here from an
+unfinished change of its RTL and the top was placed against it, so the top's
+figures are not those of the 1.3 RTL and are kept only for the ingress.
 
 ========== ============= ========= =========== ============ ==========
 Level      Setup SS      TNS SS    Hold FF     Overflow     Cells
 ========== ============= ========= =========== ============ ==========
-bank       -6.9 ps       -6.9 ps   +9.7 ps     20 tracks    40,447 placed
+bank       -6.9 ps       -6.9 ps   +13.7 ps    20 tracks    49,332
 front end  -40.2 ps      -182 ps   +6.1 ps     3 tracks     65,167
 ========== ============= ========= =========== ============ ==========
 

@@ -138,5 +138,9 @@ release-4-engine,2026-12-26,ofi_engine-eco,release,42312,21.0,0.0,10.1,2,0,17081
 probe-1-bank,2026-12-26,ofi_bank,1.3 layout at 769 ps,49321,-27.4,-3100,13.3,-,-,30786,-
 probe-1-frontend,2026-12-26,ofi_frontend,1.3 layout at 769 ps,65058,-60.8,-3300,5.7,-,-,12024,-
 probe-1-engine,2026-12-26,ofi_engine,1.3 layout at 769 ps,42312,-43.0,-16480,10.1,-,-,170814,-
-base-1-bank,2026-12-26,ofi_bank,routed,-,-6.9,-6.9,9.7,20,0,30786,-
 base-1-frontend,2026-12-26,ofi_frontend,routed,65167,-40.2,-181.8,6.1,3,0,12024,9244.1
+base-1-bank,2026-12-26,ofi_bank,eco,49332,-6.9,-6.9,13.7,20,0,30786,6124.2
+loop-1-bank,2026-12-26,ofi_bank,eco,49593,1.6,0.0,13.5,6,0,30786,6231.1
+clock-1-bank,2026-12-26,ofi_bank,eco,48150,27.0,0.0,12.2,2,0,30786,6220.1
+overflow-1-bank,2026-12-26,ofi_bank,placement,40967,45.8,0.0,-1.2,0,-,30786,-
+skew-1-bank,2026-12-26,ofi_bank,eco,49760,27.1,0.0,12.4,0,0,30786,6417.6

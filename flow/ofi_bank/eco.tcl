@@ -6,6 +6,7 @@ set build_dir $::env(BUILD_DIR)
 set_thread_count 4
 
 open_stage $build_dir/5_route.odb {SS FF}
+unset_dont_use [get_lib_cells {*/SDFH*_L */SDFH*_SL}]
 
 # port budgets from the extracted tree
 extract_routed
@@ -19,7 +20,7 @@ report_stage routed $build_dir/6_eco_input_timing.rpt
 # changes, and the incremental global route gives those nets new guides.
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup
+repair_timing -setup -setup_margin 12
 
 # The SRAM inputs need about 50 ps of hold at every corner, and flat timing reads hold
 # inside a partition a few picoseconds worse than the partition alone. The record ports

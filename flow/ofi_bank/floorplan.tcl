@@ -19,11 +19,13 @@ lassign [macro_size $decay] - decay_height
 
 # Outline. Utilization counts cells and macros over the core, as sign-off does. The state
 # SRAMs stand in two columns of two on the west and east edges, pins facing the logic
-# between them, the EMA pair west and the OFI pair east, so that the OFI half of the
-# record crosses level with its own write-data pins. The tables stand back to back at the
-# middle of the north edge. The height is that of a column with room for rows above it;
-# the width gives the target utilization, plus the record strip.
-set utilization 0.63
+# between them, the EMA pair west and the OFI pair east, where the record crosses the
+# column to its pins. The tables stand back to back at the middle of the north edge. The
+# height is that of a column with room for rows above it. The width is release 1.3's,
+# which gave 63% with the cells of the 1.2 GHz grade, plus the record strip. The engine's
+# floorplan is built around this outline, so it stays for the 1.3 GHz grade, whose cells
+# fill the core a little further.
+set logic_width 177.984
 set strap_pitch 2.16
 lassign [design_areas] cell_area macro_area
 # The lowest pin of a stacked SRAM lies 0.048 um above its edge, and the SRAM below keeps
@@ -35,14 +37,13 @@ set mirror_shift 0.024
 set column_height [expr {2 * $state_height + $stack_gap + $mirror_shift}]
 set height [mirror_rows_height [expr {max(130.0, $column_height + 3.0)}]]
 lassign [core_inside 0 $height] core_x core_y - core_top
-set width [expr {($cell_area + $macro_area) / $utilization / ($core_top - $core_y) + 2 * $core_x}]
 # The SRAMs block M1 to M4 over their whole area, so a column at the east edge would leave
 # the record only M6 for its pins. Those pins were too close for the top's M7 vias and met
 # its M6 straps. A strip of 1.296 um east of the OFI column instead carries the record
 # down from M6 to M4 pins, which the top reaches from M3 and M5 in its channel and port
 # column.
 set record_strip 1.296
-set width [expr {[snap_up $width 0.432] + $record_strip}]
+set width [expr {$logic_width + $record_strip}]
 set die_goal 30800
 if {$width * $height > $die_goal} {
   error [format "outline of %.3f x %.3f um is %.0f um2, over the goal of %d" $width $height \
@@ -77,7 +78,24 @@ foreach {inst orientation x y} [list \
 # wholly on or off a macro.
 set logic_west [expr {$west_x + $state_width}]
 set middle [expr {($logic_west + $east_x) / 2.0}]
-set decay_x [snap_down [expr {$middle - $table_width}] $strap_pitch]
+# The global router's gcells are 0.57 um wide from the die's origin. A pin edge a few
+# hundredths past a gcell boundary leaves its pins' access in a gcell that lies almost
+# wholly over the SRAM, where only M5 and M6 are free, and the decay SRAM's edge at the
+# middle (0.03 um past) was where the placement estimate most often read overflow. Of the
+# strap positions next to the middle, the tables take the one whose two pin edges keep the
+# most of their gcells outside the SRAMs.
+set gcell 0.57
+set decay_x ""
+set best_open 0
+foreach step {-1 0 1 2} {
+  set x [expr {[snap_down [expr {$middle - $table_width}] $strap_pitch] + $step * $strap_pitch}]
+  set decay_open [expr {fmod($x, $gcell)}]
+  set stamp_open [expr {$gcell - fmod($x + 2 * $table_width, $gcell)}]
+  if {min($decay_open, $stamp_open) > $best_open} {
+    set decay_x $x
+    set best_open [expr {min($decay_open, $stamp_open)}]
+  }
+}
 set stamp_x [expr {$decay_x + $table_width}]
 set decay_y [snap_down [expr {$core_top - $decay_height}] 0.048]
 set stamp_y [snap_down [expr {$core_top - 2 * $stamp_height - $stack_gap}] 0.048]

@@ -35,14 +35,17 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # The OFI pair's read and write data run up and down its pin edge, and where they climb over
 # the SRAMs on M5 each needs an M6 hop at that edge, where the record crosses on M6 too. The
-# M6 straps leave a 3 um gap there; the OFI column's side draws from the top's M7 straps.
+# M6 straps leave a gap there, from 2 um outside the edge to 3 um over the SRAMs; the OFI
+# column's side draws from the top's M7 straps. With the gap ending 1 um over the SRAMs,
+# the placement estimate of the 1.3 GHz netlist still read one or two tracks of overflow
+# on M6 in the first gcells over the column.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set edge_obstructions {}
 foreach pattern {*u_ofi_even* *u_ofi_odd*} {
   set box [[find_macro $pattern] getBBox]
   lappend edge_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
-    [expr {[$box xMin] - round(2.0 * $dbu)}] [$box yMin] [expr {[$box xMin] + round(1.0 * $dbu)}] [$box yMax]]
+    [expr {[$box xMin] - round(2.0 * $dbu)}] [$box yMin] [expr {[$box xMin] + round(3.0 * $dbu)}] [$box yMax]]
 }
 pdngen
 foreach obstruction $edge_obstructions {

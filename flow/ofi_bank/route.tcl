@@ -6,6 +6,7 @@ set build_dir $::env(BUILD_DIR)
 set_thread_count 4
 
 open_stage $build_dir/4_cts.odb {SS FF}
+unset_dont_use [get_lib_cells {*/SDFH*_L */SDFH*_SL}]
 
 # port budgets from the annotated tree
 estimate_parasitics -placement
@@ -27,7 +28,7 @@ global_route -start_incremental
 # Extraction after detailed routing read up to 25% more slew on the wires to hold cells
 # than the global routes did, so the repairs here keep a fifth of each limit in hand.
 repair_design -slew_margin 20
-repair_timing -setup
+repair_timing -setup -setup_margin 15
 
 # Hold cells here go on wires of routed length, where the weak drive of the HB delay
 # cells broke the slew limit after extraction, so this repair uses plain buffers.

@@ -31,5 +31,8 @@ if {[info exists stage_db]} {
   set_layer_ranges
 }
 
-# cells the repairs may not insert
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Cells the repairs may not insert. The rising-edge scan flops stay free for sizing in LVT
+# and SLVT, because the Booth digit and loop value registers of the horizons each drive 15
+# to 35 row selects. Hold repair swapped half of the carry-save registers to RVT, whose
+# setup time is 10 to 15 ps longer, so that flavour stays barred.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFH*_R ICG* DFFHQx4*}
