@@ -805,7 +805,10 @@ and to the top's registers. Each bank has its clock pin at the middle of its
 south edge, so the four bank pins are about the same distance (130 um) from the
 band centre, and the front end's pin sits on its east edge beside the band,
 about 210 um away. Each partition places its stage clock gates next to its
-clock entry, so the ungated trunk is short and idle power stays low. The gates
+clock entry, so the ungated trunk is short and idle power stays low. The
+bank's input and decay-port gates are the exception since the 1.3 GHz grade:
+they stand beside their registers, so that their enables, which come from
+ports, are checked late enough (section Bank at 769 ps). The gates
 add insertion delay inside the partitions, about 250 ps at SS.
 
 The top's tree is built in two parts. The top's own registers are balanced
@@ -1371,6 +1374,348 @@ Plan by class
        need no long hold chains, and the window no longer rests on the top's
        tree balance. Shown by rebuilding the top with its tree moved by one
        delay cell each way.
+
+Bank at 769 ps
+--------------
+
+The bank keeps the schedule, forward points and start rule of release 1.3, so
+every port behaves as before to the cycle. What changed for the 1.3 GHz grade
+is how the work inside each stage is built, how the SRAMs are clocked and where
+some cells stand. The routed bank meets setup at SS by +27.1 ps in the flow's
+reading and +33.3 ps in sign-off's, and hold by +12.0 ps at FF, with no router
+violation and no placement overflow, in the outline of release 1.3
+(179.280 x 171.720 um). This section goes through each class of failing path,
+its cause and the fix at the cause.
+
+Starting point
+~~~~~~~~~~~~~~
+
+The routed bank of release 1.3, timed at 769 ps with only the period changed
+(``probe-1``), misses setup at SS by -27.4 ps in sign-off's reading. Our
+reading of the same layout with the probe's parasitics and sign-off's own
+reading give, class by class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 27 27
+
+   * - Class
+     - Our reading (ps)
+     - Sign-off (ps)
+     - Worst start
+     - Worst end
+   * - Recurrence, first cycle
+     - -26.3
+     - -26.4
+     - ``g_horizon[3]`` ``result_two[0]``
+     - ``g_horizon[3]`` ``u_ofi_sum_q.q[11]``
+   * - Recurrence, second cycle
+     - -22.9
+     - -22.7
+     - ``g_horizon[3]`` ``u_ema_carry_q.q[8]``
+     - ``g_horizon[3]`` ``result_ema[16]``
+   * - Price product
+     - -27.3
+     - -27.4
+     - ``g_horizon[4]`` ``price_one[2]``
+     - ``g_horizon[4]`` ``u_price_sum_q.q[35]``
+   * - Record ports
+     - -31.5
+     - +0.5
+     - ``out_data[319]`` register
+     - ``out_data[319]``
+   * - Timestamp read
+     - -24.2
+     - -24.0
+     - ``u_ts_odd`` ``rd_out[0]``
+     - ``u_elapsed.read_stored_ahead[47]``
+   * - Decay SRAM address
+     - -7.0
+     - -6.2
+     - ``u_elapsed.read_forward_ahead[45]``
+     - ``u_decay`` ``addr_in[1]``
+   * - Port to clock gate enable
+     - -7.6
+     - -7.8
+     - ``dcy_req``
+     - ``u_decay_port.u_request_gate``
+
+The two readings differ only on the record ports, by the choice of the
+register that stands for the mean clock arrival. In the tables below the
+``probe-1`` column is our reading with the probe's parasitics, and the other
+columns are timing sessions at SS on the flow's own extraction. Rebuilt from the unchanged
+sources at 769 ps (``base-1-bank``), the repairs bring the bank to -6.9 ps, with
+the decay request gate as the only failing endpoint, but the placement estimate
+then reads 20 tracks of overflow.
+
+Horizon recurrence
+~~~~~~~~~~~~~~~~~~
+
+The loop runs from the result register through the Booth row selects and a
+nine-row carry-save tree into the sum and carry registers (first cycle), and
+from there through the final rows, the carry-propagate add and the saturation
+back into the result register (second cycle). Three things made it slow.
+
+* In the first cycle, each Booth digit register drove the row selects of both
+  the OFI and the EMA multiplier, 68 gates. Synthesis put a buffer level behind
+  each of them, and the register's own output took 110 to 130 ps.
+* In the second cycle, the OFI sum took the contribution and the sign
+  correction of the Booth rows as two extra rows, so its tree was two full-adder
+  levels deep before the final add. In the first cycle, the price product took
+  the EMA's constant as a tenth row, one level more than the loop's own tree.
+* The stage clock gates sit at the clock pin and each starts its own tree, so
+  the registers of one loop stage share almost nothing of their clock path with
+  those of the next. The 5% derate then acts on about 260 ps of insertion, and
+  the first-cycle paths read 40 to 48 ps of skew and derate against them.
+
+The fixes go at each of these:
+
+* Each multiplier has its own copy of the digit registers (``result_one``,
+  ``result_two``, ``state_one``, ``state_two``, ``loop_negative``), 252 flops
+  in all, and the repairs may size the scan flops up (LVT and SLVT only).
+* The sign corrections and the rounding constant ride in bits of the Booth rows
+  that are always zero. For the OFI rows the bias goes above row 0, where its
+  bit 33 meets the row's inverted sign bit, so bits 33 to 35 of row 0 become
+  sign, sign and inverted sign. The EMA's bias lies wholly above row 0 of the
+  price rows, and the rounding constant takes the free bit 15 of price row 8.
+  The price tree is then nine rows like the loop's, and the OFI's second cycle
+  takes only the contribution (with the rounding bit 15) beside its sum and
+  carry, one full-adder level.
+* The result registers have a gate of their own (stage 6), and its tree is
+  started one buffer (BUFx6f) after the gate. That moves them about 10 ps later
+  at SS, which the second cycle needed more than the first (useful skew). The
+  tree builder's own useful skew had no room under the 40 ps skew bound that
+  keeps the port registers near the mean.
+
+The arithmetic is unchanged bit for bit. Row 0 plus the bias, for the row's
+inverted sign ``r``, is::
+
+   row0 + 2^33 + 0x5555 * 2^34 = low + (r + 1) * 2^33 + 0x5555 * 2^34
+
+which is ``0x5556 * 2^34`` above the low bits for ``r = 1`` and
+``2^33 + 0x5555 * 2^34`` for ``r = 0``. Both have bits 36 to 48 equal to
+``0x1555``, and bits 35 to 33 equal to ``r``, ``~r``, ``~r``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Worst path (ps)
+     - probe-1
+     - base-1-bank
+     - loop-1-bank
+     - skew-1-bank
+   * - First cycle
+     - -26.3
+     - +6.9
+     - +1.5
+     - +41.5
+   * - Second cycle
+     - -22.9
+     - +3.5
+     - +8.8
+     - +27.1
+   * - Price product
+     - -27.3
+     - +9.4
+     - +17.9
+     - +52.3
+
+The worst second-cycle path of ``skew-1-bank`` runs from
+``g_horizon[4].u_horizon.u_ema_carry_q.q[19]`` to
+``g_horizon[4].u_horizon.result_ema[30]``, and it is the worst path of the
+bank, +27.1 ps in the flow's reading and +33.3 ps in sign-off's. The EMA's
+second cycle still has two full-adder levels (the price product's sum and
+carry beside the loop's), where the OFI's has one and reads +39.7 ps in
+sign-off's reading.
+
+Record ports
+~~~~~~~~~~~~
+
+In release 1.3 the record register drove its port, the write data of the
+state SRAMs and the s-6 merge. At 769 ps its output reached the port through
+four cells. The SRAM branches also drew hold delay towards the shared nets,
+which the flow kept off the port path only with branch buffers. The register
+now drives its port alone, and a write-data register beside it (``write_ofi``,
+``write_ema``) is loaded from the same results, is cleared by the reset for
+the sweep, and feeds the SRAMs and the s-6 merge. The port path is the
+register, an inverter and the record buffer at the OFI column.
+
+The record ports read +40.5 ps in ``skew-1-bank`` (``out_data[186]``),
+against -31.5 ps (flow) and +0.5 ps (sign-off) in ``probe-1``. The port
+registers lie within 14.7 ps of the mean at SS and 7.3 ps at FF.
+
+Timestamp read and decay SRAM address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both classes come from the SRAMs' clocks. The flow hangs each SRAM clock pin
+on the tree net one level above the registers, with a buffer beside that net's
+driver and another beside the pin, because the tree builder would otherwise put
+the SRAMs on a macro tree of their own. Behind 70 to 140 um of wire the
+timestamp and decay SRAMs were clocked 60 to 80 ps after the registers' mean at
+SS and 30 to 50 ps after it at FF (``base-1-bank``). The timestamp read then
+lost that time before the 48-bit elapsed-time subtract, and the decay SRAM's
+address needed up to 175 ps of hold delay. Hold repair put it after the last
+gate of the elapsed-time index, on the setup path.
+
+The branch buffers of the two timestamp SRAMs and the decay SRAM now start two
+buffers further up the tree, and these SRAMs are clocked 15 to 35 ps after the
+mean at SS and 8 to 22 ps after it at FF. The decay SRAM's address keeps one
+hold buffer at most. The state SRAMs, whose inputs come straight from
+registers and whose read paths have over 150 ps to spare, stay where they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Worst path (ps)
+     - probe-1
+     - base-1-bank
+     - clock-1-bank
+     - skew-1-bank
+   * - Timestamp read
+     - -24.2
+     - +17.5
+     - +49.7
+     - +34.8
+   * - Decay SRAM address
+     - -7.0
+     - +7.9
+     - +37.9
+     - +48.8
+
+Port to clock gate enable
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dcy_req`` and ``in_valid`` enable the clock gates of the decay request and
+the input register. Their budgets count from the registers' mean arrival, but
+a gate at the clock pin checks its enable a whole tree earlier, and the RVT gate
+needs 57 to 68 ps of setup at SS. The gates of the input register and of the
+decay port are now placed by placement, beside their registers, and every
+gate of the bank is the LVT gate (41 to 46 ps of setup), as the tree's buffers
+are. The request gate's enable goes from -7.6 ps to +37.4 ps, the input gate's
+from +8.1 ps (sign-off) to +40.2 ps.
+
+Placement overflow
+~~~~~~~~~~~~~~~~~~
+
+The estimate's overflow lay in single gcells at the SRAMs' pin edges. At the
+OFI column the read data of the lower and upper SRAM, whose read pins are at
+the column's two ends, met at one merge gate a bit near the column's middle,
+and their wires ran along the pin edge on M3 and M5. The OFI pair now has a
+read-data register for each SRAM (``s2_ofi``, 192 more flops), and the key
+parity picks between them after the register, on the way to the horizons. The
+EMA pair keeps its merge in front of the register, because the scan chains (4
+of at most 1,500 flops) hold 5,797 flops now. Smaller fixes removed the other
+hot spots:
+
+* 286 tied SRAM inputs had a tie cell each in the first gcells outside the
+  halos. They now share 50 tie cells, six inputs (30 fF) to a cell.
+* The decay SRAM's pin edge stood 0.03 um past a gcell boundary, so its pins'
+  access fell in a gcell almost wholly over the SRAM. The tables move two strap
+  pitches east, where both table pin edges keep over 0.35 um of their gcells
+  outside the SRAMs.
+* The record buffers stand 2.48 um back from the row ends, out of the gcells
+  that the OFI SRAMs' pins use, and the M6 straps leave 5 um at the OFI pin
+  edge instead of 3.
+
+Over three placement seeds the estimate reads 0, 0 and 0 tracks
+(``overflow-1-bank``), where the release 1.3 sources read 20.
+
+Port budgets at 769 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget is the top's part of a path that crosses the bank's edge, counted
+from the registers' mean clock arrival. That part is wire, buffers, muxes, the
+top's register setup and, for banks 0 and 3, the specification's output delay
+of 415 ps plus 51 ps of port buffer and wire. None of it scales with the clock,
+so the budgets stand and the bank's own part shrinks by 64 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Budget (ps)
+     - Bank's part at 833 ps
+     - Bank's part at 769 ps
+   * - ``in_valid``, ``in_data``
+     - 450
+     - 383
+     - 319
+   * - ``out_valid``, ``out_data``
+     - 470
+     - 363
+     - 299
+   * - ``sweep_done``
+     - 450
+     - 383
+     - 319
+   * - ``dcy_req``, ``dcy_write``, ``dcy_index``, ``dcy_wdata``
+     - 450
+     - 383
+     - 319
+   * - ``dcy_ack``, ``dcy_rdata``
+     - 500
+     - 333
+     - 269
+   * - ``rst``, ``cfg_rst``, ``scan_in``, ``scan_out``
+     - 450
+     - 383
+     - 319
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - probe-1
+     - base-1-bank
+     - skew-1-bank
+   * - Setup at SS, flow's report (ps)
+     - -31.5 (probe's parasitics)
+     - -6.9
+     - +27.1
+   * - Setup at SS, sign-off (ps)
+     - -27.4
+     -
+     - +33.3
+   * - Hold at SS / FF, flow's report (ps)
+     -
+     - +37.8 / +13.7
+     - +30.2 / +12.4
+   * - Hold at FF, sign-off (ps)
+     - +13.3
+     -
+     - +12.0
+   * - Placement overflow (tracks)
+     - 0 (at 833 ps)
+     - 20
+     - 0
+   * - Cell area, routed (um2)
+     - 6,037 (at 833 ps)
+     - 6,124
+     - 6,418
+   * - Router violations
+     - 0
+     - 0
+     - 0
+   * - Cells, routed
+     - 49,321 (at 833 ps)
+     - 49,332
+     - 49,760
+   * - Flops
+     - 4,963
+     - 4,963
+     - 5,797
+
+The sign-off figures of ``skew-1-bank`` come from the slack, electrical and
+clocks groups on its final DEF, and those of ``probe-1`` from the probe. The rest of sign-off (routing, antennas, power,
+IR drop, DRC and LVS), the bank's views in the top and flat timing across the
+engine were not run with this layout.
 
 Partition budgets
 -----------------
