@@ -78,6 +78,42 @@ endef
 
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_level,$(level))))
 
+# Final timing of a routed level, read as sign-off reads it. OpenROAD extracts the wires
+# once, and one session a corner then times the functional mode. The router's own extraction
+# read 11% more capacitance on the front end, and its timer picked another register as the
+# port budgets' reference, so the stage reports can differ from sign-off's slack.
+FINAL_CORNERS := SS FF
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+
+# $(call final_run,LEVEL,SCRIPT,LOG,BLOCK_LEFS,BLOCK_LIBS), the libraries' corner written as CORNER
+final_run = FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).sdc LEFS="$(GDS_LEFS) $(4)" \
+            BLOCK_LIBS="$(5)" timeout $(LAYOUT_TIMEOUT) $(OPENROAD) -exit -no_splash -threads 4 $(2) \
+            > $(BUILD)/$(1)/$(3).log 2>&1 || { tail -n 20 $(BUILD)/$(1)/$(3).log; exit 1; }
+
+# $(call final_timing,LEVEL,BLOCK_LEFS,BLOCK_LIBS)
+define final_timing
+$(LAYOUT_STAMPS)/final-parasitics-$(1).sum: $(BUILD)/$(1)/final.def FORCE
+	$$(call stamp,$(BUILD)/$(1)/final.def flow/final_parasitics.tcl flow/common/kit.tcl $(2),$$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)/final.spef: $(LAYOUT_STAMPS)/final-parasitics-$(1).sum
+	$$(call final_run,$(1),flow/final_parasitics.tcl,final_parasitics,$(2),$(3))
+
+$(LAYOUT_STAMPS)/final-timing-$(1)-%.sum: $(BUILD)/$(1)/final.spef FORCE
+	$$(call stamp,$(BUILD)/$(1)/final.spef flow/final_timing.tcl flow/common/kit.tcl constraints/$(1).sdc \
+	  $(2) $$(subst CORNER,$$*,$(3)),$$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)/final_timing_%.rpt: $(LAYOUT_STAMPS)/final-timing-$(1)-%.sum
+	rm -f $$@
+	CORNER=$$* $$(call final_run,$(1),flow/final_timing.tcl,final_timing_$$*,$(2),$(3))
+	@grep -h '^final ' $$@ | sed 's/^/$(1) /'
+
+.PHONY: final-timing-$(1)
+final-timing-$(1): $(foreach corner,$(FINAL_CORNERS),$(BUILD)/$(1)/final_timing_$(corner).rpt)
+check-routed-$(1): final-timing-$(1)
+endef
+
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call final_timing,$(level),,)))
+
 # Pictures of the routed partitions, with cells and wires, reduced as the placed ones are.
 ROUTED_PICTURES := $(foreach level,$(BACKEND_LEVELS),doc/images/$(level)_routed.png)
 

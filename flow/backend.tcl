@@ -80,6 +80,9 @@ proc buffer_bare_ports {buffer {register_outputs 0}} {
 # refer to the register nearest the mean clock arrival, which is picked from the delays at
 # hand, so the tree's parasitics must be set first. Read before them, the pick was 20 ps
 # off the mean, and repair and reports aimed at other port slacks than sign-off reads.
+# With both corners loaded, the pick serves both at once, and a later repair does not move
+# it, so a stage's port slacks can still be a few ps from sign-off's. The final timing
+# (final_timing.tcl) reads each corner alone, as sign-off does.
 proc reload_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
@@ -378,8 +381,16 @@ proc report_stage {stage file} {
     puts $out $line
     dict set figures $name [list $wns $tns $hold]
   }
+  # The spare cells are among the cells and their area, and are counted apart as well.
   lassign [logic_figures] cells area utilization
-  set line [format "%s: cells %d, area %.1f um2, utilization %.1f%%" $stage $cells $area $utilization]
+  set spares 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
+  }
+  set line [format "%s: cells %d (%d spare), area %.1f um2, utilization %.1f%%" $stage $cells $spares \
+    $area $utilization]
   puts $line
   puts $out $line
   close $out

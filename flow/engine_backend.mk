@@ -32,6 +32,9 @@ $(ENGINE_DIR)/final.odb: $(LAYOUT_STAMPS)/route-ofi_engine.sum
 
 $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v: $(ENGINE_DIR)/final.odb
 
+# final timing with the partitions' routed views
+$(eval $(call final_timing,ofi_engine,$(BLOCK_LEFS_ofi_engine),$(BANK_VIEWS)/ofi_bank_CORNER.lib $(FRONTEND_VIEWS)/ofi_frontend_CORNER.lib))
+
 # GDS of the top with the partitions' own GDS put in place of their abstracts.
 MERGE_PARTITIONS = ofi_bank=$(BUILD)/ofi_bank/final.gds ofi_frontend=$(BUILD)/ofi_frontend/final.gds
 

@@ -1,30 +1,27 @@
 #!/usr/bin/env python3
-"""Holds a routed level to setup and hold slack of zero or better at SS and FF, no router
-violation and no unrouted net, unless signoff/pending lists the miss."""
+"""Holds a routed level to setup and hold slack of zero or better at SS and FF in its final
+timing, no router violation and no unrouted net, unless signoff/pending lists the miss."""
 
 import argparse
 import pathlib
 import re
 import sys
 
-SLACK = re.compile(r"^route (SS|FF): setup (-?[\d.]+) ps, TNS (-?[\d.]+) ps, hold (-?[\d.]+) ps$")
+SLACK = re.compile(r"^final (SS|FF): setup (-?[\d.]+) ps, TNS (-?[\d.]+) ps, hold (-?[\d.]+) ps$")
 UNROUTED = re.compile(r"^unrouted nets (\d+)$")
 CORNERS = ("SS", "FF")
 
 
-def read_slack(path):
-    """Setup, TNS and hold of each corner, each exactly once."""
+def read_slack(build):
+    """Setup, TNS and hold of each corner, each from its own final timing report."""
     figures = {}
-    for line in path.read_text().splitlines():
-        match = SLACK.match(line.strip())
-        if match:
-            corner = match.group(1)
-            if corner in figures:
-                raise ValueError(f"{path}: two lines for {corner}")
-            figures[corner] = tuple(float(value) for value in match.groups()[1:])
-    missing = [corner for corner in CORNERS if corner not in figures]
-    if missing:
-        raise ValueError(f"{path}: no line for {', '.join(missing)}")
+    for corner in CORNERS:
+        path = build / f"final_timing_{corner}.rpt"
+        found = [SLACK.match(line.strip()) for line in path.read_text().splitlines()]
+        found = [match for match in found if match and match.group(1) == corner]
+        if len(found) != 1:
+            raise ValueError(f"{path}: {len(found)} lines of figures for {corner}, not one")
+        figures[corner] = tuple(float(value) for value in found[0].groups()[1:])
     return figures
 
 
@@ -65,7 +62,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        slack = read_slack(arguments.build / "final_timing.rpt")
+        slack = read_slack(arguments.build)
         violations = count_violations(arguments.build / "final_drc.rpt")
         unrouted = count_unrouted(arguments.build / "final_unrouted.rpt")
         keys = pending_keys(arguments.pending) if arguments.pending.exists() else {}
