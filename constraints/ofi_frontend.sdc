@@ -48,31 +48,32 @@ if {$mode eq "func"} {
   # Port budgets are the part of each top-level path that lies outside this
   # partition, counted from the mean clock arrival at the registers.
 
-  # Ingress lanes: the specification's 375 ps at the engine's west pins, plus 75 ps
-  # that the top adds before the front end's mean arrival at SS. That is its port buffer
-  # and wire (about 25 ps), and the 5% derate on the top's clock insertion on both sides
-  # of the partition edge, which sign-off of the top credits back nowhere. The top holds
-  # every data input for 40 ps after the mean arrival with delay cells beside its port
-  # buffers.
-  # The valid inputs get no delay cells at the top, because they also reach the skid's
-  # clock gates, whose setup leaves no room for them (signoff-6-engine). Without them the
-  # top's derate brings a valid up to about 20 ps before the mean arrival at FF, and the
-  # front end puts the hold delay on the branches to its registers alone.
-  set_input_delay {*}$core -max 450 [get_ports {in?_valid in?_data*}]
-  set_input_delay {*}$core -min 40 [get_ports in?_data*]
-  set_input_delay {*}$core -min -30 [get_ports in?_valid]
-  set_output_delay {*}$core -max 440 [get_ports in?_ready]
-  set_output_delay {*}$core -min 0 [get_ports in?_ready]
+  # Ingress lanes: the specification's 375 ps at the engine's west pins, plus the top's port
+  # buffer and wire, plus the distance from the top's mean arrival to this partition's, which
+  # the top's tree sets. The top clocks this partition about 20 ps ahead of its own registers
+  # at SS and 30 ps at FF, and its lane wires carry no delay cells. Each budget below covers
+  # the top's own part in the layouts of runs/ingress-5-engine.rst, read as the difference
+  # between the top's slack and this partition's own on the same pins. The valid inputs
+  # also reach the skid's slice gates, and the top gives them a faster port buffer. Their early
+  # edge is close to the data's, so this partition needs no hold delay of its own behind them.
+  set_input_delay {*}$core -max 525 [get_ports in?_data*]
+  set_input_delay {*}$core -max 480 [get_ports in?_valid]
+  set_input_delay {*}$core -min 30 [get_ports in?_data*]
+  set_input_delay {*}$core -min 25 [get_ports in?_valid]
+  set_output_delay {*}$core -max 525 [get_ports in?_ready]
+  set_output_delay {*}$core -min -15 [get_ports in?_ready]
 
   # Events: evN_valid feeds the crossbar's skid count, whose next value drives
   # evN_advance back in the same cycle. The crossbar's own part of that path
   # starts from its registers (arbiter and pop), so evN_valid only has to
   # arrive in time for the last gates of the count: it gets 500 ps outside the
-  # front end, and evN_advance arrives 683 ps into the cycle. Event data and
-  # level errors only load top registers.
+  # front end. The top's part of evN_advance read 582 and 584 ps in the layouts of
+  # runs/ingress-5-engine.rst, against a budget of 683 ps from the 833 ps grade, and the
+  # budget keeps 36 ps above it for the top's repair. Event data and level errors only
+  # load top registers.
   set_output_delay {*}$core -max 500 [get_ports ev?_valid]
   set_output_delay {*}$core -min 0 [get_ports ev?_valid]
-  set_input_delay {*}$core -max 683 [get_ports ev?_advance]
+  set_input_delay {*}$core -max 620 [get_ports ev?_advance]
 
   # The earliest evN_advance leaves a crossbar register and passes the skid-count
   # gates and the channel, so 40 ps is a safe minimum. With 0 ps the partition's
@@ -111,7 +112,8 @@ if {$mode eq "func"} {
   set_output_delay {*}$core -min 0 [all_outputs]
 
   # evN_advance comes from the crossbar's registers in this mode too, and the lanes pass
-  # the top's port buffers, the data inputs also their delay cells, as in func mode.
-  set_input_delay {*}$core -min 40 [get_ports {ev?_advance in?_data*}]
-  set_input_delay {*}$core -min -30 [get_ports in?_valid]
+  # the top's port buffers, as in func mode.
+  set_input_delay {*}$core -min 40 [get_ports ev?_advance]
+  set_input_delay {*}$core -min 30 [get_ports in?_data*]
+  set_input_delay {*}$core -min 25 [get_ports in?_valid]
 }

@@ -35,7 +35,7 @@ layout_run = $(call layout_env,$(1)) timeout $(LAYOUT_TIMEOUT) $(PNR) $(2) > $(B
 LAYOUT_STAMPS := $(BUILD)/stamps
 
 # $(call level_inputs,LEVEL,EXTRA_INPUTS)
-level_inputs = constraints/$(1).sdc flow/$(1)/setup.tcl $(LAYOUT_COMMON) $(2)
+level_inputs = constraints/$(1).sdc flow/$(1)/setup.tcl $(wildcard flow/$(1)/stage.tcl) $(LAYOUT_COMMON) $(2)
 
 # $(call layout_level,LEVEL,EXTRA_INPUTS), the extra inputs being views of other levels
 define layout_level

@@ -144,3 +144,13 @@ loop-1-bank,2026-12-26,ofi_bank,eco,49593,1.6,0.0,13.5,6,0,30786,6231.1
 clock-1-bank,2026-12-26,ofi_bank,eco,48150,27.0,0.0,12.2,2,0,30786,6220.1
 overflow-1-bank,2026-12-26,ofi_bank,placement,40967,45.8,0.0,-1.2,0,-,30786,-
 skew-1-bank,2026-12-26,ofi_bank,eco,49760,27.1,0.0,12.4,0,0,30786,6417.6
+spares-0-bank,2026-12-26,ofi_bank,routed without spares,49332,-4.7,-4.7,13.5,20,0,30786,6124.2
+spares-1-bank,2026-12-26,ofi_bank,routed with spares,48636,10.0,0.0,13.4,-,0,30786,6126.7
+spares-2-bank,2026-12-26,ofi_bank,routed with spares,48528,2.0,0.0,13.4,14,0,30786,6140.8
+spares-1-frontend,2026-12-26,ofi_frontend,routed with spares,67165,-46.6,-160.1,-0.9,-,0,-,9401.6
+spares-1-engine,2026-12-26,ofi_engine,routed with spares,40030,-38.2,-394.3,6.6,-,0,-,5423.5
+ingress-1-engine,2026-12-26,ofi_engine,cts,33313,2.2,-,9.4,-,-,170814,-
+ingress-4-engine,2026-12-26,ofi_engine,routed,35260,6.8,-,7.9,5,0,170814,-
+ingress-5-engine,2026-12-26,ofi_engine,routed,35672,7.0,-,6.6,5,0,170814,-
+ingress-6-engine,2026-12-26,ofi_engine,routed,35835,11.1,-,7.8,13,0,170814,-
+ingress-6-frontend,2026-12-26,ofi_frontend,routed,66755,1.6,-,6.0,0,0,12024,-

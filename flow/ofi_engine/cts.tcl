@@ -59,7 +59,7 @@ foreach {bank east_bank} {u_bank1 u_bank0 u_bank2 u_bank3} {
   incr record_count $index
 }
 puts "records: $record_count buffers at the mouths"
-join_port_columns
+join_port_fences
 detailed_placement
 
 # Partition clock pins stay off the tree while it is built. Balanced against a bank's view
@@ -77,9 +77,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The skew bound keeps the port registers near the mean arrival.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -max_skew 40
+# The skew bound keeps the port registers near the mean arrival. The tree is built of SLVT
+# buffers, whose delay changes less from FF to SS than that of LVT ones. The front end's clock
+# runs through long wires in its chain and in its own tree, which also change less, so its
+# capture and the register tree then keep their offset across the corners. With LVT buffers
+# the lane window (setup at SS plus 1.92 times hold at FF) was 1 ps wide, and 37 ps with SLVT
+# (runs/ingress-1-engine.rst).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers -max_skew 40
 
 # A buffer below the root that drives one other buffer only adds delay that every sink
 # shares, and on the port paths into a partition it is derated on both sides. Such buffers
@@ -123,7 +128,11 @@ if {[llength $trunk_buffers]} {
 }
 puts "cts: [llength $trunk_buffers] trunk buffers below the roots taken out"
 
-# Each partition pin is fed from the root of clk by its own chain of buffers.
+# The register tree and every partition pin hang below the tree's target cells. The port
+# budgets count from the register tree, and each partition pin's chain then starts where the
+# register tree starts, so a change of the target moves the partitions and the budgets'
+# reference together. With the banks fed from the root, one target cell less cost the records
+# of banks 0 and 3 35 ps of setup at SS (runs/ingress-5-engine.rst).
 set root_net [[$roots(clk) findITerm Y] getNet]
 set register_tree {}
 foreach term [$root_net getITerms] {
@@ -131,10 +140,22 @@ foreach term [$root_net getITerms] {
     lappend register_tree [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
   }
 }
-foreach iterm $partition_clocks {
-  chain_clock_pin [get_pins [[$iterm getInst] getName]/clk] $root_net BUFx12_ASAP7_75t_L partition_clock
+set tree_shift [expr {[info exists ::env(TREE_SHIFT)] ? $::env(TREE_SHIFT) : 0}]
+set target_count [expr {1 + $tree_shift}]
+set target_net $root_net
+for {set index 0} {$index < $target_count} {incr index} {
+  set inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $register_tree \
+    -buffer_name clock_delay_target -net_name clock_delay_target_net]
+  set target_net [[[$block findInst [get_name $inst]] findITerm Y] getNet]
 }
-join_port_columns
+puts "clock balance: $target_count target cells, tree shift $tree_shift"
+# The front end's chain is of RVT cells, which widens the lane window by another 6 ps.
+foreach iterm $partition_clocks {
+  set partition [[$iterm getInst] getName]
+  set buffer [expr {$partition eq "u_frontend" ? "BUFx12_ASAP7_75t_R" : "BUFx12_ASAP7_75t_L"}]
+  chain_clock_pin [get_pins $partition/clk] $target_net $buffer partition_clock
+}
+join_port_fences
 detailed_placement
 
 # The port budgets count from the register nearest the mean clock arrival, which is picked
@@ -143,30 +164,50 @@ estimate_parasitics -placement
 reload_constraints
 estimate_parasitics -placement
 
-# Partition pins wired to ports through their port buffers (the west lanes of the front
-# end, the east records of banks 0 and 3) have no logic of the top between, so their timing
-# rests on where each partition's clock lands against the top's mean arrival. The front
-# end's pin cannot come earlier than its chain from the root, so the register tree is
-# delayed behind the root until the front end's ingress paths have the most slack, and each
-# partition pin then gets the delay cells that give its own port paths the most. Hold on
-# the ingress is mended afterwards by delay cells in the port column (repair_port_hold),
-# so the front end's balance is judged on setup alone: judged on hold as well, it delayed
-# the register tree by seven cells, which the paths from the band into banks 1 and 2 then
-# lacked (route-7-engine). The banks keep 10 ps of setup in hand, which routing has moved
-# by up to 10 ps. Banks 1 and 2 have no port-wired pins and stay on their chains, and
-# their paths to and from the band are repaired with the rest.
-set ingress_hold_margin -1000
+# The front end's capture sits a number of delay cells ahead of the register tree, which is
+# chosen on both corners at once: setup at SS and hold at FF of the lane data and valid
+# (front_end_score). Each cell moves the register tree by about 21 ps at SS and 13 ps at FF.
+# The table of every count is kept in the log. REGISTER_DELAYS fixes the count for a run
+# that moves the target alone.
 lassign [port_wired_pins u_frontend] ingress_inputs ingress_outputs
-set start [port_wired_slack $ingress_inputs $ingress_outputs $ingress_hold_margin]
-lassign [delay_clock_pins register_tree $register_tree BUFx4_ASAP7_75t_L 20 \
-  $ingress_inputs $ingress_outputs $ingress_hold_margin $start] slack tree_delays
-puts [format "clock balance: register tree behind %d delay cells, front end port-wired slack %.1f ps, was %.1f ps" \
-  [llength $tree_delays] $slack $start]
-balance_partition_clock u_frontend BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L 10 0 $ingress_hold_margin
-foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
-  balance_partition_clock $bank BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L 10 0 -10
+set tree_delays {}
+set best_score -1e30
+set best_count 0
+set fixed_count [expr {[info exists ::env(REGISTER_DELAYS)] ? $::env(REGISTER_DELAYS) : ""}]
+set last_count [expr {$fixed_count eq "" ? 14 : $fixed_count}]
+for {set count 0} {$count <= $last_count} {incr count} {
+  if {$count > 0} {
+    lappend tree_delays [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $register_tree \
+      -buffer_name clock_delay_register_tree -net_name clock_delay_net_register_tree]
+  }
+  set window [front_end_window]
+  set score [front_end_score $window]
+  puts [format "clock balance: register tree behind %d cells, mean %.1f ps at SS and %.1f ps at FF, score %.1f ps: %s" \
+    $count [mean_clock_arrival clk SS] [mean_clock_arrival clk FF] $score [format_window $window]]
+  if {$score > $best_score} {
+    set best_score $score
+    set best_count $count
+  }
 }
-join_port_columns
+if {$fixed_count ne ""} {
+  set best_count $fixed_count
+}
+if {[llength $tree_delays] > $best_count} {
+  remove_buffers {*}[lrange $tree_delays $best_count end]
+}
+puts [format "clock balance: register tree behind %d delay cells, front end score %.1f ps" $best_count \
+  [front_end_score [front_end_window]]]
+
+# The banks follow the register tree: each bank pin gets the delay cells that give the paths
+# across its edge the most slack, setup at SS against hold at FF with 10 ps in hand.
+# BANK_DELAYS fixes the four counts.
+set bank_counts [expr {[info exists ::env(BANK_DELAYS)] ? $::env(BANK_DELAYS) : {{} {} {} {}}}]
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} count $bank_counts {
+  balance_boundary_clock $bank BUFx4_ASAP7_75t_L 12 10 $count
+}
+
+puts [format "clock balance: front end window %s" [format_window [front_end_window]]]
+join_port_fences
 detailed_placement
 estimate_parasitics -placement
 report_engine_port_skew cts
@@ -190,12 +231,13 @@ repair_design
 repair_hold 10 30
 unset_dont_touch $held
 
-# Each lane input needs about 50 ps of delay at FF, which costs setup at SS. The SLVT BUFx3
-# gives 11 ps at FF for 18 ps at SS, the least setup for its hold of the kit's buffers
-# (the RVT BUFx2 takes 32 ps at SS for 17 ps), and its small step leaves less surplus.
+# A lane input that still lacks a few picoseconds of hold at FF gets one SLVT BUFx3 (11 ps at
+# FF for 18 ps at SS), the least setup for its hold of the kit's buffers. With the capture
+# ahead of the register tree, 545 such cells went on the 840 lane inputs
+# (runs/ingress-5-engine.rst).
 repair_port_hold $ingress_inputs 10 BUFx3_ASAP7_75t_SL 10
 
-join_port_columns
+join_port_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/ofi_engine/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/regions.tcl
+source $::env(FLOW_DIR)/ofi_engine/stage.tcl
 
 set density 0.60
 
@@ -17,6 +18,9 @@ set die [$block getDieArea]
 # The records of banks 0 and 3 leave through an LVT BUFx4, which drives the east port's
 # 10 fF about 35 ps faster at SS than the RVT BUFx2 of the lanes (route-10-engine: -17.0 ps
 # on bank 0's records behind a BUFx2).
+# The lanes' valid inputs get the LVT BUFx4 too. They reach the skids' clock gates and
+# registers, and set the latest that the top may clock the front end ahead of its register
+# tree, while the data inputs, on the RVT BUFx2, set the earliest.
 set port_cells {INPUT BUFx2_ASAP7_75t_R OUTPUT BUFx4_ASAP7_75t_L}
 set port_buffers {}
 foreach bterm [$block getBTerms] {
@@ -54,6 +58,9 @@ foreach bterm [$block getBTerms] {
   set x [expr {([$pin xCenter] < [$die xCenter] ? 1.0 : [$die xMax] / double($dbu) - 2.0)}]
   set y [expr {[$pin yCenter] / double($dbu)}]
   set port_cell [dict get $port_cells [$bterm getIoType]]
+  if {[string match in?_valid [$bterm getName]]} {
+    set port_cell BUFx4_ASAP7_75t_L
+  }
   if {[$bterm getIoType] eq "INPUT"} {
     set cell [insert_buffer -buffer_cell $port_cell -net [get_nets [$net getName]] \
       -location [list $x $y] -buffer_name port_buffer -net_name port_net]
@@ -67,38 +74,43 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $port_buffers] port buffers in the port columns"
 
-# The port columns are a fence that holds the port buffers and the cells on their nets
-# alone. Without it the placer spread some 800 cells of the band into the west column,
-# and later repairs their buffers, whose wires then had to cross the front end, where M6
-# is the partition's and no other horizontal layer is free. The general hold repair
-# inserts nothing where the fence leaves it no room, so the port nets get their hold
-# cells from repair_port_hold, and join_port_columns takes in whatever other repairs put
-# on them.
-set region [odb::dbRegion_create $block port_columns]
-$region setRegionType EXCLUSIVE
-set column_boxes {}
+# Each port column is a fence of its own that holds the port buffers and the cells on their
+# nets alone. Without them the placer spread some 800 cells of the band into the west column,
+# and later repairs their buffers, whose wires then had to cross the front end, where M6 is
+# the partition's and no other horizontal layer is free. With both columns in one region, the
+# legalizer could put a lane's hold cell into the east column, across the die (place-9-engine).
+# The general hold repair inserts nothing where a fence leaves it no room, so the lane nets get
+# their hold cells from repair_port_hold, and join_port_fences takes in whatever other repairs
+# put on them.
+set column_boxes {west {} east {}}
 foreach row [$block getRows] {
   if {[string match PORT_ROW_* [$row getName]]} {
     set box [$row getBBox]
-    lappend column_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set side [expr {[$box xMin] < [$die xCenter] ? "west" : "east"}]
+    dict lappend column_boxes $side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set run {}
-foreach box [lsort -integer -index 0 [lsort -integer -index 1 $column_boxes]] {
-  lassign $box x0 y0 x1 y1
-  if {[llength $run] && [lindex $run 0] == $x0 && [lindex $run 3] == $y0} {
-    lset run 3 $y1
-    continue
+foreach side {west east} {
+  set region [odb::dbRegion_create $block port_columns_$side]
+  $region setRegionType EXCLUSIVE
+  set run {}
+  foreach box [lsort -integer -index 0 [lsort -integer -index 1 [dict get $column_boxes $side]]] {
+    lassign $box x0 y0 x1 y1
+    if {[llength $run] && [lindex $run 0] == $x0 && [lindex $run 3] == $y0} {
+      lset run 3 $y1
+      continue
+    }
+    if {[llength $run]} {
+      odb::dbBox_create $region {*}$run
+    }
+    set run [list $x0 $y0 $x1 $y1]
   }
-  if {[llength $run]} {
-    odb::dbBox_create $region {*}$run
-  }
-  set run [list $x0 $y0 $x1 $y1]
+  odb::dbBox_create $region {*}$run
+  odb::dbGroup_create $region port_columns_$side
 }
-odb::dbBox_create $region {*}$run
-set group [odb::dbGroup_create $region port_columns]
 foreach inst $port_buffers {
-  $group addInst $inst
+  set side [expr {[[$inst getBBox] xMin] < [$die xCenter] ? "west" : "east"}]
+  [$block findGroup port_columns_$side] addInst $inst
 }
 
 # The clock rises in the channel between the bank columns to the middle of the band, where
@@ -251,12 +263,22 @@ foreach inst $record_entry_buffers {
 # which would then drive the scan output as well as its second stage.
 scan_stitch [dict create clk {0 1 2 3 4 5 6} ring_clk {7}] 1500 {*_sync.meta*}
 
+# Spare cells for metal-only changes, about 1% of the routed level, with more selects
+# and buffers than the partitions' mix. The spare flops are on clk.
+source $::env(FLOW_DIR)/common/spares.tcl
+set spare_mix {
+  INVx2_ASAP7_75t_R 3 BUFx4_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3
+  AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_L 2 ICGx1_ASAP7_75t_R 1
+}
+insert_spare_cells $spare_mix 14 50
+
 estimate_parasitics -placement
 repair_design
 
 # setup repair under the constraints' derates, then legal places again
 repair_timing -setup
-join_port_columns
+join_port_fences
 detailed_placement
 
 # A second setup repair on the legal places. The first one stops early while the reset
@@ -264,7 +286,7 @@ detailed_placement
 # in two of six placements.
 estimate_parasitics -placement
 repair_timing -setup
-join_port_columns
+join_port_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -32,7 +32,7 @@ set_dont_touch $held
 repair_timing -hold -hold_margin 10
 unset_dont_touch $held
 repair_port_hold $ingress_inputs 10 BUFx3_ASAP7_75t_SL 2
-join_port_columns
+join_port_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_global_route_congestion.rpt
 estimate_parasitics -global_routing

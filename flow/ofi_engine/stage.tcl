@@ -94,7 +94,7 @@ proc ingress_nets {pins} {
 # MARGIN (ps), in the fence beside its driver, for up to ROUNDS rounds.
 proc repair_port_hold {pins margin cell rounds} {
   set block [ord::get_db_block]
-  set group [$block findGroup port_columns]
+  set group [$block findGroup port_columns_west]
   set master [get_lib_cells */$cell]
   unset_dont_use $master
   set added 0
@@ -134,28 +134,6 @@ proc repair_port_hold {pins margin cell rounds} {
   puts "port hold: $added cells of $cell in $round rounds"
 }
 
-# Worst setup or hold slack, over the corners, of the paths from ports into INPUTS and
-# from OUTPUTS out to ports, on fresh placement parasitics. HOLD_MARGIN is taken off the
-# hold slacks; a negative one makes setup keep that much in hand instead.
-proc port_wired_slack {inputs outputs hold_margin} {
-  estimate_parasitics -placement
-  set worst 1e30
-  foreach delay {max min} {
-    set paths {}
-    if {[llength $inputs]} {
-      lappend paths {*}[find_timing_paths -path_delay $delay -from [all_inputs] -to $inputs]
-    }
-    if {[llength $outputs]} {
-      lappend paths {*}[find_timing_paths -path_delay $delay -through $outputs -to [all_outputs]]
-    }
-    set margin [expr {$delay eq "min" ? $hold_margin : 0}]
-    foreach path $paths {
-      set worst [expr {min($worst, [get_property $path slack] - $margin)}]
-    }
-  }
-  return $worst
-}
-
 # Drives the clock pin PIN from a chain of BUFFER cells fed by NET, one cell every 80 um
 # or less along the way from that net's driver, and names them from PREFIX. Returns
 # {cells nets}.
@@ -186,117 +164,6 @@ proc chain_clock_pin {pin net buffer prefix} {
   $iterm disconnect
   $iterm connect $net
   return [list $cells $nets]
-}
-
-# Drives the clock pin PIN through chain_clock_pin from the tree net LEVELS levels above
-# the pin's own net. Returns {cells nets old_net} for lower_clock_pin, or nothing where
-# the tree has fewer buffer levels above the pin.
-proc lift_clock_pin {pin buffer levels} {
-  set block [ord::get_db_block]
-  set iterm [$block findITerm [get_full_name $pin]]
-  set old_net [$iterm getNet]
-  set net $old_net
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return {}
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  lassign [chain_clock_pin $pin $net $buffer lifted_clock] cells nets
-  return [list $cells $nets $old_net]
-}
-
-# Takes back lift_clock_pin.
-proc lower_clock_pin {pin lifted} {
-  lassign $lifted cells nets old_net
-  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-  $iterm disconnect
-  $iterm connect $old_net
-  foreach inst $cells {
-    odb::dbInst_destroy $inst
-  }
-  foreach net $nets {
-    odb::dbNet_destroy $net
-  }
-}
-
-# Adds cells of BUFFER ahead of the clock pins PINS, which share a net, up to LIMIT, while
-# each raises the port-wired slack above BEST (see port_wired_slack for HOLD_MARGIN). The
-# cells are named from NAME. Returns {slack cells}.
-proc delay_clock_pins {name pins buffer limit inputs outputs hold_margin best} {
-  set cells {}
-  while {[llength $cells] < $limit} {
-    set inst [insert_buffer -buffer_cell $buffer -load_pins $pins \
-      -buffer_name clock_delay_$name -net_name clock_delay_net_$name]
-    set slack [port_wired_slack $inputs $outputs $hold_margin]
-    if {$slack <= $best} {
-      remove_buffers $inst
-      break
-    }
-    set best $slack
-    lappend cells $inst
-  }
-  return [list $best $cells]
-}
-
-# Adds cells of BUFFER ahead of the clock pin PIN as delay_clock_pins does.
-proc delay_clock_pin {pin buffer limit inputs outputs hold_margin best} {
-  set name [string map {/ _} [get_full_name $pin]]
-  return [delay_clock_pins $name $pin $buffer $limit $inputs $outputs $hold_margin $best]
-}
-
-# Moves the clock of PARTITION to where the paths between its port-wired pins and the
-# ports have the most slack. The pin stays on its leaf or is fed from up to MAX_LEVELS
-# levels up the tree through cells of LIFT_BUFFER, and in each place gets up to LIMIT
-# cells of DELAY_BUFFER ahead of it while each gains. The best of these is kept, judged
-# as port_wired_slack does with HOLD_MARGIN.
-proc balance_partition_clock {partition lift_buffer delay_buffer limit max_levels hold_margin} {
-  lassign [port_wired_pins $partition] inputs outputs
-  if {![llength $inputs] && ![llength $outputs]} {
-    puts "clock balance: $partition has no pin wired to a port"
-    return
-  }
-  set pin [get_pins $partition/clk]
-  set start [port_wired_slack $inputs $outputs $hold_margin]
-  set best -1e30
-  set best_levels 0
-  set best_delays 0
-  for {set levels 0} {$levels <= $max_levels} {incr levels} {
-    set lifted {}
-    if {$levels > 0} {
-      set lifted [lift_clock_pin $pin $lift_buffer $levels]
-      if {![llength $lifted]} {
-        break
-      }
-    }
-    set slack [port_wired_slack $inputs $outputs $hold_margin]
-    lassign [delay_clock_pin $pin $delay_buffer $limit $inputs $outputs $hold_margin $slack] slack cells
-    if {$slack > $best} {
-      set best $slack
-      set best_levels $levels
-      set best_delays [llength $cells]
-    }
-    if {[llength $cells]} {
-      remove_buffers {*}$cells
-    }
-    if {[llength $lifted]} {
-      lower_clock_pin $pin $lifted
-    }
-  }
-
-  if {$best_levels > 0} {
-    lift_clock_pin $pin $lift_buffer $best_levels
-  }
-  delay_clock_pin $pin $delay_buffer $best_delays $inputs $outputs $hold_margin -1e30
-  set slack [port_wired_slack $inputs $outputs $hold_margin]
-  puts [format "clock balance: %s fed %d levels up, %d delay cells, port-wired slack %.1f ps, was %.1f ps" \
-    $partition $best_levels $best_delays $slack $start]
 }
 
 # Clock arrival at the top's own registers on port paths, against the mean arrival of
@@ -358,4 +225,134 @@ proc report_engine_port_skew {stage} {
         $stage $name $clock $over [llength $pins] $bound $mean $worst $worst_offset]
     }
   }
+}
+
+# Worst slack of the paths through PINS at CORNER, setup (max) or hold (min), or 1e30 where
+# no path passes.
+proc worst_through {delay pins corner} {
+  set paths [find_timing_paths -path_delay $delay -through $pins -corner $corner]
+  if {![llength $paths]} {
+    return 1e30
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Slack of the front end's boundary classes on fresh placement parasitics, as a dict: lane
+# data and valid into the skids (setup at SS, hold at FF), the events and in_ready out of the
+# lanes (hold at FF) and the crossbar's advance into them (setup at SS).
+proc front_end_window {} {
+  estimate_parasitics -placement
+  set data [get_pins u_frontend/in?_data*]
+  set valid [get_pins u_frontend/in?_valid]
+  set events [get_pins {u_frontend/ev?_data* u_frontend/ev?_level_error}]
+  set window [dict create]
+  dict set window data_setup [worst_through max $data SS]
+  dict set window data_hold [worst_through min $data FF]
+  dict set window valid_setup [worst_through max $valid SS]
+  dict set window valid_hold [worst_through min $valid FF]
+  dict set window ready_hold [worst_through min [get_pins u_frontend/in?_ready] FF]
+  dict set window event_hold [worst_through min $events FF]
+  dict set window advance_setup [worst_through max [get_pins u_frontend/ev?_advance] SS]
+  return $window
+}
+
+# One figure for the front end's window: the least slack of the lane data and valid, setup at
+# SS less 10 ps and hold at FF less 6 ps. The events' hold at FF, which falls as the lane
+# data's rises, is left to the general hold repair.
+proc front_end_score {window} {
+  return [expr {min([dict get $window data_setup] - 10.0, [dict get $window data_hold] - 6.0, \
+    [dict get $window valid_setup] - 10.0, [dict get $window valid_hold] - 6.0)}]
+}
+
+proc format_window {window} {
+  set text {}
+  dict for {name value} $window {
+    lappend text [format "%s %.1f" $name $value]
+  }
+  return [join $text ", "]
+}
+
+# Worst of the setup slack at SS and the hold slack at FF less HOLD_MARGIN on every path
+# through the pins of PARTITION.
+proc boundary_slack {partition hold_margin} {
+  estimate_parasitics -placement
+  set pins {}
+  foreach pin [get_pins $partition/*] {
+    if {[get_name $pin] ne "clk"} {
+      lappend pins $pin
+    }
+  }
+  return [expr {min([worst_through max $pins SS], [worst_through min $pins FF] - $hold_margin)}]
+}
+
+# Puts up to LIMIT cells of BUFFER ahead of the clock pin of PARTITION while each raises its
+# boundary_slack, or exactly COUNT cells where COUNT is not empty. Returns the cells.
+proc balance_boundary_clock {partition buffer limit hold_margin {count {}}} {
+  set pin [get_pins $partition/clk]
+  set name [string map {/ _} [get_full_name $pin]]
+  set start [boundary_slack $partition $hold_margin]
+  set best $start
+  set cells {}
+  while {[llength $cells] < ($count eq "" ? $limit : $count)} {
+    set inst [insert_buffer -buffer_cell $buffer -load_pins $pin \
+      -buffer_name clock_delay_$name -net_name clock_delay_net_$name]
+    set slack [boundary_slack $partition $hold_margin]
+    if {$count eq "" && $slack <= $best} {
+      remove_buffers $inst
+      break
+    }
+    set best $slack
+    lappend cells $inst
+  }
+  puts [format "clock balance: %s behind %d delay cells, boundary slack %.1f ps, was %.1f ps" \
+    $partition [llength $cells] $best $start]
+  return $cells
+}
+
+# join_port_columns for the two fences: the cells that repair put between a port buffer and
+# its partition pin go beside that buffer, into the fence of the buffer's own column.
+proc join_port_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach side {west east} {
+    set group [$block findGroup port_columns_$side]
+    foreach buffer [$group getInsts] {
+      if {![string match port_buffer* [$buffer getName]]} {
+        continue
+      }
+      lassign [$buffer getLocation] x y
+      if {[[[$buffer findITerm A] getNet] getBTerms] ne ""} {
+        set net [[$buffer findITerm Y] getNet]
+        set pin_side input
+      } else {
+        set net [[$buffer findITerm A] getNet]
+        set pin_side output
+      }
+      while {1} {
+        set next ""
+        set count 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {($pin_side eq "input" && [$iterm isInputSignal]) ||
+              ($pin_side eq "output" && [$iterm isOutputSignal])} {
+            set next [$iterm getInst]
+            incr count
+          }
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$count != 1 || $loads != 1 || ![regexp {^(BUF|HB)} [[$next getMaster] getName]]} {
+          break
+        }
+        if {[$next getGroup] eq "NULL"} {
+          $group addInst $next
+          $next setLocation $x $y
+          incr joined
+        }
+        set net [[$next findITerm [expr {$pin_side eq "input" ? "Y" : "A"}]] getNet]
+      }
+    }
+  }
+  puts "port columns: $joined repair cells joined beside their port buffers"
 }

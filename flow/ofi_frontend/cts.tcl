@@ -36,11 +36,11 @@ set_opt_config -area_per_period 20
 repair_timing -setup
 
 # Flat timing reads hold inside a partition up to 6 ps worse than the partition alone.
-# Every scan link of the strip's 12,600 flops misses hold at FF by a few picoseconds, and
-# the 840 ingress inputs at SS by up to 70 ps, so the hold cells may pass a fifth of the
-# cells; the margin stays at 6 ps, or they would fill the rows.
-# Each inN_valid reaches the skid's 26 slice gates and three registers. The registers get
-# all of its hold delay, on their own branches (see the budget in the SDC).
+# Every scan link of the strip's 12,600 flops misses hold at FF by a few picoseconds, so
+# the hold cells may pass a fifth of the cells; the margin stays at 6 ps, or they would
+# fill the rows.
+# Each inN_valid reaches the skid's 26 slice gates and three registers. Whatever hold
+# delay it needs goes on the registers' own branches (see the budget in the SDC).
 set valid_ports [get_ports in?_valid]
 keep_gate_enables $valid_ports {repair_hold 6 35}
 
