@@ -21,8 +21,8 @@ to_ns = "workload_window_end_ns"
 [[timing.port]]
 name = "in*"
 modes = ["func"]
-input_ns = [0.04, 0.45]
-output_ns = [0.0, 0.44]
+input_ns = [0.025, 0.48]
+output_ns = [-0.015, 0.525]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -39,7 +39,7 @@ load_ff = 10
 [[timing.port]]
 name = "ev*_advance"
 modes = ["func"]
-input_ns = [0.04, 0.683]
+input_ns = [0.04, 0.62]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
