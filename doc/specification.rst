@@ -1369,11 +1369,13 @@ Plan by class
        short wires against long wires. At SS the capture is early, at FF it is
        late, and the ten hold buffers a lane input that FF needs cost the
        setup window at SS.
-     - Redesign: the capture registers get a clock whose path is built like
-       the reference's, so the two scale alike between the corners, the lanes
-       need no long hold chains, and the window no longer rests on the top's
-       tree balance. Shown by rebuilding the top with its tree moved by one
-       delay cell each way.
+     - Redesign: the two clock paths are made to scale alike between the
+       corners (the top's tree in SLVT, every partition pin below the tree's
+       target cell, the register tree's delay chosen on SS and FF together),
+       so the lanes need no long hold chains and the window no longer rests
+       on the top's tree balance. Shown by rebuilding the top with its tree
+       moved by one cell each way (section The ingress and the top at
+       769 ps).
 
 Bank at 769 ps
 --------------
@@ -1716,6 +1718,272 @@ The sign-off figures of ``skew-1-bank`` come from the slack, electrical and
 clocks groups on its final DEF, and those of ``probe-1`` from the probe. The rest of sign-off (routing, antennas, power,
 IR drop, DRC and LVS), the bank's views in the top and flat timing across the
 engine were not run with this layout.
+
+The ingress and the top at 769 ps
+---------------------------------
+
+The lanes' inputs leave the book builder 375 ps after the top's mean clock
+arrival and pass one port buffer in the west port column straight into the
+front end's skids. The skid registers and their slice clock gates are
+clocked by the front end's own tree, so the lane window lies between two
+clocks: the budget's reference, which is the top's register tree, and the
+front end's capture, which is the front end's clock pin plus about 270 ps
+of its own tree at SS and 155 ps at FF. Setup at SS is set by the valid
+inputs, which also reach the slice gates' enables, and hold at FF by the
+data inputs, whose path is a port buffer and a wire.
+
+Cause
+~~~~~
+
+From the root, the release's register tree is LVT cells on short wires,
+while the front end's capture runs through three BUFx12 on long wires and
+then through its own tree, which also has a large share of wire. Wire delay
+changes less between the corners than cell delay. In ``base-1`` the
+register tree is 1.77 times slower at SS than at FF and the capture only
+1.68 times, so a capture that leads the reference at SS falls behind it at
+FF, and the two corners ask for opposite moves of the tree.
+
+We measured the window on ``base-1``'s clock tree with its lane hold cells
+taken out, moving the register tree one LVT delay cell at a time
+(``ingress-1``). Each cell costs the lane data 25.5 ps of setup at SS and
+gives 13.4 ps of hold at FF, and setup at SS plus 1.92 times hold at FF
+stays at +3 ps at every count. The window is closed before any margin,
+wherever the register tree goes, and the valid inputs want the front end
+about two cells later than the data do. ``base-1`` put five delay cells
+ahead of the register tree and 5,679 hold buffers into the port column,
+about seven a lane input, and still missed setup at SS by 6.6 ps.
+
+.. list-table:: Clock arrivals at the lanes, routed, flow's extraction (ps)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Run
+     - Reference, SS
+     - Capture, SS
+     - Reference, FF
+     - Capture, FF
+   * - ``base-1``
+     - 550.9
+     - 534 to 608
+     - 298.1
+     - 302 to 343
+   * - ``ingress-6``
+     - 646.4
+     - 594 to 678
+     - 380.1
+     - 334 to 379
+
+The reference is the mean clock arrival of the top's registers. The
+capture is the front end's pin, early to late, plus the front end's own
+arrival at its skid registers. In ``base-1`` the capture trails the
+reference by about 20 ps at SS and 24 ps at FF, and in ``ingress-6`` it
+leads by about 10 ps at SS and 24 ps at FF. From the root, the register
+tree is now 1.65 times slower at SS than at FF and the capture 1.75 times.
+
+Redesign
+~~~~~~~~
+
+Two arrangements were judged on these numbers before either was built.
+
+A clock pin of its own for the skids and the ready register, fed like a
+register leaf of the top, would make the capture scale like the reference.
+The skids' head registers then hand every event to the lanes' decode stage,
+which stays on the other pin. In ``base-1``'s front end the head registers
+reach 1,728 endpoints (the decode stage's registers and their scan links),
+1,550 of them with under 40 ps of hold at FF while both are on one clock,
+and the decode stage has 10.6 ps of setup at SS, so the two pins would have
+to stay within a few picoseconds of each other at both corners. That is the
+same window moved inside the front end, with some 1,600 hold cells there
+instead of in the port column. The valid inputs also
+reach the slice gates, which clock the data registers, so one pin cannot be
+early for the data and late for the valid. This arrangement was not built.
+
+Matching how the two paths scale was built. The top's clock tree, with its
+target cell and its delay cells, is made of SLVT buffers, whose delay
+changes less between the corners than that of LVT ones, so the reference
+now scales less than the capture. On one placement this alone opened the
+data window from 1 ps to 37 ps, and RVT cells in the front end's chain
+another 6 ps (``ingress-1``). Every partition pin is fed from the net below
+the tree's target cell, and the register tree hangs below the same net
+behind delay cells of its own, so a change of the target moves the capture
+and the reference together. The number of those delay cells is chosen on
+both corners at once, from a table of every count from 0 to 14 that the
+clock-tree log keeps: setup at SS less 10 ps and hold at FF less 6 ps, of
+the lane data and the valid inputs.
+
+Three changes follow from the window. The valid inputs get the LVT BUFx4
+in the port column, as the bank records do, because they set how late the
+front end may be clocked, and the data inputs keep the RVT BUFx2 because
+they set how early. The front end's lane budgets are derived again from
+this tree (table below), so that the front end no longer puts about 86 ps
+of hold delay at SS behind each valid input. The banks follow the register
+tree: each bank pin gets the delay cells that give the paths across its
+edge the most slack, setup at SS against hold at FF less 10 ps.
+
+.. list-table:: Lane window at the clock stage of ``ingress-6``, by register-tree cells (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Cells
+     - Data setup, SS
+     - Data hold, FF
+     - Valid setup, SS
+     - Valid hold, FF
+   * - 9
+     - 117.0
+     - -24.2
+     - 56.6
+     - -5.1
+   * - 10
+     - 95.3
+     - -11.7
+     - 34.9
+     - 7.5
+   * - 11 (chosen)
+     - 73.6
+     - 0.8
+     - 13.1
+     - 20.0
+   * - 12
+     - 51.8
+     - 13.3
+     - -8.6
+     - 32.5
+
+The table is read on placement parasitics before repair. At 11 cells a
+lane data bit needs a hold cell only where it falls a few picoseconds
+short: the port column takes 519 SLVT BUFx3 on the 840 lane inputs,
+against 5,679 in ``base-1``. Each cell of the register tree moves
+the window by about 22 ps at SS and 13 ps at FF, so one cell more would
+leave the valid inputs short at SS and one cell less would cost most data
+inputs one hold cell.
+
+Tree shift
+~~~~~~~~~~
+
+The top of ``ingress-5``, whose front end had the lane budgets but not yet
+the others, was routed three times on one placement with the register tree
+behind 11 cells and the bank pins behind 6, 3, 4 and 5. Only the number of
+target cells changed.
+
+.. list-table:: Routed top with the tree's target moved, flow's reading (ps)
+   :header-rows: 1
+   :widths: 28 12 12 12 18 18
+
+   * - Run
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+     - Lane hold cells
+     - Router violations
+   * - ``ingress-5``, target 0 cells
+     - +8.1
+     - +14.7
+     - +9.0
+     - 87
+     - 0
+   * - ``ingress-5``, target 1 cell
+     - +7.0
+     - +16.4
+     - +6.6
+     - 545
+     - 0
+   * - ``ingress-5``, target 2 cells
+     - +3.2
+     - +11.6
+     - +9.9
+     - 672
+     - 0
+
+The worst setup is a valid input at 0 and 1 target cells and ``in3_ready``
+at 2. With the banks still fed from the root (``ingress-4``), one target
+cell less cost the records of banks 0 and 3 35 ps (-34.7 ps at SS), which
+is why every partition now hangs below the target.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+A partition budget is the top's part of a path, counted from the
+partition's mean clock arrival. We read it as the partition's budget plus
+the partition's own slack on a pin class, less the top's slack on the same
+class through the partition's views, both in the flows' routed readings, at
+SS for the late edges and at FF for the early ones. For the front end:
+
+.. list-table:: Front end's budgets against the top's part (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Pins
+     - Old budget
+     - Top's part, ``ingress-5``
+     - Top's part, ``ingress-6``
+     - New budget
+   * - ``inN_data``, late
+     - 450
+     - 488
+     - 523
+     - 525
+   * - ``inN_valid``, late
+     - 450
+     - 475
+     - 471
+     - 480
+   * - ``evN_advance``, late
+     - 683
+     - 582
+     - 584
+     - 620
+   * - ``inN_ready``, late
+     - 440
+     - 497
+     - 521
+     - 525
+   * - ``inN_data``, early
+     - 40
+     - 39
+     - 33
+     - 30
+   * - ``inN_valid``, early
+     - -30
+     - 33
+     - 26
+     - 25
+   * - ``inN_ready``, early
+     - 0
+     - -15
+     - -8
+     - -15
+
+The ``evN_advance`` budget was derived at 833 ps and overstated the top's
+part by about 100 ps. On the new budgets the front end's own routed reading
+went from -43.8 ps at SS, on ``ev2_advance``, to +1.6 ps. The bank's budgets
+were not read again in this way.
+
+Other classes at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``ingress-6`` the paths across the banks' edges keep at least 17.0 ps of
+setup at SS (the records of bank 3 at the east ports) and 33.6 ps of hold
+at FF. The paths from the crossbar's queues into banks 1 and 2 keep 61 and
+33 ps at SS, the crossbar's advance into the lanes 37.5 ps and the events
+into the crossbar's entries 132 ps, with 13.5 ps of hold at FF. The ring
+crossings keep their bound of one core cycle (769 ps) and meet it by at
+least 81.8 ps. The flow reads +11.1 ps of setup at SS and +15.4 ps and +7.8 ps of
+hold at SS and FF over the whole top, with no router violation, and the
+sign-off command reads +13.1 ps of setup at SS (``in2_valid``) and +10.0 ps
+and +8.4 ps of hold at SS and FF, and passes its slack, electrical and
+clocks groups.
+
+Fences and overflow
+~~~~~~~~~~~~~~~~~~~
+
+The west and east port columns are two fences, each its own region and
+group, so a cell that repair puts on a lane net can only be legalized in
+the west column, and a record's cell only in the east one. The placement
+estimate of ``ingress-6`` reads 13 tracks of overflow on 12 edges (5 in
+``ingress-5``, 26 in ``base-1``), at the mouths where the records of banks 1
+and 2 turn into the band. Its global routing ends with no
+edge over capacity. The top does not yet place without overflow.
 
 Partition budgets
 -----------------
