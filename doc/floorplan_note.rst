@@ -146,61 +146,129 @@ engine's own view states the longest of its own figure and its partitions'
 SRAM write data now hangs on a branch of its own behind the record register,
 so the load on a record pin enters no path that ends inside the bank.
 
-Release 1.3 ECO
----------------
+Spare cells
+-----------
 
-Release 1.3 changes the microprice of a crossed book (see the specification's
-microprice section). The change came after hand-off, so it is made as an ECO
-on the signed-off layout of release 1.2, and the 1.2 RTL, constraints and flow
-scripts are kept as they were, so ``make`` still rebuilds the 1.2 database
-first. The RTL change is a patch in ``eco/`` that ``make eco`` applies to a
-copy of the sources under the build folder, with the bench and model change
-as a second patch.
+Every level carries spare cells, so that the next logic fix can be made in
+the metal layers alone. They stand in clusters spread over the level's logic.
+Each cluster has its own tie cell (``TIELOx1``), which holds every input of
+the cluster low, and no spare output is connected. The spare flops take their
+clock from the level's ``clk`` net, so the clock tree reaches them as it
+reaches any register, and their D, scan input and scan enable are tied low.
+The spare clock gate has its clock pin tied low as well and is on no tree.
 
-The RTL puts the select at the D inputs of the 17 quotient registers of each
-lane's divider (lane stage 10), driven by the sign bit of the same lane's
-stage 9 spread register. In the signed-off 1.2 layout these registers have the
-most setup slack near the microprice. Bits 16 to 1 are copied from the stage 9
-partial quotient with over 600 ps to spare at SS, and only bit 0 comes through
-the divider's last compare, with 94 to 175 ps to spare. The multiplier
-behind them at stage 11 has 66 to 83 ps, so a select on the share at the
-multiplier's input would have cost the tighter path.
+Each cluster holds 23 cells. The bank and the front end lean to their
+datapaths, whose fixes would rebuild an adder bit, and the top to selects:
 
-No spare cells were left in the base layout, so this is a
-placement-preserving ECO and not a metal-only one. The ECO stage starts from
-the routed front end of the 1.2 flow, saved as the ECO's start database, and
-adds per lane:
+============== ===================================== ============== ========
+Cell           Use in a change                       Bank, front    Top
+                                                     end
+============== ===================================== ============== ========
+``INVx2``      inversion, the select of a mux        3              3
+``BUFx4``      a buffer or a repeater                2              3
+``NAND2x1``    two-input logic                       3              3
+``NOR2x1``     two-input logic                       3              3
+``AOI22x1``    and-or logic, a mux with an inverter  2              2
+``OAI22x1``    or-and logic                          2              2
+``AO22x1``     a two-input select with an inverter   1              2
+``XOR2x1``     a sum bit                             1              1
+``XNOR2x1``    a sum bit                             1              0
+``MAJx2``      a carry bit                           1              0
+``SDFHx1``     a register, clocked by ``clk``        2              2
+``ICGx1``      a clock gate                          1              1
+``TIELOx1``    the cluster's tie                     1              1
+============== ===================================== ============== ========
 
-* an AND2 at the D input of every quotient register but that of bit 15
-  (16 cells), which clears the bit on a crossed book,
-* an OR2 at bit 15, which sets it,
-* a buffer from the sign register's inverted output to the 16 AND2 inputs, and
-  an inverter from that output to the OR2.
+The gates and the clock gate are RVT, and the flops are the LVT scan flops
+that the levels use everywhere.
 
-That is 19 cells a lane and 76 in all. The stage finds the registers by name
-and every net by its pins, puts each new cell in free sites beside its load
-with all base cells fixed, takes out only the fill cells under the new ones,
-removes the wires of the nets whose pins changed, and routes them again
-incrementally. Fill, extraction, GDS, views and pictures follow as in the
-base flow. No register, clock gate or scan link is added, so the clock tree
-and the scan chains are those of release 1.2.
+Placement
+~~~~~~~~~
 
-In the ``signoff-9`` build the stage added the 76 cells, removed, resized and
-moved none, and routed the 148 changed nets again. The picture shows lane 0's
-19 new cells in white over M2 to M4 of the routed front end, a window of
-about 13 x 14 um.
+The clusters go in after the first global placement, once the scan chains
+are stitched. The flow finds the cluster centres by k-means on the positions
+of the placed logic cells, so that each cluster serves about the same amount
+of logic, and puts each cluster at the logic cell nearest its centre. Where a
+logic cell is then still further than the level's reach from every cluster,
+measured along x plus along y, the farthest such cell gets a cluster of its
+own, until none is left. Legalizing spreads each cluster over about 5 um.
 
-.. image:: images/ofi_frontend-eco_lane0.png
-   :width: 360
-   :alt: lane 0's new cells of the release 1.3 ECO, beside its share registers
+========== =========== ============= ============================ ======== ==========
+Level      Clusters    Spare cells   Share of the routed level    Reach    Farthest
+========== =========== ============= ============================ ======== ==========
+bank       20 + 3      529           1.09% of cells, 72 um2       40 um    31 um
+front end  26 + 2      644           0.96% of cells, 88 um2       25 um    25 um
+top        14 + 5      437           1.09% of cells, 58 um2       50 um    47 um
+========== =========== ============= ============================ ======== ==========
 
-The engine takes the ECO'd front end's GDS and views. Its own netlist,
-placement and wiring are kept as they were in release 1.2. Only the merged
-GDS changes, and sign-off times the top again with the front end's new views.
+The first figure under Clusters is the number that k-means places, the
+second the clusters that the reach added. Farthest is the distance from the
+farthest logic cell to its nearest cluster when the spares go in. The figures
+come from the runs of ``runs/spares-1.rst``. Every cluster of the top stands
+in the band, and the logic in the channels lies within its reach.
 
-The release 1.3 package takes the front end from the ECO'd layout, signed off
-as ``ofi_frontend-eco``, and the engine from ``ofi_engine-eco``. The folders
-keep the level names, and the manifest and the figures name these runs.
+Spare instances are named ``spare_NN_KIND_I`` (``spare_07_nand2x1_2`` is the
+third NAND2 of cluster 7), and each cluster's tie net is ``spare_NN_low``.
+
+How the flow counts them
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are ordinary standard cells to every step after placement.
+
+* Cell counts, cell area and utilization include them, and the stage reports
+  give the spares apart (``cells 48528 (529 spare)``). The SLVT share counts
+  them among the cells, in a column of their own. None of them is SLVT. The
+  layout figures give their count and area apart, and count the spare flops
+  among the registers of the clock figures.
+* They keep out of the scan chains, because a spare flop has no function
+  until a change gives it one. The scan-shift check traces the chains as
+  before and counts the spare flops apart (``46 spare flops off the chains``
+  in the bank). The chains' lengths do not include them.
+* The equivalence check proves each level equal to its RTL with the spares in
+  the netlist. The spare flops and clock gates are registers that the RTL
+  lacks (4,972 in the bank's RTL, 5,041 in its netlist, 46 flops and 23 clock
+  gates more), and no compare point depends on them.
+* The spare flops are sinks of the clock tree and count in the mean clock
+  arrival that the port budgets refer to. Their D pins are constant, so they
+  start and end no timed path.
+* The repairs keep off the spare gates, the tie cells and the tie nets
+  (``set_dont_touch``). The spare flops are left free, because the tree
+  builder must connect their clock pins.
+* Their clock pins add to the idle clock power, two flops in each cluster.
+
+How a metal-only change uses them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change takes the spares nearest the logic that it touches and rewires
+them. No cell is added, moved or resized and the fill stays, so only the
+wiring from M1 up changes. The steps on the routed database are these:
+reconnect the spare's inputs from its tie net to the signal nets, move the
+load pin from its old net to the spare's output, remove the wires of every
+net whose pins changed, and route those nets again incrementally.
+
+For example, to clear a bank register's D input on a new condition, the
+change takes a ``NAND2x1`` and an ``INVx2`` of the nearest cluster. The D
+net and the condition go to the NAND2, its output goes through the inverter,
+and the inverter's output goes to the register's D pin in place of the old
+net. Other common cases:
+
+* a two-input select is an ``AO22x1`` with an ``INVx2`` on the select,
+* a sum bit is an ``XOR2x1`` or ``XNOR2x1``, and its carry a ``MAJx2``,
+* a new register is an ``SDFHx1``, whose clock is already on the tree. Only
+  its D and QN are wired. QN is inverted, so an ``INVx2`` follows where the
+  true value is needed. Its scan input and enable stay tied, so the register
+  is off the chains and scan does not test it, unless the change also wires
+  it into a chain,
+* a register of the ring node at the top takes an ``SDFHx1`` whose clock pin
+  is moved from ``clk`` to a leaf net of ``ring_clk``,
+* a new gated clock takes the ``ICGx1`` and connects its clock pin to a leaf
+  net of the tree. This changes the load on that branch, so the change must
+  time the tree again.
+
+Release 1.3 made its crossed-book change as an ECO on the routed front end of
+release 1.2, with no spare cells to take. It added 76 cells in free sites and
+changed fill under them, so it changed base layers as well as metal. Release
+2.0 carries that change in its RTL and lays every level out afresh.
 
 What the integrator provides
 ----------------------------

@@ -193,6 +193,6 @@ layout-figures: $(CHECK_SPEFS)
 	@mkdir -p $(FIGURES_DIR)
 	$(foreach level,$(LEVELS),$(call figures_session,$(level)))
 	$(call need_files,layout-figures,$(foreach level,$(LEVELS),$(FIGURES_DIR)/$(level).tsv))
-	@{ printf 'level\tdatabase\tdensity_pct\tcell_area_um2\tplaceable_um2\tclock\tregisters\tarrival_min_ps\tarrival_max_ps\tarrival_mean_ps\tskew_ps\n'; \
+	@{ printf 'level\tdatabase\tdensity_pct\tcell_area_um2\tspare_cells\tspare_area_um2\tplaceable_um2\tclock\tregisters\tarrival_min_ps\tarrival_max_ps\tarrival_mean_ps\tskew_ps\n'; \
 	  cat $(foreach level,$(LEVELS),$(FIGURES_DIR)/$(level).tsv); } > $(CHECK_DIR)/layout_figures.tsv
 	@column -t -s "$$(printf '\t')" $(CHECK_DIR)/layout_figures.tsv | tee $(CHECK_DIR)/layout_figures.txt

@@ -10,6 +10,8 @@ import sys
 import verilog_netlist
 
 SCAN_FLOP = "SDFH"
+# spare cells for metal-only changes, which stay off the chains
+SPARE = "spare_"
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV",)
 CLOCK_GATES = ("ICG",)
@@ -53,7 +55,11 @@ class Level:
                             for bit in module.port_bits(port)}
 
     def scan_flops(self):
-        return [name for name, cell in self.cells.items() if cell.startswith(SCAN_FLOP)]
+        return [name for name, cell in self.cells.items()
+                if cell.startswith(SCAN_FLOP) and not name.startswith(SPARE)]
+
+    def spare_flops(self):
+        return [name for name, cell in self.cells.items() if cell.startswith(SCAN_FLOP) and name.startswith(SPARE)]
 
     def clock_of(self, net):
         """Input port that reaches a clock net through buffers, inverters and clock gates."""
@@ -269,7 +275,7 @@ def command_trace(args):
 
     args.out.mkdir(parents=True, exist_ok=True)
     record = {"level": args.top, "netlist": str(args.netlist), "chains": level.chains,
-              "outside": level.outside, "flops": len(level.scan_flops()),
+              "outside": level.outside, "flops": len(level.scan_flops()), "spares": len(level.spare_flops()),
               "partitions": {name: {"netlist": partition.module.name,
                                     "errors": [f"chain {chain['index']} {text}" for chain in partition.chains
                                                for _, text in chain["errors"]]}
@@ -283,6 +289,7 @@ def command_trace(args):
               f"{'inverting' if chain['inverted'] else 'not inverting'}, {state}")
     if level.outside:
         print(f"{len(level.outside)} scan flops on no chain, such as {level.outside[0]}")
+    print(f"{len(level.spare_flops())} spare scan flops, on no chain")
 
 
 FAULTS = {
@@ -381,7 +388,7 @@ def command_summary(args):
     chains = record["chains"]
     lengths = [chain["length"] for chain in chains]
     figures = (f"{passed} of {len(chains)} chains shift through, {record['flops']} own scan flops, "
-               f"longest chain {max(lengths, default=0)}")
+               f"{record.get('spares', 0)} spare flops off the chains, longest chain {max(lengths, default=0)}")
     if problems:
         shown = "; ".join(problems[:6]) + ("; ..." if len(problems) > 6 else "")
         print(f"{label}: FAIL, {figures}: {shown}")

@@ -11,6 +11,8 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "a
 INSTANCE_LINE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 # physical cells, which carry no logic: fill and decap (spacers), taps and end caps
 PHYSICAL = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
+# spare cells for metal-only changes: standard cells, counted among the cells and apart
+SPARE = "spare_"
 
 
 def fail(message):
@@ -35,7 +37,7 @@ def lef_classes(paths):
 
 
 def count(netlist, classes, partitions):
-    cells = slvt = physical = macros = 0
+    cells = slvt = physical = macros = spares = 0
     instances = {}
     for line in Path(netlist).read_text().splitlines():
         match = INSTANCE_LINE.match(line)
@@ -54,9 +56,11 @@ def count(netlist, classes, partitions):
             cells += 1
             if master.endswith("_SL"):
                 slvt += 1
+            if match.group(2).startswith(SPARE):
+                spares += 1
     if cells == 0:
         fail(f"{netlist} holds no standard cell")
-    return cells, slvt, physical, macros, instances
+    return cells, slvt, physical, macros, instances, spares
 
 
 def main():
@@ -87,25 +91,29 @@ def main():
             fail(f"the top's netlist has no instance of {name}")
 
     rows = []
-    total_cells = total_slvt = 0
+    total_cells = total_slvt = total_spares = 0
     for name in [args.top] + sorted(partitions):
-        cells, slvt, physical, macros, _ = figures[name]
+        cells, slvt, physical, macros, _, spares = figures[name]
         times = 1 if name == args.top else copies[name]
         total_cells += cells * times
         total_slvt += slvt * times
+        total_spares += spares * times
         note = "estimate" if name in args.estimate else ""
-        rows.append((name, times, cells, slvt, 100.0 * slvt / cells, physical, macros, note))
-    rows.append(("engine", 1, total_cells, total_slvt, 100.0 * total_slvt / total_cells, "", "",
+        rows.append((name, times, cells, spares, slvt, 100.0 * slvt / cells, physical, macros, note))
+    rows.append(("engine", 1, total_cells, total_spares, total_slvt, 100.0 * total_slvt / total_cells, "", "",
                  "estimate" if args.estimate else ""))
 
-    lines = [f"{'level':14} {'copies':>6} {'cells':>8} {'slvt':>7} {'share':>7} {'physical':>9} {'macros':>7}"]
-    for name, times, cells, slvt, share, physical, macros, note in rows:
-        lines.append(f"{name:14} {times:>6} {cells:>8} {slvt:>7} {share:>6.1f}% {physical!s:>9} {macros!s:>7} {note}".rstrip())
-    lines.append(f"Physical cells (fill, decap, taps, end caps) and macros are left out; limit {args.limit:g}%.")
+    lines = [f"{'level':14} {'copies':>6} {'cells':>8} {'spares':>7} {'slvt':>7} {'share':>7} {'physical':>9} "
+             f"{'macros':>7}"]
+    for name, times, cells, spares, slvt, share, physical, macros, note in rows:
+        lines.append(f"{name:14} {times:>6} {cells:>8} {spares:>7} {slvt:>7} {share:>6.1f}% {physical!s:>9} "
+                     f"{macros!s:>7} {note}".rstrip())
+    lines.append(f"Physical cells (fill, decap, taps, end caps) and macros are left out. The spare cells are among "
+                 f"the cells; limit {args.limit:g}%.")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
-    over = [f"{row[0]} {row[4]:.1f}%" for row in rows if row[4] > args.limit]
+    over = [f"{row[0]} {row[5]:.1f}%" for row in rows if row[5] > args.limit]
     if over:
         fail(f"SLVT share above {args.limit:g}%: {', '.join(over)}")
 

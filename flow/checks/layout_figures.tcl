@@ -10,8 +10,11 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Standard cells with the taps, without fill and decap (the kit's spacer class)
+# Standard cells with the taps, without fill and decap (the kit's spacer class). The spare
+# cells are among them, and their count and area are given apart as well.
 set cell_area 0.0
+set spare_cells 0
+set spare_area 0.0
 set blocked {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -25,6 +28,10 @@ foreach inst [$block getInsts] {
     }
   } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_cells
+      set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight])}]
+    }
   }
 }
 foreach blockage [$block getBlockages] {
@@ -67,6 +74,7 @@ if {$placeable <= 0} {
   error "figures: $level has no placeable rows"
 }
 set cell_area [expr {$cell_area / $dbu / $dbu}]
+set spare_area [expr {$spare_area / $dbu / $dbu}]
 set placeable [expr {$placeable / $dbu / $dbu}]
 # Density: cells over the placeable rows. Utilization, as the specification and sign-off
 # count it, is cells, taps and macros over the core; the placement reports give that one.
@@ -114,8 +122,9 @@ foreach clock [all_clocks] {
   set low [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set line [format "%s\t%s\t%.1f\t%.0f\t%.0f\t%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f" $level $stage $density \
-    $cell_area $placeable [get_name $clock] [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+  set line [format "%s\t%s\t%.1f\t%.0f\t%d\t%.0f\t%.0f\t%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f" $level $stage $density \
+    $cell_area $spare_cells $spare_area $placeable [get_name $clock] [llength $arrivals] $low $high $mean \
+    [expr {$high - $low}]]
   puts $line
   puts $out $line
 }

@@ -145,6 +145,16 @@ global_placement -timing_driven -density $density
 # Chains follow the placed flops, so their wires stay short and load no timing path.
 scan_stitch [dict create clk {0 1 2 3}] 1500
 
+# Spare cells for metal-only changes, about 1% of the routed level. XOR, XNOR and MAJ
+# rebuild an adder bit.
+source $::env(FLOW_DIR)/common/spares.tcl
+set spare_mix {
+  INVx2_ASAP7_75t_R 3 BUFx4_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3
+  AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1 MAJx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_L 2 ICGx1_ASAP7_75t_R 1
+}
+insert_spare_cells $spare_mix 20 40
+
 estimate_parasitics -placement
 repair_design
 
