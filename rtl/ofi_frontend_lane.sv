@@ -1,7 +1,7 @@
 // One front-end lane: ingress skid, decode, divider and the two products.
 // The lane is a stall-all pipeline of 13 stages behind a two-entry skid. In a
-// cycle in which the advance register is 1 every stage moves one place, and a
-// stage's data registers are clocked only when a valid event moves into them.
+// cycle in which advance is 1 every stage moves one place, and a stage's data
+// registers are clocked only when a valid event moves into them.
 // Valid bits, skid occupancy and the advance and reset registers stay on the
 // free-running clock, so a reset clears the lane even while it is stalled.
 module ofi_frontend_lane
@@ -41,15 +41,17 @@ module ofi_frontend_lane
     lane_rst <= rst;
   end
 
-  // Like the ready register, the advance register takes the partition's reset
-  // input, so that no event is handed over in the first cycle of the lane reset.
+  // No event may be handed over in the first cycle of the lane reset. The lane
+  // reset register holds the partition's reset of the cycle before, so masking
+  // behind the register gives the same advance as a reset on it, and the late
+  // evN_advance input passes no gate on its way in.
+  logic advance_input;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      advance <= 1'b0;
-    end else begin
-      advance <= ev_advance;
-    end
+    advance_input <= ev_advance;
   end
+
+  assign advance = advance_input & ~lane_rst;
 
   // ingress skid
   ofi_frontend_skid u_skid (
@@ -219,6 +221,7 @@ module ofi_frontend_lane
 
   // bid share, ready at stage 10, one half on a crossed book (ask below bid)
   logic [16:0] share_10;
+  logic [16:0] share_copy_10;
 
   ofi_frontend_divider u_divider (
     .stage_clk(stage_clk[SHARE_STAGE:2]),
@@ -226,7 +229,8 @@ module ofi_frontend_lane
     .remainder_in(remainder_1),
     .quotient_in(quotient_1),
     .crossed(g_price[SHARE_STAGE-1].spread[PRICE_W]),
-    .quotient(share_10)
+    .quotient(share_10),
+    .quotient_copy(share_copy_10)
   );
 
   // microprice, ready at stage 13
@@ -237,6 +241,7 @@ module ofi_frontend_lane
     .bid_price(g_price[SHARE_STAGE].bid_price),
     .spread(g_price[SHARE_STAGE].spread),
     .share(share_10),
+    .share_copy(share_copy_10),
     .microprice(microprice_13)
   );
 

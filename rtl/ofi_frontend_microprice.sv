@@ -10,6 +10,7 @@ module ofi_frontend_microprice
   input  logic [PRICE_W-1:0] bid_price,
   input  logic [PRICE_W:0] spread,
   input  logic [16:0] share,
+  input  logic [16:0] share_copy,
   output logic [PRICE_W-1:0] microprice
 );
 
@@ -41,6 +42,7 @@ module ofi_frontend_microprice
     .clk(stage_clk[0]),
     .multiplicand(spread),
     .multiplier(share),
+    .multiplier_copy(share_copy),
     .addend({bid_price, FRACTION'(0)}),
     .words(words_11)
   );

@@ -16,6 +16,7 @@ module ofi_frontend_multiplier #(
   input  logic clk,
   input  logic [SIGNED_W-1:0] multiplicand,
   input  logic [UNSIGNED_W-1:0] multiplier,
+  input  logic [UNSIGNED_W-1:0] multiplier_copy,
   input  logic [WIDTH-1:0] addend,
   output logic [WORDS-1:0][WIDTH-1:0] words
 );
@@ -96,10 +97,13 @@ module ofi_frontend_multiplier #(
     logic [WIDTH-1:0] rows [COUNT];
 
     if (layer == 0) begin : g_rows
+      // The upper half of each row is selected by the copy of the multiplier.
+      localparam int LOWER = SIGNED_W / 2;
+
       for (genvar row = 0; row < UNSIGNED_W; row++) begin : g_row
         logic [SIGNED_W-1:0] selected;
 
-        assign selected = multiplicand & {SIGNED_W{multiplier[row]}};
+        assign selected = multiplicand & {{(SIGNED_W - LOWER){multiplier_copy[row]}}, {LOWER{multiplier[row]}}};
         assign rows[row] = WIDTH'({~selected[SIGNED_W-1], selected[SIGNED_W-2:0]}) << row;
       end
       assign rows[UNSIGNED_W] = CORRECTION;

@@ -45,6 +45,7 @@ module ofi_frontend_weighting
     .clk(stage_clk[0]),
     .multiplicand(delta),
     .multiplier(weight),
+    .multiplier_copy(weight),
     .addend('0),
     .words(words_2)
   );

@@ -154,3 +154,13 @@ ingress-4-engine,2026-12-26,ofi_engine,routed,35260,6.8,-,7.9,5,0,170814,-
 ingress-5-engine,2026-12-26,ofi_engine,routed,35672,7.0,-,6.6,5,0,170814,-
 ingress-6-engine,2026-12-26,ofi_engine,routed,35835,11.1,-,7.8,13,0,170814,-
 ingress-6-frontend,2026-12-26,ofi_frontend,routed,66755,1.6,-,6.0,0,0,12024,-
+triple-1-frontend,2026-12-26,ofi_frontend,routed,-,-50.8,-268.6,6.3,1,0,12378,-
+margin-1-frontend,2026-12-26,ofi_frontend,routed,-,-27.4,-131.2,4.1,1,0,12378,-
+share-1-frontend,2026-12-26,ofi_frontend,routed,-,-32.7,-96.2,4.7,1,0,12378,-
+margin-2-frontend,2026-12-26,ofi_frontend,routed,-,-24.3,-73.4,3.4,1,0,12378,-
+margin-3-frontend,2026-12-26,ofi_frontend,routed,-,-27.6,-86.3,2.1,1,0,12378,-
+gates-1-frontend,2026-12-26,ofi_frontend,routed,-,-42.7,-233.0,5.6,1,0,12378,-
+gates-2-frontend,2026-12-26,ofi_frontend,routed,67358,-50.5,-170.8,2.2,0,0,12378,9621.1
+outline-1-frontend,2026-12-26,ofi_frontend,routed,66461,-45.0,-167.3,6.0,0,0,12024,9554.1
+outline-2-frontend,2026-12-26,ofi_frontend,routed,-,1.5,0.0,6.0,2,0,12024,-
+outline-3-frontend,2026-12-26,ofi_frontend,routed,65527,-9.1,-33.5,6.3,0,0,12024,9490.2

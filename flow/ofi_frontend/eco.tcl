@@ -19,11 +19,12 @@ report_stage routed $build_dir/6_eco_input_timing.rpt
 # changes, and the incremental global route gives those nets new guides.
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup
+repair_timing -setup -setup_margin 12
 
 # Flat timing reads hold inside a partition up to 6 ps worse than the partition alone.
+# Hold repair leaves the setup margin as routing's does.
 keep_gate_enables [get_ports in?_valid] {
-  repair_timing -hold -hold_margin 6 -max_buffer_percent 35
+  repair_timing -hold -hold_margin 6 -setup_margin 12 -max_buffer_percent 35
 }
 detailed_placement
 global_route -end_incremental

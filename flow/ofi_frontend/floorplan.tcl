@@ -13,6 +13,11 @@ set height [engine_height $::env(BANK_VIEWS)/ofi_bank.lef $engine_pins]
 lassign [design_areas] cell_area -
 lassign [core_inside 0 $height] core_x core_y - core_top
 set width [snap_up [expr {$cell_area / $utilization / ($core_top - $core_y) + 2 * $core_x}] 0.432]
+
+# The width stays within release 1.3's outline, which the engine's floorplan and the
+# integrator hold. The divisor triple that the divider carries at 769 ps adds 3% of cell
+# area, so the cells start near 70% instead.
+set width [expr {min($width, 29.376)}]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [core_inside $width $height] \
   -site asap7sc7p5t
 source $kit_dir/openRoad/make_tracks.tcl

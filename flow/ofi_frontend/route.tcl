@@ -26,14 +26,19 @@ global_route -start_incremental
 
 # Extraction after detailed routing read up to 25% more slew on the wires to hold cells
 # than the global routes did, so the repairs here keep a fifth of each limit in hand.
+# Setup is repaired with 12 ps in hand, so that the partition's own paths keep a
+# margin when the engine is timed flat.
 repair_design -slew_margin 20
 set_opt_config -area_per_period 20
-repair_timing -setup
+repair_timing -setup -setup_margin 12
 
 # Hold cells here go on wires of routed length, where the weak drive of the HB delay
 # cells broke the slew limit after extraction, so this repair uses plain buffers.
+# It keeps the setup margin too. A divider step passes the old remainder to the new one
+# through the select alone for digit 0, and a hold buffer on that input otherwise took
+# the slack of the long path through the same pin down to zero.
 keep_gate_enables [get_ports in?_valid] {
-  repair_timing -hold -hold_margin 6 -max_buffer_percent 35
+  repair_timing -hold -hold_margin 6 -setup_margin 12 -max_buffer_percent 35
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_global_route_congestion.rpt
