@@ -69,9 +69,10 @@ holds 1 all stages move one place. The data stages are clock-gated by
 registers stay on the ungated clock.
 
 The lane takes its reset from a register at the partition boundary. The
-advance register and the ``inN_ready`` register are cleared by the partition's
-``rst`` input instead, one cycle ahead of the lane reset, so ``evN_valid`` and
-``inN_ready`` are 0 in every cycle of the lane reset.
+``inN_ready`` register is cleared by the partition's ``rst`` input instead,
+one cycle ahead of the lane reset, and the lane reset masks the advance
+register's output, so ``evN_valid`` and ``inN_ready`` are 0 in every cycle of
+the lane reset.
 
 The weights of both sides sit in one set of registers that the four lanes
 share, and a lane looks up its event's weight in the decode stage. A weight
@@ -94,10 +95,10 @@ design, and the testbench takes it from this table.
      - skid buffer (transfer edge)
    * - T+1
      - decode, weight lookup, divisor and quotient bit 16
-   * - T+2 to T+8
-     - divider, two quotient bits a stage (bits 15 to 2)
-   * - T+9
-     - divider, one quotient bit (bit 1)
+   * - T+2
+     - divider, one quotient bit (bit 15) and three times the divisor (from release 2.0)
+   * - T+3 to T+9
+     - divider, two quotient bits a stage (bits 14 to 1)
    * - T+10
      - divider, quotient bit 0, or a share of 32,768 on a crossed book (from release 1.3)
    * - T+11
@@ -1351,12 +1352,12 @@ Plan by class
        pins through one buffer.
    * - front-end divider (264 endpoints, -43.6 ps)
      - Each radix-4 stage compares four times the remainder with one, two and
-       three divisors in full-width subtractors and selects the new remainder
-       through a wide mux.
-     - Faster comparison and selection inside the stage (carry-select
-       subtractors, the multiples of the divisor formed once per event),
-       register duplication on the selects, SLVT only on the paths that need
-       it.
+       three divisors, and the three-divisor compare has a carry-save row
+       ahead of its carry network.
+     - Three times the divisor is formed once per event at stage 2, which
+       retires one bit, and travels with the event, so every compare has two
+       operands. Repair aims past the skew between the stage gates' trees
+       (section Front-end datapath at 769 ps).
    * - front-end lane control (advance, ready, skid clock gates; -60.8 ps)
      - ``evN_advance`` arrives 683 ps into the cycle, a budget derived at
        833 ps, and ``inN_valid`` reaches the skid's gate enables late.
@@ -1718,6 +1719,163 @@ The sign-off figures of ``skew-1-bank`` come from the slack, electrical and
 clocks groups on its final DEF, and those of ``probe-1`` from the probe. The rest of sign-off (routing, antennas, power,
 IR drop, DRC and LVS), the bank's views in the top and flat timing across the
 engine were not run with this layout.
+
+Front-end datapath at 769 ps
+----------------------------
+
+The divider now forms three times the divisor once for each event. Lane
+stage 2 retires one quotient bit (bit 15) and, beside it, adds the divisor to
+twice itself into a 27-bit register. That triple travels with the event next
+to the divisor through stages 3 to 8. Stages 3 to 9 retire two bits each, so
+every one of their three compares (four times the remainder against the
+divisor, twice the divisor and the triple) has two operands and no carry-save
+row ahead of its carry network. Stage 10 retires bit 0 and keeps the
+crossed-book select of release 1.3. The lane still takes 14 cycles, and the
+share is the same, bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50
+
+   * - Capture edge
+     - Divider register
+   * - T+1
+     - divisor, remainder and quotient bit 16 (decode)
+   * - T+2
+     - quotient bit 15, three times the divisor
+   * - T+3 to T+9
+     - two quotient bits a stage (bits 14 to 1)
+   * - T+10
+     - quotient bit 0, or a share of 32,768 on a crossed book
+
+The triple costs a 27-bit register in stages 2 to 8, 756 flops over the four
+lanes. Synthesis builds smaller carry networks around them: the netlist of run
+``triple-1-frontend`` has 49,337 cells and 7,195 um2 against 49,633 cells and
+7,038 um2 before, so the area grows by 2% while the cell count falls.
+
+The stage 10 share register is doubled. Each bit of the share selects one
+row of the 33-bit spread in the microprice product, so one register drove 34
+loads through a buffer. Each copy now drives half of every row.
+
+The lane's advance register now samples ``evN_advance`` alone, and the lane
+reset masks its output. The lane reset register holds the partition's ``rst``
+of the cycle before, so the lane's advance is the same in every cycle as with
+the reset on the register, and ``evN_valid`` and ``inN_ready`` are still 0 in
+every cycle of the lane reset. The port input now reaches its register with
+no gate in between.
+
+The layout scripts keep the datapath's margin through the clock tree and
+hold repair, and keep the outline:
+
+* Setup repair at placement aims 30 ps past zero. The clocks are ideal there,
+  and each divider step is launched and captured by the trees of two different
+  lane gates, which end 25 to 50 ps apart once the tree is built.
+* Setup repair after global routing and in the ECO aims at 12 ps, and the hold
+  repair of both stages keeps that margin: it takes setup slack from a path
+  only down to 12 ps.
+* The 74 clock gates of the lanes and the weights stand in a box 12 um wide
+  and 48 um tall beside the clock pin. In a square box, and in boxes up to
+  three times as tall, the gated clocks that leave it westward overflowed M2
+  in the placed congestion estimate.
+* The floorplan holds the width at release 1.3's 29.376 um. Under the rule of
+  68% the triple's registers would have widened the partition by two sites,
+  so its cells now start at 69.5% of the core.
+
+Divider
+~~~~~~~
+
+Cause. In the 1.3 layout at 769 ps, 265 divider endpoints miss by up to
+43.6 ps (``probe-1``). The three-divisor compare is a sum of three operands,
+so a carry-save row sits ahead of its 27-bit carry network on the path that
+selects the new remainder. Synthesized at 769 ps, the same stage still misses
+by 2.6 ps in synthesis's own estimate, and the layout then loses two more
+amounts. The trees of two lane gates end up to 35 ps apart on one step
+(launch at 283.2 ps, capture at 247.7 ps in ``base-1-frontend``), which
+placement, with ideal clocks, did not see. Hold repair after routing puts
+delay cells on remainder inputs, because digit 0 passes four times the old
+remainder to the new one through the select alone, and each such cell takes
+the setup slack of the long path through the same pin down to zero. In
+``margin-2-frontend`` a 42 ps buffer on ``remainder[24]`` left +3.5 ps.
+
+Fix. The triple is formed once per event, so each compare has two operands,
+and stage 2, which retires one bit, has time to form it. Placement repair
+aims past the skew between gate trees, and hold repair after routing keeps
+12 ps of setup.
+
+Microprice multiplier
+~~~~~~~~~~~~~~~~~~~~~
+
+Cause. The 1.3 layout at 769 ps misses on four endpoints of the stage 13
+final add, by up to 19.3 ps (``probe-1``). That netlist was synthesized at
+833 ps. Synthesized at 769 ps the final add meets (+12.7 ps in
+``base-1-frontend``). In the runs that followed, the stage 11 product was the
+tightest part: each share bit drove its 34 loads through one buffer, 68 ps
+with a slew of 124 ps into the first row of full adders (+14.0 ps,
+``margin-1-frontend``).
+
+Fix. Each copy of the share register drives half a row without a buffer. The
+layout settings above keep the margin through the clock tree.
+
+Results
+~~~~~~~
+
+Slacks are at SS in the sign-off command's reading of each layout, except the
+row of ``base-1-frontend``, which is the flow's own reading of its routed
+database. Each run names the path of its worst endpoint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 58
+
+   * - Class
+     - Run
+     - Setup (ps)
+     - Worst path
+   * - divider
+     - ``probe-1``
+     - -43.6
+     - ``g_lane[1].u_lane.u_divider.g_stage[1].divisor[0]`` to
+       ``g_stage[2].remainder[24]`` (stage 3 to 4)
+   * - divider
+     - ``base-1-frontend``
+     - +1.4
+     - ``g_lane[3].u_lane.u_divider.g_stage[2].divisor[0]`` to
+       ``g_stage[3].remainder[22]`` (stage 4 to 5)
+   * - divider
+     - ``outline-3-frontend``
+     - +26.5
+     - ``g_lane[1].u_lane.u_divider.g_stage[2].divisor[1]`` to
+       ``g_stage[3].remainder[10]`` (stage 4 to 5)
+   * - microprice
+     - ``probe-1``
+     - -19.3
+     - ``g_lane[0].u_lane.u_microprice.sum_12[0]`` to ``microprice[31]``
+       (stage 12 to 13)
+   * - microprice
+     - ``base-1-frontend``
+     - +12.7
+     - ``g_lane[3].u_lane.u_microprice.sum_12[0]`` to ``microprice[29]``
+       (stage 12 to 13)
+   * - microprice
+     - ``outline-3-frontend``
+     - +40.9
+     - ``g_lane[1].u_lane.u_microprice.sum_12[0]`` to ``microprice[30]``
+       (stage 12 to 13)
+
+Hold on these paths in ``outline-3-frontend`` is at least 23.9 ps (divider)
+and 24.7 ps (microprice) at SS, and 7.9 ps and 6.4 ps at FF, where the worst
+paths are scan links. The flow's routed reading of the same database puts the
+divider at +22.1 ps and the microprice at +33.1 ps. SLVT cells are 12.6% of
+the 65,527 cells (11.0% in ``base-1-frontend``), the placed congestion estimate shows no overflow
+(3 tracks before), and the router leaves no violations.
+
+The outline is release 1.3's, 29.376 x 409.320 um, at 71.5% utilization
+after placement and 81.1% after routing.
+
+In ``outline-3-frontend`` sign-off's slack check fails on four endpoints
+alone, the enables of the skid's slice gates behind ``in2_valid`` (-8.3 ps at
+SS). They belong to the ingress, a class of its own. The ``evN_advance``
+inputs meet by 10.3 ps at SS.
 
 The ingress and the top at 769 ps
 ---------------------------------
