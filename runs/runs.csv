@@ -164,3 +164,11 @@ gates-2-frontend,2026-12-26,ofi_frontend,routed,67358,-50.5,-170.8,2.2,0,0,12378
 outline-1-frontend,2026-12-26,ofi_frontend,routed,66461,-45.0,-167.3,6.0,0,0,12024,9554.1
 outline-2-frontend,2026-12-26,ofi_frontend,routed,-,1.5,0.0,6.0,2,0,12024,-
 outline-3-frontend,2026-12-26,ofi_frontend,routed,65527,-9.1,-33.5,6.3,0,0,12024,9490.2
+mouth-0-engine,2026-12-26,ofi_engine,placement,23253,-9.8,-17.3,-15.0,25,-,170814,4041.5
+mouth-0-engine,2026-12-27,ofi_engine,routed,35589,-5.2,-7.6,8.0,2,0,170814,5003.4
+mouth-2-engine,2026-12-26,ofi_engine,placement,23307,-9.9,-17.6,-14.6,5,-,170814,4040.0
+mouth-2-engine,2026-12-26,ofi_engine,placement seed 2,23276,-9.9,-11.2,-14.3,6,-,170814,4043.0
+mouth-2-engine,2026-12-26,ofi_engine,placement seed 3,23266,-11.6,-19.5,-14.4,1,-,170814,4052.2
+mouth-2-engine,2026-12-26,ofi_engine,routed,35857,-14.7,-28.9,6.7,43,0,170814,5008.0
+mouth-5-engine,2026-12-26,ofi_engine,placement,23232,-9.9,-19.2,-15.1,11,-,170814,4038.5
+mouth-5-engine,2026-12-27,ofi_engine,routed,37370,0.1,0.0,8.8,39,0,170814,5097.8
