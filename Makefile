@@ -179,28 +179,38 @@ tools:
 	@[ -d "$(FLOW_HOME)/platforms/asap7" ] || { echo "missing: the ASAP7 platform under FLOW_HOME"; exit 1; }
 
 # Each step is one make call with its own log in build/ci. The steps run in four lanes
-# side by side, each lane in its own order, so that at most four run at once on three to
-# six cores each. A failed step whose key (ci.STEP) stands in signoff/pending is counted
-# as open; any other failure fails the run.
+# side by side, each lane in its own order, so that at most four run at once. A failed
+# step whose key (ci.STEP) stands in signoff/pending is counted as open; any other
+# failure fails the run.
 CI_DIR := $(BUILD)/ci
 CI_TIMEOUT := 150m
 
 # The front end is placed against the bank's routed views, and the top against both
 # partitions' routed views, as make signoff leaves them. No later step then finds a
-# stage out of date, and none redoes one beside another lane.
+# stage out of date, and none redoes one beside another lane. The source checks of the
+# three levels start at once in lanes 2 to 4, and the early, equivalence and layout
+# checks of the partitions follow them, since the layout lane has routed both by then.
 CI_LANE_1 := tools synth place-ofi_bank finish-ofi_bank place-ofi_frontend finish-ofi_frontend \
-             place-ofi_engine route-ofi_engine
+             place-ofi_engine route-ofi_engine check-routed-ofi_engine eqcheck-ofi_engine
 CI_LANE_2 := check-ofi_engine
-CI_LANE_3 := check-ofi_bank check-ofi_frontend sim-gates
-CI_LANE_4 := early-ofi_bank check-placed-ofi_bank eqcheck-ofi_bank check-routed-ofi_bank \
-             early-ofi_frontend check-placed-ofi_frontend eqcheck-ofi_frontend check-routed-ofi_frontend \
-             early-ofi_engine check-placed-ofi_engine check-floorplan check-routed-ofi_engine eqcheck-ofi_engine
+CI_LANE_3 := check-ofi_frontend early-ofi_bank check-placed-ofi_bank eqcheck-ofi_bank check-routed-ofi_bank \
+             early-ofi_engine check-placed-ofi_engine check-floorplan
+CI_LANE_4 := check-ofi_bank sim-gates early-ofi_frontend check-placed-ofi_frontend eqcheck-ofi_frontend \
+             check-routed-ofi_frontend
 CI_LANES := 1 2 3 4
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 # make targets of the steps not named after one
 CI_TARGETS_place-ofi_bank := place-ofi_bank views-ofi_bank
 CI_TARGETS_place-ofi_frontend := place-ofi_frontend views-ofi_frontend
+
+# Nine cores let the sign-off command start a level's three bench builds together. It
+# charges each build up to four cores, and each build spends about eleven minutes on the
+# bench's crossed-book sequence alone, so with three cores they ran one after the other.
+CI_CHECK_JOBS := 9
+CI_TARGETS_check-ofi_bank := check-ofi_bank CHECK_JOBS=$(CI_CHECK_JOBS)
+CI_TARGETS_check-ofi_frontend := check-ofi_frontend CHECK_JOBS=$(CI_CHECK_JOBS)
+CI_TARGETS_check-ofi_engine := check-ofi_engine CHECK_JOBS_ofi_engine=$(CI_CHECK_JOBS)
 
 # Steps whose results a step reads. A step runs only when these passed, because its
 # make call would otherwise redo their stages while other lanes read them.

@@ -172,3 +172,8 @@ mouth-2-engine,2026-12-26,ofi_engine,placement seed 3,23266,-11.6,-19.5,-14.4,1,
 mouth-2-engine,2026-12-26,ofi_engine,routed,35857,-14.7,-28.9,6.7,43,0,170814,5008.0
 mouth-5-engine,2026-12-26,ofi_engine,placement,23232,-9.9,-19.2,-15.1,11,-,170814,4038.5
 mouth-5-engine,2026-12-27,ofi_engine,routed,37370,0.1,0.0,8.8,39,0,170814,5097.8
+check-frontend-1,2026-12-26,ofi_frontend,source checks -j 3,-,-,-,-,-,-,-,-
+check-frontend-2,2026-12-26,ofi_frontend,source checks -j 9,-,-,-,-,-,-,-,-
+check-engine-1,2026-12-26,ofi_engine,source checks -j 6,-,-,-,-,-,-,-,-
+ci-grade-1,2026-12-26,all,CI at b07b9a4 (1668 s),-,-,-,-,-,-,-,-
+ci-grade-2,2026-12-26,all,CI at 1fd9c94 (2031 s),-,-,-,-,-,-,-,-

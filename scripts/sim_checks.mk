@@ -89,8 +89,8 @@ xprop-netlist-%: $(GATE_CELLS) FORCE
 	  || { echo "xprop-netlist $*: FAIL, no wrapper: $$(tail -n 1 $$run/wrapper.log)" | tee $$run/summary.txt; exit 1; }; \
 	printf '%s\n' $$run/xprop_ports_pkg.sv $(GATE_MACROS) $(call gate_netlists,$*) $$run/xprop_dut.sv \
 	  tb/xprop/xprop_tb.sv > $$run/files.f; \
-	timeout $(SIM_CHECK_TIMEOUT) $(call gate_sim,xprop_tb,$$run/files.f,$(GATE_CELLS),,$$run/sim.log); \
+	timeout $(SIM_CHECK_TIMEOUT) $(call gate_sim,xprop_tb,$$run/files.f,$(GATE_CELLS),+period_ns=$(SIM_PERIOD),$$run/sim.log); \
 	status=$$?; \
 	python3 scripts/xprop_dut.py summary --level $* --ports $$run/ports.json --log $$run/sim.log \
-	  --status $$status > $$run/summary.txt; \
+	  --status $$status --period-ns $(SIM_PERIOD) > $$run/summary.txt; \
 	status=$$?; cat $$run/summary.txt; exit $$status

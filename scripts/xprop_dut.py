@@ -120,10 +120,13 @@ def command_summary(args):
     records = None
     accepted = False
     released = []
+    period = None
     unparsed = []
     for line in log:
         words = line.split()
-        if words and words[0] == "control":
+        if words[:3] == ["core", "clock", "period"] and len(words) == 5:
+            period = float(words[3])
+        elif words and words[0] == "control":
             if len(words) != 11 or words[3:5] != ["cycles", "checked,"]:
                 unparsed.append(line.strip())
                 continue
@@ -147,6 +150,8 @@ def command_summary(args):
             released.append(f"{words[0]} at {words[4]} ns")
 
     problems = [f"unparsed line '{line}'" for line in unparsed] + unknown
+    if period is None or abs(period - args.period_ns) > 0.0005:
+        problems.append(f"the core clock ran at {period} ns, not the constraints' {args.period_ns} ns")
     for name in controls:
         if checked.get(name, 0) == 0:
             problems.append(f"{name} was not checked")
@@ -167,7 +172,7 @@ def command_summary(args):
         problems.append("the simulation did not end with XPROP PASS")
 
     cycles = min(checked.values(), default=0)
-    figures = (f"{len(controls)} control outputs watched for at least {cycles} cycles after the resets "
+    figures = (f"{len(controls)} control outputs watched for at least {cycles} cycles of {period} ns after the resets "
                f"(released: {', '.join(released) or 'never'}), {records or 0} records or events out")
     if problems:
         shown = "; ".join(problems[:6]) + ("; ..." if len(problems) > 6 else "")
@@ -203,6 +208,7 @@ def main():
     summary.add_argument("--ports", required=True, type=pathlib.Path)
     summary.add_argument("--log", required=True, type=pathlib.Path)
     summary.add_argument("--status", type=int, required=True, help="the simulator's exit status")
+    summary.add_argument("--period-ns", type=float, required=True, help="core clock period that the run must use")
 
     args = parser.parse_args()
     if args.command == "wrapper":

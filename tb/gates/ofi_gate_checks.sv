@@ -221,19 +221,27 @@ endmodule
 // Bid share select of a front-end lane. When the stage 10 share register loads an event, it takes
 // 32,768 if that event's spread is negative (a crossed book) and the divider's quotient otherwise.
 // The sign is read from the stage 10 price register, which loads the same event at the same edge,
-// so the check does not lean on the stage 9 register that the select itself reads.
+// so the check does not lean on the stage 9 register that the select itself reads. The share
+// register has a copy that drives the other half of each product row, and the copy is held to
+// the same rule.
 module ofi_frontend_share_check (
   input logic clk,
   input logic lane_rst,
   input logic enable,
   input logic crossed,
   input logic [16:0] quotient,
-  input logic [16:0] share
+  input logic [16:0] share,
+  input logic [16:0] share_copy
 );
 
   a_crossed_share: assert property (@(posedge clk)
     $past(enable) && !$past(lane_rst) |-> share == (crossed ? 17'h08000 : $past(quotient)))
     else $error("stage 10 share %0d on a spread of sign %b, divider quotient %0d", $sampled(share),
+                $sampled(crossed), $past(quotient));
+
+  a_crossed_share_copy: assert property (@(posedge clk)
+    $past(enable) && !$past(lane_rst) |-> share_copy == (crossed ? 17'h08000 : $past(quotient)))
+    else $error("stage 10 share copy %0d on a spread of sign %b, divider quotient %0d", $sampled(share_copy),
                 $sampled(crossed), $past(quotient));
 
 endmodule
@@ -363,5 +371,6 @@ bind ofi_frontend_lane ofi_frontend_share_check u_share_check (
   .enable(g_gate[SHARE_STAGE].u_gate.enable),
   .crossed(g_price[SHARE_STAGE].spread[PRICE_W]),
   .quotient({u_divider.g_stage[7].partial, u_divider.last[25]}),
-  .share(share_10)
+  .share(share_10),
+  .share_copy(share_copy_10)
 );

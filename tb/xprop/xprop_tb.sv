@@ -1,10 +1,10 @@
 // Four-state run of a netlist through both resets and one transfer, watching the control outputs
-`timescale 1ns/1ps
+// The precision is 100 fs, so that half of a 769 ps period is not rounded.
+`timescale 1ns/100fs
 
 module xprop_tb;
   import xprop_ports_pkg::*;
 
-  localparam real CLK_PERIOD_NS = 0.769;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int CORE_RESET_CYCLES = 6;
   localparam int RING_RESET_CYCLES = 6;
@@ -13,6 +13,7 @@ module xprop_tb;
   localparam int DRAIN_CYCLES = 60;
   localparam int REPORTED_UNKNOWNS = 4;
 
+  real clk_period_ns = 0.769;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic core_reset = 1'b1;
@@ -47,12 +48,17 @@ module xprop_tb;
     .record(record)
   );
 
-  always #(CLK_PERIOD_NS / 2) clk = ~clk;
-
   // The ring clock starts a third of a core cycle late, so that its edges fall between core edges.
   initial begin
-    #(CLK_PERIOD_NS / 3);
-    forever #(RING_PERIOD_NS / 2) ring_clk = ~ring_clk;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    $display("core clock period %0.3f ns", clk_period_ns);
+    fork
+      forever #(clk_period_ns / 2) clk = ~clk;
+      begin
+        #(clk_period_ns / 3);
+        forever #(RING_PERIOD_NS / 2) ring_clk = ~ring_clk;
+      end
+    join
   end
 
   // both resets at their shortest, from power-up
