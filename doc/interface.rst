@@ -368,32 +368,40 @@ Budgets
 -------
 
 The partitions meet each other only through the top, and most of their ports
-are registered at the pin on both sides. Such a port gets 500 ps of the
-833 ps period outside the partition, which leaves 333 ps inside for the clock
-to output or the setup of the register at the pin. Ports that reach a top
-port pass the top's port buffer in its port column. The front end's lane
-inputs get 450 ps: the top port's 375 ps, about 25 ps for the port buffer and
-wire, and about 50 ps for the 5% derate on the top's clock insertion on both
-sides of the partition edge. The data inputs' early edge is 40 ps after the
-front end's mean arrival, which the top holds by delay cells beside its port
-buffers. ``inN_valid`` also reaches the skid's clock gates, whose setup leaves
-no room for such cells, so the top adds none there and its early edge is 30 ps
-before the mean arrival. The front end holds it on the branches to the three
-registers that it feeds. ``inN_ready`` gets 440 ps and the bank's records 450 ps. Scan
-ports get 4 ns in shift, like the top's. The exception is the lane handshake. ``evN_valid`` is the AND of two
-registers at the front end's east edge, and the crossbar computes
-``evN_advance`` from its skid count, that cycle's ``evN_valid`` and that
-cycle's pop, so the round trip from the front end's registers through the
-crossbar and back to the advance register must fit in one cycle. This is what
-lets a lane run at full rate. The crossbar's part of that path starts from
-its own registers (the arbiter and the pop), and ``evN_valid`` only enters
-the last gates of the skid count. ``evN_valid`` therefore gets 500 ps outside
-the front end, like a registered port, and ``evN_advance`` arrives 683 ps into
-the cycle, which leaves 150 ps for the pin buffer and the setup of the
-advance register. Its minimum input delay is 40 ps rather than 0, because it
-always leaves a crossbar register and passes the skid count and the channel.
-The top holds that minimum, so the front end needs no hold delay on a path
-that has no room for one, and flat timing checks hold across the boundary.
+are registered at the pin on both sides. Each budget is the top's part of the
+path that crosses the partition's edge, counted from the partition's mean
+clock arrival, and it was derived again for the 769 ps clock from the routed
+top (section The 1.3 GHz grade of the specification). The top's part is wire,
+buffers, muxes and, at the engine's edges, the specification's port delays,
+so it does not scale with the clock, and most budgets kept their 1.2 GHz
+values while the partitions' own part shrank by 64 ps. A registered port gets
+450 ps outside (500 ps for an answer that the top's bus decodes), which leaves
+319 ps inside for the clock to output or the setup of the register at the
+pin. The bank's records get 470 ps, the specification's 415 ps and 51 ps for
+the top's port buffer and wire.
+
+The lane inputs get 525 ps for the data and 480 ps for the valid, and
+``inN_ready`` 525 ps: the top port's 375 ps or 415 ps, the port buffer and
+wire, and the offset between the top's register tree and the front end's
+skid registers, which the top's clock tree chooses on both corners together.
+The data's early edge is 30 ps after the mean arrival and the valid's 25 ps,
+and the top holds them with at most one delay cell a lane input in its west
+port column. ``inN_ready`` may change 15 ps before the mean arrival. The
+exception is the lane handshake. ``evN_valid`` is the AND of two registers at
+the front end's east edge, and the crossbar computes ``evN_advance`` from its
+skid count, that cycle's ``evN_valid`` and that cycle's pop, so the round trip
+from the front end's registers through the crossbar and back to the advance
+register must fit in one cycle. This is what lets a lane run at full rate.
+The crossbar's part of that path starts from its own registers (the arbiter
+and the pop), and ``evN_valid`` only enters the last gates of the skid count.
+``evN_valid`` therefore gets 500 ps outside the front end, like a registered
+port, and ``evN_advance`` arrives 620 ps into the cycle, which leaves 149 ps
+for the pin buffer and the setup of the advance register. Its minimum input
+delay is 40 ps rather than 0, because it always leaves a crossbar register
+and passes the skid count and the channel. The top holds that minimum, so the
+front end needs no hold delay on a path that has no room for one, and flat
+timing checks hold across the boundary. Scan ports get 4 ns in shift, like
+the top's.
 
 ofi_frontend
 ------------
@@ -419,7 +427,7 @@ ofi_frontend
      - 1
      - ``clk``
      - east
-     - 500 ps, registered at the pin
+     - 450 ps, registered at the pin
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -437,13 +445,13 @@ ofi_frontend
      - 1, 208
      - ``clk``
      - west
-     - 450 ps, early edge 40 ps
+     - data 525 ps, early edge 30 ps; valid 480 ps, early edge 25 ps
    * - ``inN_ready``
      - out
      - 1
      - ``clk``
      - west
-     - 440 ps, from a register
+     - 525 ps, early edge -15 ps, from a register
    * - ``evN_valid``
      - out
      - 1
@@ -455,37 +463,37 @@ ofi_frontend
      - 123
      - ``clk``
      - east
-     - 500 ps, from a register
+     - 450 ps, from a register
    * - ``evN_level_error``
      - out
      - 1
      - ``clk``
      - east
-     - 500 ps, from a register
+     - 450 ps, from a register
    * - ``evN_advance``
      - in
      - 1
      - ``clk``
      - east
-     - 683 ps (minimum 40 ps), registered at the pin
+     - 620 ps (minimum 40 ps), registered at the pin
    * - ``cfg_req``, ``cfg_write``
      - in
      - 1
      - ``clk``
      - east
-     - 500 ps
+     - 450 ps
    * - ``cfg_addr``
      - in
      - 5
      - ``clk``
      - east
-     - 500 ps
+     - 450 ps
    * - ``cfg_wdata``
      - in
      - 16
      - ``clk``
      - east
-     - 500 ps
+     - 450 ps
    * - ``cfg_ack``
      - out
      - 1
@@ -523,7 +531,7 @@ ofi_bank
      - 1
      - ``clk``
      - south
-     - 500 ps, registered at the pin
+     - 450 ps, registered at the pin
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -541,37 +549,37 @@ ofi_bank
      - 1, 123
      - ``clk``
      - south
-     - 500 ps, bank input register
+     - 450 ps, bank input register
    * - ``out_valid``, ``out_data``
      - out
      - 1, ``REC_W`` (443)
      - ``clk``
      - east
-     - 455 ps, record register
+     - 470 ps, record register
    * - ``sweep_done``
      - out
      - 1
      - ``clk``
      - south
-     - 500 ps, from a register
+     - 450 ps, from a register
    * - ``dcy_req``, ``dcy_write``
      - in
      - 1
      - ``clk``
      - south
-     - 500 ps, registered at the pin
+     - 450 ps, registered at the pin
    * - ``dcy_index``
      - in
      - 8
      - ``clk``
      - south
-     - 500 ps, registered at the pin
+     - 450 ps, registered at the pin
    * - ``dcy_wdata``
      - in
      - ``DECAY_W`` (128)
      - ``clk``
      - south
-     - 500 ps, registered at the pin
+     - 450 ps, registered at the pin
    * - ``dcy_ack``
      - out
      - 1
@@ -619,9 +627,10 @@ advance register captures ``evN_advance`` at each edge. The crossbar computes
 ``evN_advance`` from its skid count, that cycle's ``evN_valid`` and that
 cycle's pop, and drives 1 exactly when the skid will hold at most one entry
 after that cycle's push and pop (and during the core reset). The front end
-clears each lane's advance and ``inN_ready`` registers from its ``rst`` input,
-one cycle ahead of the lane reset, so ``evN_valid`` and ``inN_ready`` are 0 in
-every cycle of the lane reset.
+clears each lane's ``inN_ready`` register from its ``rst`` input, one cycle
+ahead of the lane reset, and masks the advance register's output with the
+lane reset, so ``evN_valid`` and ``inN_ready`` are 0 in every cycle of the
+lane reset.
 
 The configuration port of the front end takes a one-cycle ``cfg_req`` with
 ``cfg_write``, ``cfg_addr`` ({ask, level[3:0]}) and ``cfg_wdata`` valid with
