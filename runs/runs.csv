@@ -177,3 +177,4 @@ check-frontend-2,2026-12-26,ofi_frontend,source checks -j 9,-,-,-,-,-,-,-,-
 check-engine-1,2026-12-26,ofi_engine,source checks -j 6,-,-,-,-,-,-,-,-
 ci-grade-1,2026-12-26,all,CI at b07b9a4 (1668 s),-,-,-,-,-,-,-,-
 ci-grade-2,2026-12-26,all,CI at 1fd9c94 (2031 s),-,-,-,-,-,-,-,-
+ready-1-engine,2026-12-27,ofi_engine,routed,36667,6.6,0.0,9.9,-,0,170814,5114.5

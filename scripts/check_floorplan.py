@@ -439,7 +439,9 @@ class Netlist:
 
 def chains(layout, masters, count, clocks):
     netlist = Netlist(layout, masters)
-    flops = {name for name, component in layout.components.items() if component["master"].startswith("SDFH")}
+    # spare flops for metal-only changes stay off the chains
+    flops = {name for name, component in layout.components.items()
+             if component["master"].startswith("SDFH") and not name.startswith("spare_")}
     plain = [name for name, component in layout.components.items() if component["master"].startswith("DFFHQN")]
     if plain:
         raise Failure(f"{len(plain)} flops were not swapped for scan flops {plain[:3]}")

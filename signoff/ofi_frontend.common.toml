@@ -21,7 +21,7 @@ to_ns = "workload_window_end_ns"
 [[timing.port]]
 name = "in*"
 modes = ["func"]
-input_ns = [0.025, 0.48]
+input_ns = [0.03, 0.48]
 output_ns = [-0.015, 0.525]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10

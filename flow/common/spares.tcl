@@ -256,6 +256,9 @@ proc insert_spare_cells {mix count reach {clock clk}} {
     incr index
   }
 
+  # supply pins of the new cells, by the rules that the power grid stage stored
+  global_connect
+
   set farthest [expr {double($farthest) / $dbu}]
   puts [format "spares: %d clusters of %d cells, %d cells (%.2f%% of %d logic cells), farthest logic cell %.1f um from a cluster" \
     $count $per_cluster [expr {$count * $per_cluster}] [expr {100.0 * $count * $per_cluster / [llength $logic]}] \

@@ -53,9 +53,17 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [core_inside
   -site asap7sc7p5t
 source $kit_dir/openRoad/make_tracks.tcl
 set_layer_ranges
+set start [expr {($cell_area + $macro_area) / ($width - 2 * $core_x) / ($core_top - $core_y)}]
 puts [format "outline: %.3f x %.3f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $width $height $cell_area $macro_area \
-  [expr {100.0 * ($cell_area + $macro_area) / ($width - 2 * $core_x) / ($core_top - $core_y)}]]
+  $width $height $cell_area $macro_area [expr {100.0 * $start}]]
+
+# The specification's starting utilization. The outline is fixed, so the cells must not
+# start more than five points above it, the floorplan check's tolerance.
+set utilization 0.63
+if {$start > $utilization + 0.05} {
+  error [format "cells start at %.1f%% of the fixed outline's core, over %.0f%%" [expr {100.0 * $start}] \
+    [expr {100.0 * ($utilization + 0.05)}]]
+}
 
 # State columns. The lower SRAM of each column is as drawn (OFI, pins west) or mirrored
 # about Y (EMA, pins east), and the upper one is also mirrored about X, so that both SRAMs'

@@ -222,8 +222,11 @@ repair_timing -setup
 
 # Hold into the partitions is read from their views, which flat timing reads a few
 # picoseconds worse, so the margin matches the partitions' own. The general repair cannot
-# place its cells in the fenced port columns, so the ingress gets its own.
-set held [ingress_nets $ingress_inputs]
+# place its cells in the fenced port columns, so the ingress gets its own. The lanes' ready
+# outputs are held from it too: its buffers there cost 137 ps at SS for about 30 ps of hold
+# at FF, and flat timing then missed setup at in1_ready by 0.1 ps (signoff-10).
+set ready_ports [lmap port {in0_ready in1_ready in2_ready in3_ready} {sta::find_pin $port}]
+set held [concat [ingress_nets $ingress_inputs] [ingress_nets $ready_ports]]
 set_dont_touch $held
 repair_hold 10 30
 
@@ -236,6 +239,7 @@ unset_dont_touch $held
 # ahead of the register tree, 545 such cells went on the 840 lane inputs
 # (runs/ingress-5-engine.rst).
 repair_port_hold $ingress_inputs 10 BUFx3_ASAP7_75t_SL 10
+repair_port_hold $ready_ports 10 BUFx3_ASAP7_75t_SL 10
 
 join_port_fences
 detailed_placement

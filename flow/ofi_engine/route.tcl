@@ -27,11 +27,13 @@ repair_design -slew_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 set ingress_inputs [get_pins {u_frontend/in?_valid u_frontend/in?_data*}]
-set held [ingress_nets $ingress_inputs]
+set ready_ports [lmap port {in0_ready in1_ready in2_ready in3_ready} {sta::find_pin $port}]
+set held [concat [ingress_nets $ingress_inputs] [ingress_nets $ready_ports]]
 set_dont_touch $held
 repair_timing -hold -hold_margin 10
 unset_dont_touch $held
 repair_port_hold $ingress_inputs 10 BUFx3_ASAP7_75t_SL 2
+repair_port_hold $ready_ports 10 BUFx3_ASAP7_75t_SL 2
 join_port_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_global_route_congestion.rpt
