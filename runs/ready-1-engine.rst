@@ -32,8 +32,8 @@ Figure                      ``signoff-10`` ``ready-1``
 =========================== ============== ==============
 flat setup, SS              -0.1 ps        +4.8 ps
 flat hold, SS / FF          +13.0 / +6.2   +13.0 / +6.2
-top's routing stage, SS     +1.6 ps        +6.6 ps
-top's routing stage, FF hold +8.4 ps       +9.9 ps
+top routing stage, SS       +1.6 ps        +6.6 ps
+top routing stage, FF hold  +8.4 ps        +9.9 ps
 =========================== ============== ==============
 
 Not run on ``ready-1``: the sign-off command, GDS and views. The release
