@@ -6,3 +6,10 @@ design = "designs/ofi_frontend.json"
 synth = "build/ofi_frontend/synth.v"
 def = "build/ofi_frontend/final.def"
 gds = "build/ofi_frontend/final.gds"
+
+# A mutant of the crossed-book select, which the bench must catch: the sign of the wrong
+# stage's spread
+[[fault]]
+patch = "tests/faults/select_wrong_stage.patch"
+fails = "bench"
+release = true
