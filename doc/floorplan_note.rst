@@ -3,7 +3,7 @@ Reticulum-OFI engine floorplan note
 =====================================
 
 The Reticulum-OFI engine (``ofi_engine``) is a hard block of our tick-to-trade
-ASIC in ASAP7, clocked at 1.2 GHz. It takes four lanes of depth deltas from
+ASIC in ASAP7, clocked at 1.3 GHz. It takes four lanes of depth deltas from
 the book builder on its west edge and sends one record per update on each of
 four lanes on its east edge. Inside it, a front-end partition
 (``ofi_frontend``) does the per-lane arithmetic and four copies of the bank
@@ -118,12 +118,14 @@ Clock
 -----
 
 ``clk`` enters at the south edge below the middle channel, rises on M7 to the
-centre of the band and is balanced from there. The top's own registers are
-balanced first, and each partition's clock pin is then fed from the root by
-its own chain of buffers, so that the partition's registers arrive with the
-top's. Each partition places its stage clock gates next to its clock pin,
-which adds insertion delay inside it. ``ring_clk`` also enters at the south
-edge and has a small tree of its own in the band.
+centre of the band and is balanced from there. The top's tree is built of
+SLVT buffers. Every partition's clock pin hangs below one target cell of the
+tree, and the top's own registers hang below the same cell behind delay cells
+of their own, whose number is chosen so that the lanes' capture in the front
+end and the top's registers scale alike between SS and FF. Each partition
+places most of its stage clock gates next to its clock pin, which adds
+insertion delay inside it. ``ring_clk`` also enters at the south edge and has
+a small tree of its own in the band.
 
 The Liberty views carry the insertion delay from the ``clk`` pin to the
 registers as clock-tree-path arcs, so a chip tree can be balanced to them.
@@ -136,13 +138,14 @@ windows that the routed top gives them at SS and FF.
 The minimum period on a partition's ``clk`` pin is the timer's figure for its
 worst register-to-register or register-to-SRAM path, at the loads that the
 partition's constraints put on its ports (40 fF on each record bit). At SS it
-is 806.47 ps for the bank and 821.52 ps for the front end (``signoff-8``
-build). We replace the Liberty writer's own figure, because the writer times
+was 806.47 ps for the bank and 821.52 ps for the front end in release 1.2
+(``signoff-8`` build), and the views of release 2.0 state it for the 769 ps
+grade (``doc/handoff``). We replace the Liberty writer's own figure, because the writer times
 these paths with every output at the top of its load table and never states
 more than the clock period; for the bank of release 1.1 it wrote 832.997 ps,
 the 833 ps clock less the step of its search (run ``view-1-bank``). The
 engine's own view states the longest of its own figure and its partitions'
-(821.52 ps at SS), since its own paths alone gave 786.45 ps. Each record bit's
+(821.52 ps at SS in release 1.2), since its own paths alone gave 786.45 ps. Each record bit's
 SRAM write data now hangs on a branch of its own behind the record register,
 so the load on a record pin enters no path that ends inside the bank.
 
@@ -275,7 +278,7 @@ What the integrator provides
 
 * The layout of the three SRAM macros, and their timing at SS and FF.
 * The bump map, or the chip grid that lands on the M9 straps.
-* ``clk`` at 1.2 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other,
+* ``clk`` at 1.3 GHz (769 ps) and ``ring_clk`` at 100 MHz, asynchronous to each other,
   and the resets ``rst_n`` and ``ring_rst_n``.
 * The book builder abutted at the west edge in the pin order, and the trigger
   logic across a channel on the east edge, within the budgets of the

@@ -2147,27 +2147,34 @@ Partition budgets
 -----------------
 
 Each partition budget is the part of a top-level path that lies outside the
-partition. The top's part is absolute time, so at 769 ps the budgets keep the
-top's part and the partitions' own part shrinks by 64 ps. Where the top's part
-itself no longer fits, the top's logic on that path is restructured.
+partition. The top's part is absolute time, so at 769 ps the bank kept its
+budgets and its own part shrank by 64 ps (section Bank at 769 ps). The front
+end's budgets were read again from the routed top, because the ``evN_advance``
+budget of the 1.2 GHz grade overstated the top's part by about 100 ps and the
+lanes' offset changed with the top's tree (section The ingress and the top at
+769 ps). The interface gives every budget.
 
 Layout
 ------
 
-The west and east port columns of the top get fences of their own, so that no
-port cell can be legalized across the die. Each level is placed with no
-global-route overflow, the top included. The flow's own reports and CI's
-routed check count port budgets from the same clock reference as the sign-off
-command, one corner a session, so both read the same slack.
+The west and east port columns of the top are fences of their own, so that no
+port cell can be legalized across the die. The bank and the front end place
+with no global-route overflow. The top's estimate still reads a track or a few
+at the mouths' corners, depending on the seed (``runs/mouth-2-engine.rst``),
+and routes with no violation, so that item stays open. The flow's final timing
+reads each routed level as the sign-off command does, one corner a session on
+the same extraction, and CI's routed check holds that reading
+(``runs/final-timing-1.rst``).
 
 Spare cells
 -----------
 
-Every level carries a set of spare cells, about 1% of its cells, spread over
-the core so that every cell has spares near it, with inputs tied and outputs
-open, so that a later fix can be made in metal alone. The floorplan note gives
-the mix and the spacing. The spares are left out of the scan chains, and
-equivalence and the cell figures say how they are counted.
+Every level carries clusters of 23 spare cells, about 1% of its cells, spread
+over the logic so that every cell has a cluster within 25 um (front end),
+40 um (bank) or 50 um (top), with inputs tied and outputs open, so that a
+later fix can be made in metal alone. The floorplan note gives the mix and the
+spacing. The spare flops are clocked but stay out of the scan chains, and
+equivalence, scan and the cell figures count the spares apart.
 
 Design decisions from model checking
 ====================================
