@@ -1,6 +1,85 @@
 Release notes
 =============
 
+2.0
+---
+
+Release 2.0 is the 1.3 GHz speed grade of the engine: the same engine as
+release 1.3, cycle for cycle, with ``clk`` at 769 ps at SS (0.63 V, 100 C) in
+the same outline and pin order, so that it drops into the place of release
+1.3. Every port behaves as in release 1.3 to the cycle (``FRONTEND_CYCLES`` 14,
+latency 10, every handshake), and the bench of release 1.3 checks it. The
+layouts and figures come from ``make signoff`` on a clean checkout of commit
+``47b4694`` (``runs/signoff-11.rst``). The grade is not released yet: the
+top failed one sign-off check, below, so release 1.3 stays the current
+release.
+
+What changed
+~~~~~~~~~~~~
+
+The crossed-book rule of release 1.3 is now in the RTL, and the ECO
+machinery of release 1.3 is gone. Every level is laid out afresh.
+
+* Bank: each horizon multiplier has its own copy of the Booth digit
+  registers, the Booth sign corrections and rounding ride in bits of the rows
+  that are always zero, the record register drives its port alone beside a
+  write-data register, the OFI pair's read data is registered for each SRAM,
+  the timestamp and decay SRAMs are clocked two buffers higher in the tree,
+  and the input and decay-port clock gates stand beside their registers.
+* Front end: three times the divisor is formed once per event and travels
+  with it, so every radix-4 compare has two operands; the share register is
+  doubled for the microprice product; the advance register samples
+  ``evN_advance`` alone and the lane reset masks it; the skid's clock gates
+  are LVT.
+* Ingress and top: the top's clock tree is SLVT, every partition pin hangs
+  below the tree's target cell, and the register tree's delay is chosen on
+  SS and FF together, so the lanes' capture and the budget's reference scale
+  alike between the corners and the lanes need at most one hold cell an input
+  (5,679 at 769 ps with the 1.3 scheme). The west and east port columns are
+  separate fences, and the lanes' ready outputs get their hold delay from the
+  port columns' SLVT buffers.
+* Partition budgets were derived again from the routed top at 769 ps.
+* Spare cells: every level carries clusters of 23 tied cells, about 1% of
+  its cells, spread so that every cell has spares within 25 to 50 um (the
+  floorplan note).
+* The flow's final timing reads each routed level as the sign-off command
+  does, one corner a session on the same extraction.
+
+Results
+~~~~~~~
+
+============================== ==================== ====================
+Figure                         1.3 at 833 ps        2.0 at 769 ps
+                               (signoff-9)          (signoff-11)
+============================== ==================== ====================
+bank setup SS / hold FF        +36.6 / +13.3 ps     +44.6 / +12.0 ps
+front end setup SS / hold FF   +3.2 / +5.7 ps       +23.4 / +5.5 ps
+top setup SS / hold            +21.0 / +10.1 ps     +17.5 / +8.3 ps
+flat setup SS / hold FF        +11.5 / +6.0 ps      +4.8 / +6.2 ps
+                                                    (ready-1)
+IR drop, top (VSS)             1.26%                1.37%
+lane hold cells at the top     about 7 an input     none in signoff-11
+                               at 769 ps (base-1)
+============================== ==================== ====================
+
+The bank and the front end are SIGNOFF PASS (27 and 26 checks). The top is
+SIGNOFF FAIL on one check, electrical: the slew at the port buffers of
+``ring_in_data[56]`` and ``[59]`` reads 428 and 342 ps at SS against 320 ps,
+because their pins at the south end of the middle channel are about 195 um of
+wire from the nearest rows (``runs/slew-1-engine.rst``). The release bars were
+not run at every level.
+
+Known limits
+~~~~~~~~~~~~
+
+* The top's slew at two ring inputs, above.
+* The top's placement estimate reads 1 track of overflow at the mouths'
+  corners, and routes with no violation (``runs/mouth-2-engine.rst``).
+* The tree-shift runs that show the lanes' window on the top's tree were made
+  on an earlier build (``ingress-5``).
+* The static drop rests on an assumed bump grid of 43.2 um per rail, and the
+  SRAMs have typical-only timing views and estimated power.
+
 1.3
 ---
 

@@ -178,3 +178,8 @@ check-engine-1,2026-12-26,ofi_engine,source checks -j 6,-,-,-,-,-,-,-,-
 ci-grade-1,2026-12-26,all,CI at b07b9a4 (1668 s),-,-,-,-,-,-,-,-
 ci-grade-2,2026-12-26,all,CI at 1fd9c94 (2031 s),-,-,-,-,-,-,-,-
 ready-1-engine,2026-12-27,ofi_engine,routed,36667,6.6,0.0,9.9,-,0,170814,5114.5
+slew-1-engine,2026-12-27,ofi_engine,routed (wide wires),36640,17.0,0.0,10.0,-,0,170814,5091.7
+slew-1-engine,2026-12-27,ofi_engine,routed (wide spacing),35812,18.5,0.0,5.5,-,0,170814,5064.2
+signoff-11-bank,2026-12-27,ofi_bank,signoff,49796,44.6,0.0,12.0,0,0,30786,6398.4
+signoff-11-frontend,2026-12-27,ofi_frontend,signoff,65926,23.4,0.0,5.5,0,0,12024,9487.9
+signoff-11-engine,2026-12-27,ofi_engine,signoff,-,17.5,0.0,8.3,1,0,170814,-
