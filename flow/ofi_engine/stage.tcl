@@ -309,8 +309,9 @@ proc balance_boundary_clock {partition buffer limit hold_margin {count {}}} {
   return $cells
 }
 
-# join_port_columns for the two fences: the cells that repair put between a port buffer and
-# its partition pin go beside that buffer, into the fence of the buffer's own column.
+# The cells that repair put between a port buffer and its partition pin go beside that
+# buffer, into the fence of the buffer's own column. Placed anywhere else first, the
+# legalizer carried them up to 120 um along the column.
 proc join_port_fences {} {
   set block [ord::get_db_block]
   set joined 0
