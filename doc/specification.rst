@@ -1317,7 +1317,9 @@ fakeram7_256x256).
 The released 1.3 layouts with only the period cut read -27.4 ps in the bank,
 -60.8 ps in the front end and -43.0 ps at the top at SS, with hold met at
 every corner (run ``probe-1``). The misses fall into the classes below. Each
-is fixed at its cause, and the table gives the worst path before and after.
+is fixed at its cause, and the sections on the bank, the front end's datapath
+and the ingress give the worst path of each class before and after. A later
+miss of the top, the slew at two ring inputs, is open (``runs/slew-1-engine.rst``).
 
 Plan by class
 -------------
