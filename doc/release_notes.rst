@@ -66,8 +66,10 @@ The bank and the front end are SIGNOFF PASS (27 and 26 checks). The top is
 SIGNOFF FAIL on one check, electrical: the slew at the port buffers of
 ``ring_in_data[56]`` and ``[59]`` reads 428 and 342 ps at SS against 320 ps,
 because their pins at the south end of the middle channel are about 195 um of
-wire from the nearest rows (``runs/slew-1-engine.rst``). The bank's release
-bars passed (SIGNOFF PASS, 28 checks, ``release-5-ofi_bank``).
+wire from the nearest rows (``runs/slew-1-engine.rst``). The release bars
+passed for the bank (SIGNOFF PASS, 28 checks, ``release-5-ofi_bank``) and the
+front end (SIGNOFF PASS, 28 checks, the planted fault of the crossed-book
+select caught, ``release-5-ofi_frontend``); the top's were not run.
 
 Known limits
 ~~~~~~~~~~~~

@@ -185,3 +185,4 @@ signoff-11-frontend,2026-12-27,ofi_frontend,signoff,65926,23.4,0.0,5.5,0,0,12024
 signoff-11-engine,2026-12-27,ofi_engine,signoff,-,17.5,0.0,8.3,1,0,170814,-
 release-5-bank,2026-12-27,ofi_bank,release,49796,44.6,0.0,12.0,0,0,30786,6398.4
 ci-grade-3,2026-12-27,all,CI at 7403cba (3083 s; 25 passed),-,-,-,-,-,-,-,-
+release-5-frontend,2026-12-27,ofi_frontend,release,65926,23.4,0.0,5.5,0,0,12024,9487.9

@@ -49,5 +49,7 @@ project's own checks all passed on this build::
     SLVT share 8.5% of 301,777 cells (3,174 spare)
     idle power 6.1% of full load over the engine (top's own cells 13.7%)
 
-The bank's release bars (``signoff run --release``) then passed on this
-build: SIGNOFF PASS, 28 checks (``release-5-ofi_bank``).
+The release bars (``signoff run --release``) then passed on this build for
+the bank (SIGNOFF PASS, 28 checks, ``release-5-ofi_bank``) and the front end
+(SIGNOFF PASS, 28 checks, ``release-5-ofi_frontend``, with the crossed-book
+select fault of ``tests/faults`` planted and caught by the bench).
