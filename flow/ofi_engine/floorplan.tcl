@@ -102,6 +102,33 @@ for {set index 0} {$index < $row_count} {incr index} {
 }
 puts "port columns: $column_rows rows of [format %.3f $port_column] um"
 
+# Ring entry: eight rows at the south end of the middle channel, between the banks' halos,
+# each with a tap at its west end. The ring inputs whose pins fall in the channel get their
+# first buffer here, a micron or two from the pin. Without it the ring's driver reached a
+# buffer in the band over about 190 um of the channel's lower layers, which the records of
+# banks 1 and 2 crowd, and the slew at that buffer reached 428 ps at SS against 320
+# (signoff-11). The rows get rails and short M5 and M6 straps up to the channel's M7 pair
+# (pdn.tcl); above them the channel carries wires alone.
+set entry_rows 8
+set entry_x0 [expr {round(($east_column - $channel + 1.08) * $dbu)}]
+set entry_x1 [expr {round(($east_column - 1.08) * $dbu)}]
+set entry_sites [expr {($entry_x1 - $entry_x0) / $site_width}]
+if {$entry_x0 % $site_width} {
+  error "ring entry rows start off the site grid at $entry_x0"
+}
+for {set index 0} {$index < $entry_rows} {incr index} {
+  set y [expr {$index * $row_height}]
+  set orientation [expr {$index % 2 ? "MX" : "R0"}]
+  odb::dbRow_create $block RING_ENTRY_ROW_$index $site $entry_x0 $y $orientation HORIZONTAL \
+    $entry_sites $site_width
+  set tap [odb::dbInst_create $block $tap_master RING_ENTRY_TAP_$index]
+  $tap setOrient $orientation
+  $tap setLocation $entry_x0 $y
+  $tap setPlacementStatus LOCKED
+}
+puts [format "ring entry: %d rows of %.3f um at the south end of the middle channel" \
+  $entry_rows [expr {$entry_sites * $site_width / double($dbu)}]]
+
 # The records of banks 1 and 2 turn into the band at the ends of the channel between the
 # bank columns. The band's rows within 18 um of each mouth hold no cells, so that the turn
 # has the lower layers to itself and the records' repair buffers line the edge of the

@@ -48,18 +48,32 @@ foreach master {ofi_bank ofi_frontend} {
 }
 
 # The channels beside the banks hold no rows, so they get no M5 or M6 straps and are left to
-# the wires that run in them. Obstructions keep pdngen out and are removed after it.
+# the wires that run in them. Obstructions keep pdngen out and are removed after it. The ring
+# entry rows at the south end of the middle channel keep their straps: the obstruction there
+# starts two rows above them, so that the M5 straps reach the top row's rail.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set frontend [[$block findInst u_frontend] getBBox]
 set channel_obstructions {}
+set entry_top 0
+set entry_x0 ""
+foreach row [$block getRows] {
+  if {[string match RING_ENTRY_ROW_* [$row getName]]} {
+    set entry_top [expr {max($entry_top, [[$row getBBox] yMax])}]
+    set entry_x0 [[$row getBBox] xMin]
+  }
+}
 foreach {west east} {u_bank2 u_bank3 u_bank1 u_bank0} {
   set west_box [[$block findInst $west] getBBox]
   set east_box [[$block findInst $east] getBBox]
   foreach {x0 x1} [list [$frontend xMax] [$west_box xMin] [$west_box xMax] [$east_box xMin]] {
+    set y0 [$west_box yMin]
+    if {$entry_x0 ne "" && $x0 < $entry_x0 && $entry_x0 < $x1 && $y0 == 0} {
+      set y0 [expr {$entry_top + round(0.54 * [$block getDbUnitsPerMicron])}]
+    }
     foreach layer {M5 M6} {
       lappend channel_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
-        $x0 [$west_box yMin] $x1 [$west_box yMax]]
+        $x0 $y0 $x1 [$west_box yMax]]
     }
   }
 }

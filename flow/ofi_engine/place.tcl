@@ -228,6 +228,101 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $scan_entry_buffers] south port buffers above banks 2 and 3"
 
+# The ring inputs whose pins fall in the middle channel get their buffer in the ring entry
+# rows at the channel's south end (floorplan.tcl), at the free site nearest the pin, held
+# there with the wire to the pin. A fence of their own keeps every other cell out of the
+# rows, so that the spares and repair cells stay in the band.
+set entry_rows {}
+foreach row [$block getRows] {
+  if {[string match RING_ENTRY_ROW_* [$row getName]]} {
+    lappend entry_rows [list [[$row getBBox] yMin] $row]
+  }
+}
+set entry_rows [lsort -integer -index 0 $entry_rows]
+if {![llength $entry_rows]} {
+  error "no ring entry rows"
+}
+set site_width [[[lindex $entry_rows 0 1] getSite] getWidth]
+set entry_box [[lindex $entry_rows 0 1] getBBox]
+set entry_x0 [$entry_box xMin]
+set entry_x1 [$entry_box xMax]
+set entry_y1 [[[lindex $entry_rows end 1] getBBox] yMax]
+set channel_x0 [[[$block findInst u_bank2] getBBox] xMax]
+set channel_x1 [[[$block findInst u_bank3] getBBox] xMin]
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMax] <= $entry_y1 && [$box xMin] >= $entry_x0 && [$box xMax] <= $entry_x1} {
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+}
+set entry_pins {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+      || [sta::is_clock_src [sta::find_pin [$bterm getName]]]} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$pin yMin] == [$die yMin] && [$pin xCenter] > $channel_x0 && [$pin xCenter] < $channel_x1} {
+    lappend entry_pins [list [$pin xCenter] $bterm]
+  }
+}
+set entry_region [odb::dbRegion_create $block ring_entry]
+$entry_region setRegionType EXCLUSIVE
+odb::dbBox_create $entry_region $entry_x0 0 $entry_x1 $entry_y1
+set entry_group [odb::dbGroup_create $entry_region ring_entry]
+set ring_entry_buffers {}
+set ring_entry_locations {}
+foreach entry [lsort -real -index 0 $entry_pins] {
+  lassign $entry pin_x bterm
+  set net [$bterm getNet]
+  set cell [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name ring_entry -net_name ring_entry_net]
+  set inst [$block findInst [get_name $cell]]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set row_probe [lindex $entry_rows 0 1]
+  $inst setOrient [$row_probe getOrient]
+  $inst setLocation $entry_x0 0
+  set offset [expr {[[[$inst findITerm A] getBBox] xCenter] - $entry_x0}]
+  set best ""
+  foreach row_entry $entry_rows {
+    lassign $row_entry row_y row
+    for {set x $entry_x0} {$x + $width <= $entry_x1} {incr x $site_width} {
+      set free 1
+      foreach box $taken {
+        lassign $box x0 y0 x1
+        if {$y0 == $row_y && $x0 < $x + $width && $x < $x1} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set cost [expr {abs($x + $offset - $pin_x) + ($row_y - [$die yMin])}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $x $row_y $row]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free place in the ring entry rows for [$bterm getName]"
+  }
+  lassign $best - x row_y row
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus PLACED
+  lappend taken [list $x $row_y [expr {$x + $width}]]
+  $entry_group addInst $inst
+  set_dont_touch $cell
+  set_dont_touch [get_nets [$net getName]]
+  lappend ring_entry_buffers $inst
+  lappend ring_entry_locations [list $x $row_y]
+}
+puts "place: [llength $ring_entry_buffers] ring entry buffers at the south end of the middle channel"
+
 # The records of banks 1 and 2 get their buffers at the mouths with the clock tree. Until
 # then their nets are held, so that repair leaves no chains at the mouths.
 set record_entry_buffers {}
@@ -251,6 +346,13 @@ set_clock_latency -max [expr {1.05 * $clock_insertion}] [get_clocks clk]
 set_clock_latency -min [expr {0.95 * $clock_insertion}] [get_clocks clk]
 
 global_placement -timing_driven -density $density
+
+# The ring entry buffers stay movable through global placement, which stops on a fence that
+# holds fixed cells alone, and go back to their sites beside the pins for good.
+foreach inst $ring_entry_buffers location $ring_entry_locations {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus FIRM
+}
 
 # The mouth buffers were fixed for global placement, and legalizing may now move them onto
 # free sites.
