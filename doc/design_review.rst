@@ -195,67 +195,67 @@ their own rail, and hold is met at FF. The Murphi models are run by
      - The bank's true loop fails in both of its stages: ``result_ofi[4]`` to ``u_ofi_sum_q.q[11]`` reads -17.1 and ``u_ema_carry_q.q[8]`` to ``result_ema[16]`` reads -22.7, so rebalancing the compressor tree between the two stages cannot close them. The forward select is already merged into the Booth row gates (OAI22 and NOR2, 86 ps on the first path), and the recoded operand is d, not the loop value, so moving the select ahead of the recoding gains nothing. Balancing the two ends removes only the nominal skew (11.3 and 15.1 ps). The 5% derate on the separate gate branches (``g_stage[5]`` and ``g_stage[6]``, about 23 ps, 7.7 ps credited) stays, which leaves -5.8 and -7.6 ps.
      - high
      - Each multiplier has its own copy of the digit registers, the Booth sign corrections and the rounding ride in bits of the rows that are always zero, so the OFI's second cycle adds one row, and the result registers' tree starts one buffer later (about 10 ps of useful skew). The bias was not moved a cycle ahead.
-     - ``loop-1-bank``, ``clock-1-bank``, ``skew-1-bank`` (first cycle +41.5 ps, second +27.1 ps), ``signoff-11``
+     - ``loop-1-bank``, ``clock-1-bank``, ``skew-1-bank`` (first cycle +41.5 ps, second +27.1 ps), ``signoff-11`` and ``signoff-12``
      - passes
    * - G2
      - 108 of the 352 endpoints filed as recurrence are the price product, which lies outside the loop: ``price_one[2]`` to ``u_price_sum_q.q[35]`` (-27.4, the bank's worst) and ``event_price[19]`` to ``u_price_carry_q.q[31]`` (-27.2). Forming rows a stage earlier puts the row logic (163 ps behind ``price_one``, a 30-load buffer, OAI22 and XNOR2) behind the decay SRAM, where ``price_two`` has +136.2 and ``state_one`` +87.7 ps. That gives -27 and -75 ps.
      - medium
      - The price product is a class of its own. The EMA's constant takes a free bit of price row 8, so the price tree has nine rows like the loop's, and the digit registers are copied. No rows moved a stage.
-     - ``skew-1-bank`` (price product +52.3 ps), ``signoff-11``
+     - ``skew-1-bank`` (price product +52.3 ps), ``signoff-11`` and ``signoff-12``
      - passes
    * - G3
      - The stamp read path has no forward compare left to move. ``ofi_bank_elapsed`` already subtracts the forwarded and the stored timestamp in parallel and selects after the register. ``u_ts_odd`` ``rd_out[0]`` to ``read_stored_ahead[47]`` (-24.0) is the SRAM clocked 108.8 ps after the capture register (327.8 ps late against 219.0 ps early, behind two BUFx8 of its own), 239.8 ps of access with the 10% derate and a 48-bit subtract of 401 ps.
      - medium
      - The timestamp and decay SRAMs' clock branches start two buffers higher in the tree, which clocks them 15 to 35 ps after the mean at SS instead of 60 to 80. The subtract stayed as it was, and the SRAM inputs keep their hold.
-     - ``clock-1-bank``, ``skew-1-bank`` (timestamp read +34.8 ps, decay address +48.8 ps), ``signoff-11``
+     - ``clock-1-bank``, ``skew-1-bank`` (timestamp read +34.8 ps, decay address +48.8 ps), ``signoff-11`` and ``signoff-12``
      - passes
    * - G4
      - Endpoints that fail at 769 ps but fall in no class: the bank's ``u_decay_port.u_request_gate`` enable (-7.8, from ``dcy_req``), the front end's decode registers ``divisor_1`` (-28.6, 6 endpoints) and ``spread_1`` (-19.0, 2), its ``u_microprice.microprice`` (-19.3, 4), and the top's ``u_config_bus.response_data`` (-14.1, 2, from ``wait_bank[1]`` through 171 ps of fan-out buffers).
      - medium
      - Each endpoint got a class. The bank's decay request gate stands beside its registers as an LVT gate (+37.4 ps). The front end's decode and microprice registers meet after synthesis at 769 ps and with the doubled share register (microprice +40.9 ps). The configuration bus's response meets without change in the routed top.
-     - ``skew-1-bank``, ``outline-3-frontend``, ``signoff-11``
+     - ``skew-1-bank``, ``outline-3-frontend``, ``signoff-11`` and ``signoff-12``
      - passes
    * - G5
      - Stage 10 has no margin. ``g_stage[7].remainder[1]`` to ``quotient[0]`` reads +0.3 ps. A 26-bit compare rippled through 17 gates is followed by a hold buffer (38.8 ps) and the crossed-book AND2 (30.2 ps). The divider fix names only the radix-4 stages.
      - medium
      - Stage 10 is unchanged. With three times the divisor formed at stage 2 and the repair margins, the divider's worst path is a radix-4 step (+26.5 ps), and stage 10 meets.
-     - ``outline-3-frontend``, ``+test=crossed``, ``signoff-11``
+     - ``outline-3-frontend``, ``+test=crossed``, ``signoff-11`` and ``signoff-12``
      - passes
    * - G6
      - The budget rule fails both ways. Keeping ``evN_advance`` at 683 ps leaves the front end 86 ps, but its own part is 146.8 ps: a port buffer (18.7), an AND2 (16.4), a hold buffer (27.5), setup (23.6), uncertainty (25) and the advance register clocked 32.6 ps ahead of the reference. That gives -60.8, while the routed top meets the same boundary with +70.7 ps. ``dcy_req`` at 450 ps leaves the bank 319 ps, but its request gate is clocked 194 ps ahead of the reference and needs 66.7 ps of enable setup (-7.8), while the top has +190 ps there. The records at 470 ps pass with +0.5 ps only.
      - high
      - Every front-end budget was derived again from the routed top (``evN_advance`` 620 ps, lanes 525 and 480 ps, ``inN_ready`` 525 ps). The bank's budgets were kept, since the top's part measured the same, and the bank's gate enables are met by gates placed beside their registers.
-     - ``ingress-5``, ``ingress-6``, ``skew-1-bank``, ``outline-3-frontend``, flat timing in ``signoff-11``
+     - ``ingress-5``, ``ingress-6``, ``skew-1-bank``, ``outline-3-frontend``, flat timing in ``signoff-11`` and ``signoff-12``
      - passes
    * - G7
      - The ingress redesign still needs hold chains, and it still rests on the tree. With the capture built like the reference, the derate alone spreads that clock by 74.9 ps at SS (504.0 early, 578.9 late) and 39.2 ps at FF (279.7, 318.9), and nothing is credited across the edge (even the pin and root, 21.3 ps at SS, are not). With a minimum input delay of 0 and the port buffer (24.6 ps early at SS, 12.8 at FF), hold reads about -65 ps at SS and -40 at FF without delay cells, and -88 and -54 with the tree one delay cell earlier. Setup has +232 ps at SS before any delay cell. The window closes, but only with about 7 hold cells per input, 5,850 on the lanes.
      - medium
      - The top's tree is SLVT, every partition pin hangs below the tree's target cell, and the register tree's delay is chosen on SS and FF together, so the lanes take at most one SLVT BUFx3 an input (519 in ``ingress-6``). The remaining dependence on the tree is stated in the specification.
-     - ``ingress-1``; ``ingress-5`` with the target moved one cell each way (setup +8.1, +7.0, +3.2 ps at SS, hold +9.0, +6.6, +9.9 ps at FF); ``signoff-11``
+     - ``ingress-1``; ``ingress-5`` with the target moved one cell each way (setup +8.1, +7.0, +3.2 ps at SS, hold +9.0, +6.6, +9.9 ps at FF); ``signoff-11`` and ``signoff-12``; ``shift-1`` on the release top (final timing, setup +23.3, +18.0, +16.2 ps at SS, hold +5.5, +6.3, +9.0 ps at FF)
      - passes
    * - G8
      - ``in3_valid`` to ``u_skid.in_ready`` (-55.0) and to ``filled[1]`` (-49.0) fail on hold cells, not on the enables. The path has about 90 ps of logic and 159 ps of hold delay (HB3xp67 88.3, BUFx2 34.8, HB1xp67 36.3), although the ready register is on the ungated clock, 41.6 ps ahead of the reference.
      - medium
      - The valid's early edge is 25 ps after the mean (it was -30 ps), so the front end puts no long hold delay behind it, and the skid's gates are LVT.
-     - ``outline-3-frontend``, ``signoff-11``
+     - ``outline-3-frontend``, ``signoff-11`` and ``signoff-12``
      - passes
    * - G9
      - The front end's floorplan sets its width from the synthesized cell area at 68% in steps of 0.432 um. The unchanged 1.3 RTL at 769 ps reads 8,010 um2 at 67.7%, so about 35 um2 more widens it to 29.808 um. That is 12,201 um2 against the goal of 12,200, and it moves the engine's outline and pins. The plan adds 756 flops for the divisor multiples alone (276 um2), plus wider subtractors and spares, to a level placed at 79.4% (``eco-1-frontend``). The bank's floorplan as committed follows the same rule with 14 um2 under its goal.
      - high
      - Both widths are release 1.3's (the bank 177.984 + 1.296 um, the front end 29.376 um). The bank's floorplan stops if its cells would start more than five points above 63%, and the front end's cells start at 69.5%.
-     - ``check-floorplan`` and the die-area goals in ``signoff-11``
+     - ``check-floorplan`` and the die-area goals in ``signoff-11`` and ``signoff-12``
      - passes
    * - G10
      - Scan breaks in two cases. The project's chain check stops on every SDFH flop that is on no chain, so SDFH spares fail it, and the specification says the synchronizers are the only flops outside the chains. A clock pin of its own for the ingress makes every front-end chain that holds a skid flop reach two clock ports, which the check rejects. The 1,664 skid data flops then need chains of their own within the fixed 12 chains, and the front end's pin order changes.
      - medium
      - The spare flops stay off the chains, and the project's scan checks count them apart. The ingress got no clock pin of its own.
-     - ``make scan-shift`` and ``check-floorplan`` on the ``signoff-11`` netlists
+     - ``make scan-shift`` and ``check-floorplan`` on the ``signoff-11`` and ``signoff-12`` netlists
      - passes
    * - G11
      - Hold at FF in the front end is +5.7 ps on a scan link, and its hold repair keeps only a 6 ps margin. Flat timing reads a block 4 to 6 ps worse, so flat hold can reach -0.3 ps. SLVT on the new paths shortens the minimum paths further.
      - medium
-     - Not changed. The front end's routing and ECO stages keep 12 ps of setup when they repair hold, and hold at FF reads +6.2 ps in the front end and +6.2 ps in flat timing.
-     - flat timing in ``signoff-11``
+     - Not changed. The front end's routing and ECO stages keep 12 ps of setup when they repair hold, and hold at FF reads +6.2 ps in the front end and +6.2 ps in flat timing in ``signoff-11``; in ``signoff-12``, with the same front end and the new top, sign-off reads +5.5 ps in the front end, and flat timing's worst hold, +4.1 ps at FF, is a scan link of the top's own registers (+6.3 ps in the top's sign-off).
+     - flat timing in ``signoff-11`` and ``signoff-12``
      - passes
    * - G12
      - The interface still gives the 833 ps figures: ``clk`` at 0.833 ns, 500 ps leaving 333 ps inside, the bank's records at 455 ps where the constraints use 470, bank inputs at 500 where they use 450, and the front end's event data at 500 where they use 450. The specification's opening and its mode table say 0.833 ns.

@@ -31,6 +31,12 @@ mirrored about the x axis (MX), so that the south edge of every bank, which
 carries its inputs and clock pin, faces the band. Plain channels without rows
 separate the front end from the west banks and the west banks from the east
 banks. The records of banks 1 and 2 run down the middle channel into the band.
+The one exception is the south end of the middle channel: eight rows of
+9.5 um there (2.16 um in all) hold a buffer for each of the eight ring inputs
+whose pins fall in the channel, ``ring_in_data[56]`` to ``[63]``, beside its
+pin, so that the ring's driver sees a short wire. A fence keeps every other
+cell out of them, and short M5 and M6 straps join their rails to the
+channel's M7 supply pair.
 
 Routing inside the partitions uses M1 to M6 and the top adds M7. M7 runs
 north to south, so a top-level wire crosses a partition only in that

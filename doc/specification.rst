@@ -1112,7 +1112,15 @@ top signals run in the band or a channel. The south-edge ports reach the band
 on M7 over the south banks. Each keeps 0.7 um clear of every M7 supply pair,
 those over the partitions and those of the band, which stand over the banks'
 columns too, and each port under bank 2 or 3 has a buffer of the top in the
-first free row above its bank, straight over its pin. The mouths of the
+first free row above its bank, straight over its pin. The eight ring inputs
+whose pins fall in the middle channel (``ring_in_data[56]`` to ``[63]``) get
+theirs in eight rows of 9.5 um at the channel's south end, between the banks'
+halos, a micron or two from the pin: each row has a tap, and short M5 and M6
+straps join the rails to the channel's M7 supply pair. A fence keeps every
+other cell out of these rows, and above them the channel carries wires alone.
+Reached from the band instead, over about 190 um of the channel's lower
+layers, the ring's driver gave 428 ps of slew at SS against the 320 ps limit
+(``runs/slew-1-engine.rst``, ``runs/entry-1-engine.rst``). The mouths of the
 middle channel, 18 um into the band at each end, hold no cells and no M5 or M6
 straps. The records of banks 1 and 2 run unbuffered up the channel and get one
 buffer each in rows over the channel beyond the mouth, the longest wire
@@ -1319,7 +1327,10 @@ The released 1.3 layouts with only the period cut read -27.4 ps in the bank,
 every corner (run ``probe-1``). The misses fall into the classes below. Each
 is fixed at its cause, and the sections on the bank, the front end's datapath
 and the ingress give the worst path of each class before and after. A later
-miss of the top, the slew at two ring inputs, is open (``runs/slew-1-engine.rst``).
+miss of the top, the slew at two ring inputs in the middle channel
+(``runs/slew-1-engine.rst``), was fixed by rows at the channel's south end
+that hold their buffers beside the pins (``runs/entry-1-engine.rst``), and
+``signoff-12`` signed off every level at 769 ps (``runs/signoff-12.rst``).
 
 Plan by class
 -------------
@@ -2059,6 +2070,40 @@ The worst setup is a valid input at 0 and 1 target cells and ``in3_ready``
 at 2. With the banks still fed from the root (``ingress-4``), one target
 cell less cost the records of banks 0 and 3 35 ps (-34.7 ps at SS), which
 is why every partition now hangs below the target.
+
+The same was done on the release layout (``runs/shift-1-engine.rst``): the
+top of ``signoff-12`` routed again from its placement with 0 and 2 target
+cells, the register tree's delay and the banks' delay cells chosen afresh,
+and read by the final timing as sign-off reads it.
+
+.. list-table:: Release top with the tree's target moved, final timing (ps)
+   :header-rows: 1
+   :widths: 28 12 12 12 18 18
+
+   * - Run
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+     - Lane hold cells
+     - Router violations
+   * - ``shift-1``, target 0 cells
+     - +23.3
+     - +17.8
+     - +5.5
+     - 13
+     - 0
+   * - ``entry-1``, target 1 cell (the release top)
+     - +18.0
+     - +12.9
+     - +6.3
+     - 6
+     - 0
+   * - ``shift-1``, target 2 cells
+     - +16.2
+     - +8.1
+     - +9.0
+     - 104
+     - 0
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~

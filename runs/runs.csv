@@ -186,3 +186,12 @@ signoff-11-engine,2026-12-27,ofi_engine,signoff,-,17.5,0.0,8.3,1,0,170814,-
 release-5-bank,2026-12-27,ofi_bank,release,49796,44.6,0.0,12.0,0,0,30786,6398.4
 ci-grade-3,2026-12-27,all,CI at 7403cba (3083 s; 25 passed),-,-,-,-,-,-,-,-
 release-5-frontend,2026-12-27,ofi_frontend,release,65926,23.4,0.0,5.5,0,0,12024,9487.9
+entry-1-engine,2026-12-27,ofi_engine,placement,23203,-26.7,-431.1,-15.2,1,-,170814,4038.3
+entry-1-engine,2026-12-27,ofi_engine,routed,36414,18.0,0.0,6.3,1,0,170814,5081.2
+shift-1-engine,2026-12-27,ofi_engine,routed (target 0 cells),36498,23.3,0.0,5.5,1,0,170814,-
+shift-1-engine,2026-12-27,ofi_engine,routed (target 2 cells),35722,16.2,0.0,8.1,1,0,170814,-
+signoff-12-bank,2026-12-27,ofi_bank,signoff,49796,44.6,0.0,12.0,0,0,30786,6398.4
+signoff-12-frontend,2026-12-27,ofi_frontend,signoff,65926,23.4,0.0,5.5,0,0,12024,9487.9
+signoff-12-engine,2026-12-27,ofi_engine,signoff,36414,18.0,0.0,6.3,1,0,170814,5081.2
+release-6-bank,2026-12-27,ofi_bank,release,49796,44.6,0.0,12.0,0,0,30786,6398.4
+release-6-frontend,2026-12-27,ofi_frontend,release,65926,23.4,0.0,5.5,0,0,12024,9487.9

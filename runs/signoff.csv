@@ -31,19 +31,19 @@ ofi_engine,bench_random_updates_per_kcycle,1360
 ofi_engine,bench_updates_per_kcycle,2000
 ofi_engine,bench_workload_window_end_ns,76521
 ofi_engine,bench_workload_window_start_ns,74981
-ofi_engine,cell_area_um2,5114.46
+ofi_engine,cell_area_um2,5081.16
 ofi_engine,core_area_um2,170814
 ofi_engine,die_area_um2,170814
 ofi_engine,excepted_endpoints,872
 ofi_engine,exceptions,14
-ofi_engine,hold_slack_ns,0.00831
+ofi_engine,hold_slack_ns,0.006333
 ofi_engine,max_delays_ns,0.769
 ofi_engine,period_ns,0.769
-ofi_engine,power_mw,457.934
-ofi_engine,setup_slack_ns,0.017524
+ofi_engine,power_mw,457.768
+ofi_engine,setup_slack_ns,0.017977
 ofi_engine,synth_cells,16282
 ofi_engine,timed_endpoints,37361
-ofi_engine,wire_length_um,688683
+ofi_engine,wire_length_um,686594
 ofi_frontend,bench_crossed_books,266
 ofi_frontend,bench_cycles,101985
 ofi_frontend,bench_idle_end_ns,79177
