@@ -73,3 +73,18 @@ Final timing is ``make final-timing-ofi_engine``, which reads the routed top
 as sign-off does, one corner a session; ``signoff-11``'s figures are the
 sign-off command's own. The spare count fell because the k-means spread of
 the spare clusters started from another placement.
+
+Picture
+-------
+
+``doc/images/ofi_engine_ring_entry.png`` shows the south end of the middle
+channel in the top's GDS of ``signoff-12`` (x 220 to 238 um, y 0 to 18 um):
+bank 2's record pins on the west, the eight rows with their M2 rails (blue)
+and M5 straps at the bottom, and the records turning north above them. It
+was drawn by ``flow/gds_zoom.py``::
+
+    klayout -zz -rd gds_file=build/ofi_engine/final.gds \
+      -rd layer_properties=$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp \
+      -rd out_dir=OUT -rd boxes="ofi_engine_ring_entry,220,0,238,18" -r flow/gds_zoom.py
+
+and reduced to 64 colours with ImageMagick (``convert IN -colors 64 PNG8:OUT``).

@@ -1,6 +1,6 @@
 .. written by scripts/handoff_figures.py
 
-The figures below come from commit ``8b6fa34bd0ec`` (tree modified) and the sign-off runs ``ofi_bank`` (PASS), ``ofi_frontend-eco`` (PASS), ``ofi_engine-eco`` (PASS), whose folders and reports the manifest names.
+The figures below come from commit ``cb07d9784176`` (tree modified) and the sign-off runs ``ofi_bank`` (PASS), ``ofi_frontend`` (PASS), ``ofi_engine`` (PASS), whose folders and reports the manifest names.
 
 Outline and regions
 ~~~~~~~~~~~~~~~~~~~
@@ -44,9 +44,9 @@ Instance        Macro             Lower left         Size           Orientation
 ``u_ofi_even``  fakeram7_256x256  (144.480, 0.288)   33.25 x 84.00  R0
 ``u_ema_odd``   fakeram7_256x256  (0.216, 84.408)    33.25 x 84.00  R180
 ``u_ofi_odd``   fakeram7_256x256  (144.480, 84.408)  33.25 x 84.00  MX
-``u_ts_even``   fakeram_256x64    (88.000, 87.312)   16.72 x 42.00  MY
-``u_decay``     fakeram_256x128   (71.280, 87.408)   16.72 x 84.00  R0
-``u_ts_odd``    fakeram_256x64    (88.000, 129.408)  16.72 x 42.00  MY
+``u_ts_even``   fakeram_256x64    (92.320, 87.312)   16.72 x 42.00  MY
+``u_decay``     fakeram_256x128   (75.600, 87.408)   16.72 x 84.00  R0
+``u_ts_odd``    fakeram_256x64    (92.320, 129.408)  16.72 x 42.00  MY
 ==============  ================  =================  =============  ===========
 
 Power
@@ -57,13 +57,13 @@ VSS has 58 M9 straps at a pitch of 7.20 um.
 The drop of the top is judged with 90 VDD bumps on a 43.2 um grid.
 The drop of the top is judged with 90 VSS bumps on a 43.2 um grid.
 
-============  ===============  ================  ====================
+============  ===============  ================  ================
 Level         Static drop (%)  Static drop (mV)  Run
-============  ===============  ================  ====================
-ofi_bank      0.19             1.4               ``ofi_bank``
-ofi_frontend  0.29             2.0               ``ofi_frontend-eco``
-ofi_engine    1.26             8.8               ``ofi_engine-eco``
-============  ===============  ================  ====================
+============  ===============  ================  ================
+ofi_bank      0.21             1.5               ``ofi_bank``
+ofi_frontend  0.24             1.7               ``ofi_frontend``
+ofi_engine    1.37             9.6               ``ofi_engine``
+============  ===============  ================  ================
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -71,22 +71,22 @@ Clock insertion
 ===================================  ===========  =================  ===========  =================
 Sinks                                SS pin (ps)  SS registers (ps)  FF pin (ps)  FF registers (ps)
 ===================================  ===========  =================  ===========  =================
-``u_bank0``                          313.6        550.1              176.3        313.6
-``u_bank1``                          279.6        516.0              155.0        292.4
-``u_bank2``                          278.6        515.0              154.0        291.3
-``u_bank3``                          308.2        544.6              172.4        309.7
-``u_frontend``                       319.2        584.5              180.5        335.3
-ofi_engine registers (``clk``)                    541.5                           299.3
-ofi_engine registers (``ring_clk``)               345.7                           191.4
+``u_bank0``                          506.2        741.0              289.1        427.3
+``u_bank1``                          454.5        689.3              258.9        397.1
+``u_bank2``                          474.2        709.0              269.3        407.6
+``u_bank3``                          504.9        739.7              288.3        426.5
+``u_frontend``                       383.2        651.1              212.3        368.1
+ofi_engine registers (``clk``)                    682.7                           406.3
+ofi_engine registers (``ring_clk``)               285.7                           165.8
 ===================================  ===========  =================  ===========  =================
 
 Timing
 ~~~~~~
 
-============  ====================  ============  ============  ====================
+============  ====================  ============  ============  ================
 Level         SS setup / hold (ps)  TT            FF            Run
-============  ====================  ============  ============  ====================
-ofi_bank      36.6 / 37.7           141.6 / 21.8  182.5 / 13.3  ``ofi_bank``
-ofi_frontend  3.2 / 13.0            39.0 / 8.3    57.1 / 5.7    ``ofi_frontend-eco``
-ofi_engine    21.0 / 20.5           157.0 / 13.9  221.4 / 10.1  ``ofi_engine-eco``
-============  ====================  ============  ============  ====================
+============  ====================  ============  ============  ================
+ofi_bank      44.6 / 29.3           117.4 / 17.5  154.8 / 12.0  ``ofi_bank``
+ofi_frontend  23.4 / 7.8            53.9 / 10.5   69.3 / 5.5    ``ofi_frontend``
+ofi_engine    18.0 / 12.9           107.5 / 11.5  150.9 / 6.3   ``ofi_engine``
+============  ====================  ============  ============  ================
