@@ -8,11 +8,16 @@ Release 2.0 is the 1.3 GHz speed grade of the engine: the same engine as
 release 1.3, cycle for cycle, with ``clk`` at 769 ps at SS (0.63 V, 100 C) in
 the same outline and pin order, so that it drops into the place of release
 1.3. Every port behaves as in release 1.3 to the cycle (``FRONTEND_CYCLES`` 14,
-latency 10, every handshake), and the bench of release 1.3 checks it. The
-layouts and figures come from ``make signoff`` on a clean checkout of commit
-``47b4694`` (``runs/signoff-11.rst``). The grade is not released yet: the
-top failed one sign-off check, below, so release 1.3 stays the current
-release.
+latency 10, every handshake), and the bench of release 1.3 checks it. Release
+2.0 is commit ``cb07d97``. Its layouts and figures come from ``make signoff``
+on a clean checkout of that commit with an empty build folder
+(``signoff-12``, ``runs/signoff-12.rst``), which gave SIGNOFF PASS at every
+level; the release bars (``signoff run --release``) passed on that build at
+every level, and the hand-off texts in ``doc/handoff`` come from
+``make handoff`` on it. The pin order lists every pin of every level where
+release 1.3 had it (``doc/handoff/pin_order.txt`` differs only in its
+header). The texts say "tree modified" because the sign-off runs write their
+figures into ``runs/signoff.csv`` of the checkout, as in release 1.3.
 
 What changed
 ~~~~~~~~~~~~
@@ -44,43 +49,64 @@ machinery of release 1.3 is gone. Every level is laid out afresh.
   floorplan note).
 * The flow's final timing reads each routed level as the sign-off command
   does, one corner a session on the same extraction.
+* The eight ring inputs whose pins lie at the south end of the middle
+  channel (``ring_in_data[56]`` to ``[63]``) get their first buffer in eight
+  rows at the channel's south end, beside the pin, with their own tap and
+  straps and a fence that keeps every other cell out. Reached from the band,
+  over about 190 um of the channel's lower layers, two of them read 428 and
+  342 ps of slew at SS against 320 ps (``signoff-11``); now 15 ps
+  (``runs/entry-1-engine.rst``). The pins, the outline and the pin order are
+  unchanged.
 
 Results
 ~~~~~~~
 
 ============================== ==================== ====================
 Figure                         1.3 at 833 ps        2.0 at 769 ps
-                               (signoff-9)          (signoff-11)
+                               (signoff-9)          (signoff-12)
 ============================== ==================== ====================
-bank setup SS / hold FF        +36.6 / +13.3 ps     +44.6 / +12.0 ps
-front end setup SS / hold FF   +3.2 / +5.7 ps       +23.4 / +5.5 ps
-top setup SS / hold            +21.0 / +10.1 ps     +17.5 / +8.3 ps
-flat setup SS / hold FF        +11.5 / +6.0 ps      +4.8 / +6.2 ps
-                                                    (ready-1)
+bank setup SS / hold           +36.6 / +13.3 ps     +44.6 / +12.0 ps
+front end setup SS / hold      +3.2 / +5.7 ps       +23.4 / +5.5 ps
+top setup SS / hold            +21.0 / +10.1 ps     +18.0 / +6.3 ps
+flat setup SS / hold FF        +11.5 / +6.0 ps      +13.2 / +4.1 ps
 IR drop, top (VSS)             1.26%                1.37%
-lane hold cells at the top     about 7 an input     none in signoff-11
+engine power at TT             416.5 mW             457.8 mW
+cells over the engine          304,654              301,524 (3,128 spare)
+SLVT share                     8.8%                 8.5%
+idle share                     4.9%                 6.0%
+lane hold cells at the top     about 7 an input     6 in all
                                at 769 ps (base-1)
 ============================== ==================== ====================
 
-The bank and the front end are SIGNOFF PASS (27 and 26 checks). The top is
-SIGNOFF FAIL on one check, electrical: the slew at the port buffers of
-``ring_in_data[56]`` and ``[59]`` reads 428 and 342 ps at SS against 320 ps,
-because their pins at the south end of the middle channel are about 195 um of
-wire from the nearest rows (``runs/slew-1-engine.rst``). The release bars
-passed for the bank (SIGNOFF PASS, 28 checks, ``release-5-ofi_bank``) and the
-front end (SIGNOFF PASS, 28 checks, the planted fault of the crossed-book
-select caught, ``release-5-ofi_frontend``); the top's were not run.
+Hold is each level's worst over SS and FF. The sign-off command gave
+SIGNOFF PASS to the bank (27 checks), the front end (26) and the top (28),
+and with the release bars to the bank (28, ``release-6-ofi_bank``), the
+front end (28, the planted fault of the crossed-book select caught,
+``release-6-ofi_frontend``) and the top (29,
+``release-6-ofi_engine``). The power rises with the clock: the SRAMs' fixed
+figures by 13/12, the cells' switching with it. The top's tree, moved one
+target cell each way on the release top, still closes every path at both
+corners (``runs/shift-1-engine.rst``).
+
+Spare cells
+~~~~~~~~~~~
+
+Every level carries clusters of 23 tied cells (gates, buffers, two clocked
+scan flops and a clock gate), off the scan chains: 506 in each bank, 667 in
+the front end and 437 at the top, 3,128 over the engine, about 1% of the
+cells (floorplan note, Spare cells).
 
 Known limits
 ~~~~~~~~~~~~
 
-* The top's slew at two ring inputs, above.
-* The top's placement estimate reads 1 track of overflow at the mouths'
-  corners, and routes with no violation (``runs/mouth-2-engine.rst``).
-* The tree-shift runs that show the lanes' window on the top's tree were made
-  on an earlier build (``ingress-5``).
+* The top's placement estimate reads 1 track of overflow and -26.7 ps of
+  setup on the east ports of banks 1 and 2; the routed top closes with no
+  router violation (``runs/entry-1-engine.rst``).
 * The static drop rests on an assumed bump grid of 43.2 um per rail, and the
   SRAMs have typical-only timing views and estimated power.
+* CI took 26.2 minutes from a clean clone beside a release run (``ci-12``)
+  and up to 51 minutes on a machine loaded by more runs, set by the compile
+  time of the locked bench.
 
 1.3
 ---

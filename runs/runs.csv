@@ -195,3 +195,5 @@ signoff-12-frontend,2026-12-27,ofi_frontend,signoff,65926,23.4,0.0,5.5,0,0,12024
 signoff-12-engine,2026-12-27,ofi_engine,signoff,36414,18.0,0.0,6.3,1,0,170814,5081.2
 release-6-bank,2026-12-27,ofi_bank,release,49796,44.6,0.0,12.0,0,0,30786,6398.4
 release-6-frontend,2026-12-27,ofi_frontend,release,65926,23.4,0.0,5.5,0,0,12024,9487.9
+ci-12,2026-12-27,all,CI at 92672b8 (1571 s; 25 passed),-,-,-,-,-,-,-,-
+release-6-engine,2026-12-27,ofi_engine,release,36414,18.0,0.0,6.3,1,0,170814,5081.2

@@ -53,3 +53,20 @@ The project's own checks passed on this build::
 The project's placed check reads the top's placement estimate at -26.7 ps
 of setup and 1 track of overflow, both listed as open in
 ``signoff/pending`` (``runs/entry-1-engine.rst``).
+
+Release bars
+------------
+
+``signoff run --release`` then ran on this build at every level, each with
+its own output folder:
+
+::
+
+    SIGNOFF PASS ofi_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults      (release-6-ofi_bank)
+    SIGNOFF PASS ofi_frontend: 28 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels  (release-6-ofi_frontend)
+    SIGNOFF PASS ofi_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults            (release-6-ofi_engine)
+
+The front end's run planted the crossed-book select fault of
+``tests/faults`` and the bench caught it. Each run's record check compared
+its figures with ``runs/signoff.csv`` as ``signoff-12`` wrote it, and
+passed.
