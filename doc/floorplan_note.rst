@@ -98,27 +98,30 @@ grid of the same pitch for each rail, VDD and VSS staggered by half a pitch in
 both directions and each bump landing on an M9 strap of its own rail. The
 chip's bump map replaces this grid. The limit of 3% per rail is shared out as
 2% at the top and 1% in each partition, because the drops of the levels add.
-For the drop each fakeram_256x128 counts 6 mW, each fakeram_256x64 4 mW and
-each fakeram7_256x256 12 mW, on top of the power that its Liberty gives for the
-run's activity.
+For the drop and the power at 769 ps each fakeram_256x128 counts 6.5 mW, each
+fakeram_256x64 4.34 mW and each fakeram7_256x256 13.0 mW, 13/12 of the
+specification's figures at 1.2 GHz, on top of the power that its Liberty
+gives for the run's activity.
 
-The engine draws 416.2 mW at TT over the throughput window of the bench's
-workload run (75,039 to 76,707 ns), all figures from the sign-off runs of the
-``signoff-8`` build. Each partition is simulated on its routed netlist inside
+The engine draws 457.8 mW at TT over the throughput window of the bench's
+workload run (74,981 to 76,521 ns), all figures from the sign-off runs of the
+``signoff-12`` build. Each partition is simulated on its routed netlist inside
 the engine's testbench, and the engine's run adds each partition's figure to
 the top's own cells.
 
 ==================== ================ ================= ================= ==========
 Part                 Standard cells   SRAMs, Liberty    SRAMs, fixed      Total
 ==================== ================ ================= ================= ==========
-each bank            9.37             24.48             62.00             95.85
-four banks           37.48            97.92             248.00            383.40
-front end            23.45            0                 0                 23.45
-top's own cells      9.39             0                 0                 9.39
-engine               70.32            97.92             248.00            416.24
+each bank            11.73            26.48             67.17             105.38
+four banks           46.92            105.92            268.67            421.51
+front end            26.46            0                 0                 26.46
+top's own cells      9.80             0                 0                 9.80
+engine               83.18            105.92            268.67            457.77
 ==================== ================ ================= ================= ==========
 
-Figures are in mW. The SRAMs take 345.9 mW and the standard cells 70.3 mW.
+Figures are in mW. The SRAMs take 374.6 mW and the standard cells 83.2 mW.
+Release 1.3 drew 416.2 mW at 833 ps (``signoff-8``): the SRAMs' fixed figures
+rise by 13/12 with the clock, and the cells' switching with it.
 
 Clock
 -----
@@ -205,15 +208,17 @@ own, until none is left. Legalizing spreads each cluster over about 5 um.
 ========== =========== ============= ============================ ======== ==========
 Level      Clusters    Spare cells   Share of the routed level    Reach    Farthest
 ========== =========== ============= ============================ ======== ==========
-bank       20 + 3      529           1.09% of cells, 72 um2       40 um    31 um
-front end  26 + 2      644           0.96% of cells, 88 um2       25 um    25 um
-top        14 + 5      437           1.09% of cells, 58 um2       50 um    47 um
+bank       20 + 2      506           1.02% of cells, 69 um2       40 um    39.0 um
+front end  26 + 3      667           1.01% of cells, 91 um2       25 um    24.3 um
+top        14 + 5      437           1.20% of cells, 58 um2       50 um    49.2 um
 ========== =========== ============= ============================ ======== ==========
 
 The first figure under Clusters is the number that k-means places, the
 second the clusters that the reach added. Farthest is the distance from the
 farthest logic cell to its nearest cluster when the spares go in. The figures
-come from the runs of ``runs/spares-1.rst``. Every cluster of the top stands
+come from the release build (``signoff-12``): its placement logs and layout
+figures. ``runs/spares-1.rst`` has the runs that chose the mix and the
+reach. Every cluster of the top stands
 in the band, and the logic in the channels lies within its reach.
 
 Spare instances are named ``spare_NN_KIND_I`` (``spare_07_nand2x1_2`` is the
@@ -225,18 +230,20 @@ How the flow counts them
 The spares are ordinary standard cells to every step after placement.
 
 * Cell counts, cell area and utilization include them, and the stage reports
-  give the spares apart (``cells 48528 (529 spare)``). The SLVT share counts
-  them among the cells, in a column of their own. None of them is SLVT. The
+  give the spares apart (``detailed_route: cells 48355 (506 spare)`` in the
+  bank of ``signoff-12``). The SLVT share counts them among the cells, in a
+  column of their own. None of them is SLVT. The
   layout figures give their count and area apart, and count the spare flops
   among the registers of the clock figures.
 * They keep out of the scan chains, because a spare flop has no function
   until a change gives it one. The scan-shift check traces the chains as
-  before and counts the spare flops apart (``46 spare flops off the chains``
-  in the bank). The chains' lengths do not include them.
+  before and counts the spare flops apart (``44 spare flops off the chains``
+  in the bank of ``signoff-12``). The chains' lengths do not include them.
 * The equivalence check proves each level equal to its RTL with the spares in
   the netlist. The spare flops and clock gates are registers that the RTL
-  lacks (4,972 in the bank's RTL, 5,041 in its netlist, 46 flops and 23 clock
-  gates more), and no compare point depends on them.
+  lacks (in the bank of ``spares-1``, 4,972 in the RTL and 5,041 in the
+  netlist, 46 flops and 23 clock gates more), and no compare point depends on
+  them.
 * The spare flops are sinks of the clock tree and count in the mean clock
   arrival that the port budgets refer to. Their D pins are constant, so they
   start and end no timed path.
