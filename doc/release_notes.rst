@@ -17,7 +17,10 @@ every level, and the hand-off texts in ``doc/handoff`` come from
 ``make handoff`` on it. The pin order lists every pin of every level where
 release 1.3 had it (``doc/handoff/pin_order.txt`` differs only in its
 header). The texts say "tree modified" because the sign-off runs write their
-figures into ``runs/signoff.csv`` of the checkout, as in release 1.3.
+figures into ``runs/signoff.csv`` of the checkout, as in release 1.3, and
+because the package was made again there with the release's floorplan note;
+the manifest lists every file that differed from ``cb07d97``, all of them
+documents and that record.
 
 What changed
 ~~~~~~~~~~~~
