@@ -6,7 +6,9 @@ The engine takes four lanes of depth deltas on its west edge and sends four
 lanes of records on its east edge, one lane per bank. A register ring on the
 south edge loads the weights and decay tables and reads the status counters.
 Ports on ``clk`` are sampled at its rising edge, and a transfer on a
-valid/ready pair happens at an edge at which both are 1. The arithmetic behind
+valid/ready pair happens at an edge at which both are 1. While ``inN_ready``
+is 0 the source may drop ``inN_valid`` or change ``inN_data``, and only the
+word of a transfer is taken. The arithmetic behind
 the fields, the pipeline and the latency are given in the
 *Reticulum-OFI engine specification*.
 
@@ -31,7 +33,7 @@ Top-level ports
      - 1
      -
      - south
-     - clock, 0.769 ns
+     - clock, 0.769 to 0.833 ns, asynchronous to ``ring_clk`` (10 ns) at any phase
    * - ``rst_n``
      - in
      - 1
@@ -259,15 +261,17 @@ Ring node
 A word sampled on ``ring_in`` at ``ring_clk`` edge R is driven on
 ``ring_out`` from edge R + 7, so that the next node samples it at edge
 R + ``RING_DELAY`` (8), with ``ring_out_valid`` equal to the
-``ring_in_valid`` that came with it. Words keep their order and their
+``ring_in_valid`` that came with it. The word enters ``ring_in`` at edge R and
+leaves ``ring_out`` at edge R + 7, and the rules of Where requests meet count
+its arrival and departure from these edges. Words keep their order and their
 slots, and outside a ring reset no word is added or dropped.
 
-The engine executes a word whose op is read or write, whose status is 00 and
-whose node is 0x01. All other words pass unchanged. An executed word leaves in
-the same slot with the status filled in. Only a read answered done carries new
-data, the read data in [31:0]. A done write, an error and a busy answer keep
-the data field as it came. Op, node, address and the reserved bits are not
-changed.
+The engine executes a word that comes with ``ring_in_valid`` 1 and whose op is
+read or write, whose status is 00 and whose node is 0x01. All other words pass
+unchanged. An executed word leaves in the same slot with the status filled in.
+Only a read answered done carries new data, the read data in [31:0]. A done
+write, an error and a busy answer keep the data field as it came. Op, node,
+address and the reserved bits are not changed.
 
 When the node is idle, an engine word starts an access. The request and its
 held address and data cross to ``clk`` by a four-phase handshake. On the core
@@ -348,11 +352,16 @@ of a bank is 0 during the core reset and the 256-cycle sweep after it, and
 
 Part p of a decay word is bits [32p +: 32], and ``DECAY_PARTS`` is 3 at H = 6.
 Part 0 holds c[1] and c[0], part 1 holds c[3] and c[2] and part 2 holds c[5]
-and c[4], each c[h] in bits [16h +: 16] of the word. Bits [127:96] of the
-128-bit word are unused and written as zero. A write to part 0 or 1 stores the
-data in the staging register, one for the whole engine, and does not touch a
-bank. A write to part 2 writes {data, staging register} into the bank's decay
-SRAM as one word. A read returns the addressed part of the word in the SRAM.
+and c[4], each c[h] in bits [16h +: 16] of the word. At an odd H, bits
+[31:16] of the last part hold no factor and are stored and read back as
+written. The bits above the last part (bits [63:32] of the 64-bit word at
+H = 1 and 2, bits [127:96] of the 128-bit word at H = 5 and 6) are unused and
+written as zero. At any H, a write to a part below ``DECAY_PARTS`` - 1 (part 0
+or 1 at H = 6) stores the data in the staging register, one for the whole
+engine, and does not touch a bank. A write to part ``DECAY_PARTS`` - 1 writes
+{data, staging register} into the bank's decay SRAM as one word, and at H = 1
+and 2, where that is part 0, it writes the data alone. A read returns the
+addressed part of the word in the SRAM.
 Software therefore writes the parts of one entry in order, lowest first. As an
 example, bank 2 index 35 is loaded by a write of {c[1], c[0]} to 0x188C, a
 write of {c[3], c[2]} to 0x188D and then a write of {c[5], c[4]} to 0x188E.

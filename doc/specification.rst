@@ -843,13 +843,16 @@ bounded to one ``clk`` period as a data-path delay.
      - ``ring_clk``
      - Settings
    * - func
-     - 0.769 ns
+     - 0.769 to 0.833 ns
      - 10 ns
-     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``scan_en`` = 0, ``test_mode`` = 0; ``clk`` and ``ring_clk`` asynchronous at any phase
    * - shift
      - 10 ns
      - 10 ns
      - ``scan_en`` = 1, ``test_mode`` = 1
+
+In func mode ``ring_clk`` may be stopped low, between accesses or during one,
+and the node goes on when it runs again.
 
 Uncertainty is 25 ps for setup and 8 ps for hold in both modes. Setup and hold
 are met at SS with 5% OCV, and hold also at FF. SLVT cells are at most 25% of
